@@ -1,0 +1,484 @@
+Apricot-TNR specification
+=========================
+
+Apricot-TNR removes film grain from one color plane of a 2048x1556 film scan
+at 24 frames/s. For every 16x16 tile of the current frame it finds a motion
+vector against the previous clean frame, blends each current pixel with its
+motion-compensated prior pixel in a per-pixel Kalman-style filter, and adds a
+scaled part of the removed grain back. The chip carries three copies, one per
+color plane. The block is built in sky130 (sky130_fd_sc_hd cells and the
+sky130 1RW+1R SRAM macros) for a core clock of 84 MHz (11.9 ns).
+
+This document is the specification. Ports, registers and protocols are in
+the interface description (doc/interface.rst). The reference model in
+``model/`` follows this document bit for bit.
+
+Frame and tile arithmetic
+-------------------------
+
+Pixels are 12 bits. A frame is ``TILES_X`` by ``TILES_Y`` tiles of 16x16
+pixels, both set by register. The full film frame is 128 by 98 tiles (1556
+rows padded to 1568 by the scan sequencer), or 12,544 tiles. Tiles are
+numbered in raster order, ``t = ty * TILES_X + tx``.
+
+The block finishes one tile every 256 core cycles in steady state. A full
+frame then needs 12,544 x 256 = 3,211,264 cycles, plus four periods to fill
+and drain the tile pipeline, which is 38.2 ms at 11.9 ns, or 26.2 frames/s.
+The 24 frames/s target allows 41.7 ms, so 8.3% of the frame time is left for
+memory stalls.
+
+Every image in memory is tiled. The 256 pixels of a tile take 256 16-bit
+slots (512 bytes, 32 beats of 128 bits) and tiles follow in raster order, so
+tile ``t`` of a frame starts at ``BASE + 512 t``.
+
+.. list-table:: Images in memory
+   :header-rows: 1
+
+   * - image
+     - register
+     - slot contents
+     - order inside a tile
+     - byte offset of pixel (x, y) in its tile
+   * - current frame
+     - ``CUR_BASE``
+     - pixel in bits 11:0
+     - column order (a beat is eight vertically adjacent pixels)
+     - ``32 x + 2 y``
+   * - prior clean frame
+     - ``PRIOR_BASE``
+     - clean pixel in bits 11:0, variance state in 15:12
+     - raster order (a beat is eight pixels of one row)
+     - ``32 y + 2 x``
+   * - new clean frame
+     - ``CLEAN_BASE``
+     - as the prior clean frame
+     - raster order
+     - ``32 y + 2 x``
+   * - output frame
+     - ``OUT_BASE``
+     - output pixel in bits 11:0, bits 15:12 zero
+     - raster order
+     - ``32 y + 2 x``
+   * - prior decimated frame
+     - ``DPRIOR_BASE``
+     - decimated pixel in bits 11:0, bits 15:12 zero
+     - raster order, 4x4 slots (32 bytes, two beats)
+     - ``8 j + 2 i`` for decimated pixel (i, j)
+   * - new decimated frame
+     - ``DCLEAN_BASE``
+     - as the prior decimated frame
+     - raster order, 4x4 slots
+     - ``8 j + 2 i``
+
+Decimated frames are stored tile column by tile column with a column pitch of
+128 decimated tiles (4 KB): decimated tile (tx, ty) starts at
+``BASE + 4096 tx + 32 ty``. Every base is 4 KB aligned (its low 12 bits read
+as zero), so no burst crosses a 4 KB boundary. The current, clean and output
+frames of the full film frame take 6.1 MB each.
+
+The new clean and decimated frames of one run become the prior frames of the
+next, so the host swaps ``PRIOR_BASE`` with ``CLEAN_BASE`` and
+``DPRIOR_BASE`` with ``DCLEAN_BASE`` between frames. A run never writes a
+buffer that it reads.
+
+Arithmetic
+----------
+
+All quantities are unsigned unless marked signed. ``clamp(v)`` limits ``v``
+to 0..4095. ``>>>`` is an arithmetic shift of a signed value (rounds toward
+minus infinity).
+
+Decimation
+~~~~~~~~~~
+
+A decimated pixel is the rounded mean of a 4x4 block:
+``D(i, j) = (S + 8) >> 4``, where ``S`` is the 16-bit sum of the 16 pixels
+of block (i, j). The input decimator applies it to the current tile, the
+output decimator to the clean tile.
+
+Coarse search
+~~~~~~~~~~~~~
+
+The coarse search compares the 4x4 decimated current tile ``Dc`` with the
+prior decimated frame ``Dp`` at 81 candidates ``(u, v)``, each of ``u`` and
+``v`` from -4 to 4 decimated pixels:
+
+``SADc(u, v) = sum over i, j of |Dc(i, j) - Dp(4 tx + i + u, 4 ty + j + v)|``
+
+A candidate is masked when its 4x4 block leaves the decimated frame, that is
+unless ``0 <= 4 tx + u <= 4 TILES_X - 4`` and ``0 <= 4 ty + v <= 4 TILES_Y -
+4``. The zero candidate is never masked. The winner has the least SAD; a tie
+goes to the candidate with the least ``|u| + |v|``, then to the first in scan
+order (``v`` ascending, then ``u`` ascending). The coarse vector is
+``(cx, cy) = (4 u, 4 v)`` full-resolution pixels.
+
+Refinement
+~~~~~~~~~~
+
+The refinement compares the current tile ``C`` with the prior clean frame
+``P`` (its 12-bit clean pixels) at ``5 x REFINE_ROWS`` candidates
+``(dx, dy) = (cx + a, cy + b)`` with ``a`` from -2 to 2 and ``b`` from
+``-(REFINE_ROWS div 2)`` to ``REFINE_ROWS - 1 - (REFINE_ROWS div 2)``.
+``REFINE_ROWS`` is a parameter from 4 to 7; it is 5 in this design (25
+lanes), so ``b`` also runs from -2 to 2.
+
+``SAD(dx, dy) = sum over x, y of |C(x, y) - P(16 tx + x + dx, 16 ty + y + dy)|``
+
+which fits 20 bits. A candidate is masked when ``|dx| > 16``, ``|dy| > 16``,
+or its 16x16 block leaves the frame (``0 <= 16 tx + dx <= 16 TILES_X - 16``
+and the same for y). The coarse vector itself is never masked, so at least
+one candidate survives. The winner has the least SAD; a tie goes to the least
+``|a| + |b|``, then to the first in scan order (``b`` ascending, then ``a``
+ascending). Its vector ``(vx, vy)`` and SAD ``best_sad`` go to the blend.
+
+Blend
+~~~~~
+
+For each pixel (x, y) of tile t the blend reads the current pixel ``c`` and
+the prior record at ``(16 tx + x + vx, 16 ty + y + vy)``: clean pixel ``p``
+and variance state ``s`` (0 to 15). The grain table ``G`` has 64 entries of
+8 bits; entry ``G[c >> 6]`` is the standard deviation of the grain, in pixel
+steps, expected at the density of ``c``.
+
+#. Tile match level: ``m = min(3, (best_sad >> 8) >> MATCH_SHIFT)``, where
+   ``best_sad >> 8`` is the mean absolute difference of the tile and
+   ``MATCH_SHIFT`` (0 to 7) is a register field. The state cap is
+   ``cap = 15 >> m`` (15, 7, 3 or 1).
+#. Pixel difference: ``e = c - p`` (signed, 13 bits), ``g = G[c >> 6]``.
+#. Effective state: ``s1 = 0`` if ``|e| > 2 g``; ``s1 = s >> 1`` if
+   ``g < |e| <= 2 g``; else ``s1 = s``. Then ``s2 = min(s1, cap)``. When the
+   ``NO_PRIOR`` setting is 1, ``s2 = 0``.
+#. Gain: ``k = K[s2]`` with
+   ``K = 16, 8, 5, 4, 3, 3, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1`` for
+   ``s2 = 0 .. 15`` (about ``16 / (s2 + 1)``).
+#. Clean pixel: ``q = clamp(p + ((e k + 8) >>> 4))``, with ``e k`` signed.
+   For ``k = 16`` this gives ``q = c`` exactly.
+#. New variance state: ``s' = min(15, s2 + 1)``.
+
+The clean record ``{s', q}`` is written to the new clean frame. With
+``NO_PRIOR`` set, ``q = c`` and ``s' = 1`` for every pixel, and prior data
+has no effect on any image (the prior buffers are still read, so they must
+lie at readable addresses).
+
+Grain
+~~~~~
+
+The removed grain is ``r = c - q`` (signed, 13 bits). The re-injected grain
+is ``n = (r * GRAIN_SCALE + 32) >>> 6``, with ``GRAIN_SCALE`` an 8-bit
+register field (64 is unity, 255 almost four times). The output pixel is
+``o = clamp(q + n)``. The output decimator works on ``q``, not on ``o``.
+
+Six reserved bits beside ``GRAIN_SCALE`` read as zero in this revision.
+A later revision uses them for a grain limit ``L``: ``n`` is then clamped to
+``-8 L .. 8 L`` pixel steps, and ``L = 0``, the reset value and the value
+that software of this revision writes, means no limit.
+
+Motion vectors and the first frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After power-up no prior frame exists. The host runs the first frame with
+``NO_PRIOR`` set, which makes the clean frame equal to the current frame with
+every variance state at 1, and the decimated clean frame its 4x4 means. The
+next frame can then use both as its priors.
+
+Tile pipeline
+-------------
+
+Five stages run side by side, each on another tile, in periods of 256
+cycles. A phase counter (0 to 255) gives the cycle in the period. The period
+in which the blend works on tile ``b`` is called period ``b``; a frame of
+``N`` tiles runs periods -3 to ``N``, so ``N + 4`` periods.
+
+.. list-table:: Work in period b
+   :header-rows: 1
+
+   * - stage
+     - tile
+     - work
+     - phases
+   * - D
+     - b + 3
+     - early fetch of the current tile (32 beats, column order) through the
+       input decimator into decimator register set ``(b+3) mod 2``
+     - any
+   * - C
+     - b + 2
+     - coarse search against u_dwin, vector ready by phase 230; load of the
+       current tile into u_ctile half ``b mod 2``, trailing the blend;
+       decimated strip ``b + 4`` into u_dwin
+     - 0 to 230; load any
+   * - R
+     - b + 1
+     - refinement scan of 256 pixels, one a cycle; first window of tile
+       ``b + 2`` preloaded into the shadow set
+     - scan 0 to 255, preload from 240
+   * - B
+     - b
+     - blend and grain, one pixel a cycle, in 2x4 blocks
+     - 16 to 271 (ends at phase 15 of period b + 1)
+   * - W
+     - b - 1
+     - drain of output staging half ``(b-1) mod 2`` and of the decimated
+       clean tile
+     - from phase 8, about 256 cycles
+   * - window
+     - strip b + 3
+     - up to 96 beats into window slot ``(b+3) mod 5``
+     - from phase 16, complete by 240
+
+Stage offsets
+~~~~~~~~~~~~~
+
+The refinement scans pixel ``i`` of tile ``b + 1`` at phase ``i``, so its
+lane sums are complete a few cycles after the end of period ``b``. The
+minimum tree delivers the vector and SAD by phase 12 of period ``b + 1``, and
+the blend of that tile starts at phase 16. The blend therefore ends 16 cycles
+into the next period, and every buffer that it reads is released by its last
+read, not by the period boundary. The drain follows the blend by about one
+period and starts at phase 8, which is after the blend's last write to the
+first rows of each stream.
+
+Stall
+~~~~~
+
+A stall holds every stage: the phase counter and every scheduled unit keep
+their state, and SRAM read wrappers repeat their last read and keep their
+data, so the pipeline resumes where it stopped. The AXI engines, the landing
+buffers, the window write path and the drain keep working during a stall.
+The pipeline stalls while any of these holds:
+
+* at phase 255, the early fetch of tile ``b + 3``, the decimated strip
+  ``b + 4`` or the drain of tile ``b - 1`` is not complete;
+* at phase 240, window strip ``b + 3`` is not complete;
+* at phase ``32 k`` (k = 0 to 7), column pair ``k`` of tile ``b + 1`` is not
+  yet in u_ctile;
+* at the start of a blend block, a staging region that the block writes has
+  not been drained.
+
+Rows of tiles
+~~~~~~~~~~~~~
+
+A window strip ``k`` is the column of up to three prior clean tiles centered
+on tile ``k``: tiles ``(tx, ty - 1)``, ``(tx, ty)`` and ``(tx, ty + 1)`` of
+tile ``k = ty * TILES_X + tx``, where tiles outside the frame are not
+fetched. Strip ``k`` is loaded in period ``k - 3`` into slot ``k mod 5``.
+The refinement and blend of tile ``t`` read strips ``t - 1``, ``t`` and
+``t + 1`` when those lie in the same tile row. Because strip numbers follow
+tile numbers, the loader runs one strip ahead across the end of a tile row:
+at the last tile of a row it loads the first strip of the next row, and the
+row change needs no second strip in one period. Decimated strips follow the
+same rule with four slots (``k mod 4``), and decimated strip ``k`` is loaded
+in period ``k - 4``.
+
+Memories
+--------
+
+All seven are sky130 1RW+1R macros behind the wrapper ``tnr_sram_1rw1r``.
+Port 0 reads or writes, port 1 reads. Read data appears after the falling
+edge that follows the clock edge which takes the address, and the wrapper
+registers it at the next rising edge, so read data is at the wrapper's output
+two cycles after the address leaves its flop. In test mode every chip select
+is held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents and word layout
+     - port 0
+     - port 1
+   * - u_bank0 .. u_bank3
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - five strip slots of 96 words; a word holds the records of pixels
+       (2c, yy) and (2c+1, yy) of a strip (bits 15:0 the even pixel); bank
+       ``(c + yy) mod 4``, address ``96 slot + 2 yy + (c >> 2)``, with
+       ``yy`` from 0 to 47 the row in the strip and ``c`` from 0 to 7
+     - AXI beat writes (one word in each bank), blend reads, turn reads,
+       preload reads
+     - refinement reads
+   * - u_dwin
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - four decimated strip slots of 32 words; word ``32 slot + 8 row + 2 j
+       + (i >> 1)`` holds decimated pixels (i, j) and (i+1, j) of tile row
+       ``row`` (0 to 2) of the strip
+     - landing buffer writes
+     - coarse search reads
+   * - u_ctile
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - two halves of 128 words; word ``128 half + 8 x + (y >> 1)`` holds
+       pixels (x, y) and (x, y+1) for even y (bits 15:0 the even row)
+     - landing buffer writes
+     - refinement reads on even phases, blend reads on odd phases
+   * - u_ostage
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - eight regions of 64 words (16 beats); tile ``b`` uses regions
+       ``4 (b mod 2)`` + 0: clean rows 0-7, 1: clean rows 8-15,
+       2: output rows 0-7, 3: output rows 8-15; word ``8 y' + (x >> 1)``
+       of a region holds pixels (x, y) and (x+1, y) for even x, with
+       ``y' = y mod 8``
+     - blend writes
+     - drain reads
+
+The four banks together deliver eight horizontally adjacent records of one
+row in one cycle, because four consecutive words of a row lie in four
+different banks. An AXI beat of window data is one word for each bank.
+
+Refinement
+~~~~~~~~~~
+
+The lanes form a window five pixels wide and ``REFINE_ROWS`` tall around the
+coarse vector; lane (a, b) holds the reference pixel for candidate
+``(cx + a, cy + b)``. The current pixel is broadcast to all lanes, and each
+lane adds ``|C - ref|`` to its 20-bit sum. The scan runs down column 0, up
+column 1 and so on (snake order). A vertical step shifts the window by one
+row and takes one new row of five reference pixels, read as eight records
+from the four banks on port 1 and aligned to the lanes by the row rotator in
+the same cycle. A column turn shifts the window by one column and takes a new
+column of ``REFINE_ROWS`` pixels: four from port 1, the rest from port 0. The
+first window of the next tile is preloaded through port 0 into a shadow set
+of window registers from phase 240, so the coarse vector changes at the tile
+boundary without a lost cycle. Masked lanes are forced to the largest sum
+before the minimum tree.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - core_clk
+     - 11.9 ns
+     - 40 ns
+   * - ring_clk
+     - 40 ns, asynchronous to core_clk
+     - 40 ns
+
+Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns in both modes. In
+the ``shift`` mode ``test_mode`` is 1 and ``scan_en`` is an input timed at
+25 MHz, so shift and capture are both timed. Every flop is a scan flop, on
+eight chains: seven on core_clk and one on ring_clk. The clock gates are
+``tnr_clock_gate`` (sky130 sdlclkp, test enable from ``scan_en``) on the
+lanes, the coarse search, the blend and the core copy of the grain table.
+
+Register settings live in the ring domain. Ring writes go to a pending set,
+and a write to ``COMMIT`` copies the pending set into the committed set. At
+each frame start the core requests the committed set through a four-phase
+request and acknowledge crossing and keeps its own copy, including the grain
+table, for the whole frame. Status returns the same way at the end of a
+frame.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+released through ``tnr_reset_sync`` in its own domain, and each is held
+inactive in test mode. The minimum length of either is four cycles of its
+own clock. What each reset does alone is given in the interface description.
+
+Floorplan and margins
+---------------------
+
+Utilization counts standard cells (taps, buffers and clock tree included,
+fill and decap not) and macros over the core. The seven macros take
+5 x 683.1 x 416.54 + 2 x 479.78 x 397.5 = 1,804,100 um2. With about
+0.45 mm2 of standard cells, 45% gives a core of about 5.0 mm2, or
+2740 x 1830 um at 3:2. The outline is set from the placed area at RTL
+freeze.
+
+The four banks form a 2x2 cluster at the west with the refinement array in a
+channel about 300 um tall between the two rows. The upper pair is mirrored
+(MX), so its port-0 pins face the AXI read pins on the north edge and its
+port-1 pins face the array. The lower pair is unmirrored, so its port 1 also
+faces the array. The output staging buffer stands unmirrored in the
+north-east corner, with its drain port towards the write-channel pins and
+its write port towards the blend. u_ctile and u_dwin stand south of the
+lower bank row with port 1 up, and the coarse search beside them. The ring
+node, the register file and the tile sequencer sit at the west and
+south-west. No macro is rotated. Macros keep at least 60 um apart, and a
+macro side with pins keeps at least 40 um from the core edge. Soft
+blockages keep logic out of the channels between macros where the data
+flow does not need it.
+
+Signals route on met1 to met4. The power grid has met4 and met5 straps over
+the met1 rails, with a ring around each macro, and the supply pins are the
+met5 straps. Static IR drop must stay within 3% per rail with each macro at
+4 mW.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside delay
+     - inside the block
+   * - AXI4 manager
+     - core_clk
+     - 7.7 ns (65%)
+     - 4.2 ns less uncertainty, on every channel, ready included
+   * - handshake
+     - core_clk
+     - 5.4 ns
+     - 6.5 ns
+   * - ring in and out
+     - ring_clk
+     - 20 ns
+     - 20 ns
+   * - scan
+     - core_clk or ring_clk at 25 MHz
+     - 20 ns
+     - 20 ns
+
+Every AXI output comes from a flop, and every AXI input other than a ready
+goes straight into a flop. A ready input only enables the loading of its
+channel's output and skid registers, so 4.2 ns covers the pin, the enable
+and the register setup.
+
+Read channel budget
+~~~~~~~~~~~~~~~~~~~
+
+u_ctile and u_dwin take a 128-bit beat as four 32-bit writes, so their data
+goes through landing buffers: three of four beats for u_ctile and one of two
+beats for u_dwin. A burst is issued only when a landing buffer is reserved
+for it. The channel then carries each beat in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read stream
+     - ID
+     - bursts per tile
+     - beats per tile
+   * - window strip
+     - 0
+     - 6 of 16
+     - 96
+   * - early fetch
+     - 1
+     - 2 of 16
+     - 32
+   * - current tile into u_ctile
+     - 2
+     - 8 of 4
+     - 32
+   * - decimated strip into u_dwin
+     - 3
+     - 3 of 2
+     - 6
+   * - total
+     -
+     -
+     - 166 of 256 cycles (65%)
+
+The write channel carries 66 beats a tile (32 clean, 32 output and 2
+decimated, in bursts of 16, 16, 16, 16 and 2, IDs 0, 0, 1, 1 and 2), 26% of
+its capacity. A write burst is issued only when all its beats are staged, so
+a burst once started never waits for the blend. The block sustains one tile
+every 256 cycles for a read latency of up to 48 cycles from AR to the first
+beat.

@@ -1,0 +1,16 @@
+// Clock gate: sky130 latch-based gate with a scan test enable
+module tnr_clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_4 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
