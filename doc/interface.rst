@@ -114,7 +114,10 @@ its response, the sequencer lowers ``seq_start``, and the block lowers
 ``seq_done``. A frame starts on the first cycle in which ``seq_start`` is
 seen high after it was seen low, so after a core reset the block waits for
 ``seq_start`` low before it accepts a start. The sequencer must lower
-``seq_start`` while ``core_rst_n`` is low. A rise of ``seq_start`` while a
+``seq_start`` while ``core_rst_n`` is low. The block samples ``seq_start``
+during the reset as well, so a sequencer that lowers it there may raise it
+again in the first cycle after the reset ends; one that holds it high
+through the reset gets no frame until it lowers and raises it. A rise of ``seq_start`` while a
 frame runs, or before ``seq_done`` has fallen, is not a request.
 
 At the start of a frame the core takes the committed register set (see

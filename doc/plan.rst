@@ -119,8 +119,13 @@ The refinement compares the current tile ``C`` with the prior clean frame
 ``P`` (its 12-bit clean pixels) at ``5 x REFINE_ROWS`` candidates
 ``(dx, dy) = (cx + a, cy + b)`` with ``a`` from -2 to 2 and ``b`` from
 ``-(REFINE_ROWS div 2)`` to ``REFINE_ROWS - 1 - (REFINE_ROWS div 2)``.
-``REFINE_ROWS`` is a parameter from 4 to 7; it is 5 in this design (25
-lanes), so ``b`` also runs from -2 to 2.
+``REFINE_ROWS`` is a parameter from 4 to 7. It is 5 in this design (25
+lanes), so ``b`` also runs from -2 to 2. The first synthesis gave 50,301
+cells with 5 rows and 48,680 with 4. Four rows would come nearer the
+planned size, but their window (``b`` from -2 to 1) is lopsided: a tile
+moved down by two rows has a coarse SAD that ties between 0 and 4, the tie
+goes to 0, and the refinement then cannot reach +2. Five rows cover two
+rows either side of every coarse vector, so the design keeps them.
 
 ``SAD(dx, dy) = sum over x, y of |C(x, y) - P(16 tx + x + dx, 16 ty + y + dy)|``
 
@@ -247,13 +252,23 @@ data, so the pipeline resumes where it stopped. The AXI engines, the landing
 buffers, the window write path and the drain keep working during a stall.
 The pipeline stalls while any of these holds:
 
-* at phase 255, the early fetch of tile ``b + 3``, the decimated strip
-  ``b + 4`` or the drain of tile ``b - 1`` is not complete;
+* at phase 255, the early fetch of tile ``b + 3`` or the decimated strip
+  ``b + 4`` is not complete, or, in the last period, a tile is not yet
+  drained or a write response is outstanding;
+* at phase 15, the output decimator set of tile ``b`` still holds the
+  decimated tile ``b - 2``, which the write engine has not yet taken;
 * at phase 240, window strip ``b + 3`` is not complete;
 * at phase ``32 k`` (k = 0 to 7), column pair ``k`` of tile ``b + 1`` is not
   yet in u_ctile;
 * at the start of a blend block, a staging region that the block writes has
   not been drained.
+
+The drain of tile ``b - 1`` takes the whole of period ``b`` and a few cycles
+of the next, because it starts once the first rows of the tile are complete.
+It is therefore not checked at the period boundary. The staging regions and
+the output decimator sets are checked where they are reused instead, so a
+long write stall holds the pipeline at the next blend that needs its
+space.
 
 Rows of tiles
 ~~~~~~~~~~~~~
@@ -268,7 +283,8 @@ tile numbers, the loader runs one strip ahead across the end of a tile row:
 at the last tile of a row it loads the first strip of the next row, and the
 row change needs no second strip in one period. Decimated strips follow the
 same rule with four slots (``k mod 4``), and decimated strip ``k`` is loaded
-in period ``k - 4``.
+in period ``k - 4``. Period -3 loads decimated strips 0 and 1, since strip 0
+has no period -4.
 
 Memories
 --------

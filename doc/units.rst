@@ -53,8 +53,10 @@ holds (``run`` low) in these cases, named by the phase at which the
 pipeline would otherwise continue:
 
 * leaving phase 255 of period b: ``early_done`` low (early fetch of tile b+3
-  not complete), ``dstrip_done`` low, or ``tiles_drained < b`` (drain of
-  tile b-1 not complete); for b = N also ``wr_idle`` low;
+  not complete) or ``dstrip_done`` low; for b = N also
+  ``tiles_drained < N`` or ``wr_idle`` low;
+* leaving phase 15 into 16: tile b valid and ``dclean_ready[h]`` high with
+  ``h = tile_num[0]`` of tile b (the set still holds tile b-2);
 * leaving phase 239: ``strip_done`` low (window strip b+3 not complete);
 * leaving phase ``32 k - 1`` into ``32 k`` (k = 0 to 7): the refinement
   tile b+1 is valid and ``ctile_full[8 h + k]`` is low, with ``h = (b+1) mod
@@ -178,10 +180,12 @@ it at ``dclean_release``.
 u_wr drains the tiles in order. For tile t it issues the bursts clean rows
 0-7, clean rows 8-15, output rows 0-7, output rows 8-15 (regions
 ``4 (t mod 2)`` + 0 to 3), each once its 16 beats are staged, then the
-decimated tile once ``dclean_ready`` is set. It reads the staging buffer
-through a two-beat output register, pulses ``region_release`` after the
-last read of a region and ``dclean_release`` after taking the decimated
-set, and counts finished tiles in ``tiles_drained``. ``wr_idle`` is high
+decimated tile. It copies a decimated set into a holding register of its
+own as soon as ``dclean_ready`` is set and the register is free, and pulses
+``dclean_release`` then, so the set is free again long before the blend of
+tile t+2 needs it. It reads the staging buffer through a two-beat output
+register, pulses ``region_release`` after the last read of a region, and
+counts finished tiles in ``tiles_drained``. ``wr_idle`` is high
 when every issued burst has had its response.
 
 Registers and crossings

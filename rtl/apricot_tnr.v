@@ -291,6 +291,7 @@ module apricot_tnr (
         .ctile_full    (ctile_full),
         .blend_wait    (blend_wait),
         .tiles_drained (tiles_drained),
+        .dclean_ready  (dclean_ready),
         .wr_idle       (wr_idle)
     );
 

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: budgets across boundaries and corners, area and pins against the
+floorplan, the clock and power plans, and the block's own hazards. Each
+finding below was shown with a failing case and changed the plan. The last
+column names the bench run (``+test=NAME``), assertion or layout run that
+covers it. A second review of the revised plan gave the findings R2-1 to
+R2-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - The read channel was budgeted in beats. u_ctile and u_dwin take a
+       beat as four 32-bit writes, so whole 16-beat bursts into one input
+       register need 280 cycles a tile (23.9 frames/s with no stall).
+     - Landing buffers, short bursts issued only into reserved space, and a
+       budget in channel cycles (166 of 256).
+     - ``workload``: ``FIGURE tile_cycles`` at most 256
+   * - DR-2
+     - high
+     - Registering every AXI input takes an AR twice, because the flops
+       have not yet seen ARREADY; on W a beat is written twice and WLAST
+       slips.
+     - Outputs from flops; a ready input only enables its channel's output
+       and skid registers; each channel's pins and flops placed as a group.
+     - ``backpressure``: every burst and beat counted once; port budgets in
+       sign-off timing
+   * - DR-3
+     - high
+     - Decimated strips at a column pitch of 98 tiles cross 4 KB
+       boundaries about 190 times a frame, and edge strips read outside the
+       frame.
+     - Column pitch of 128 decimated tiles, 4 KB aligned bases, only
+       in-frame tiles fetched, a defined outcome for error responses.
+     - bench assertions on every burst (4 KB, frame buffers); ``errors``
+   * - DR-4
+     - medium
+     - The blend cannot start at the tile boundary, so lockstep stages need
+       264 cycles a tile; with a plain skew the trailing u_ctile load had 36
+       cycles for its last row pair.
+     - Fixed stage offsets, buffers released by their last access, and the
+       blend walking the tile in the refinement's column order.
+     - ``workload`` tile cycles; image comparison in every run
+   * - DR-5
+     - medium
+     - The SRAMs limit address and mask pins to 0.04 ns, which no cell meets
+       at ss, so about 150 macro pins fail the slew check.
+     - Strong drivers at the pins, an SDC transition they can hold, and the
+       pins listed with that reason for sign-off.
+     - sign-off electrical check at every corner
+   * - DR-6
+     - medium
+     - With three lane rows a tile moved by 2, 6, 10 or 14 rows is never
+       matched, because coarse vectors step by four.
+     - ``REFINE_ROWS`` from 4 to 7.
+     - ``motion``: vertical motion of 2 and 6 rows
+   * - DR-7
+     - medium
+     - A ring reset that ends inside a passing frame takes a data byte as the
+       hop count, and a frame cut short puts the next block out of step.
+     - Frames are unbroken runs with an idle cycle between them; a node
+       leaving reset waits for an idle cycle and drops frames of the wrong
+       length.
+     - ``ring_reset``: release at each byte of a passing frame; ``ring``
+   * - DR-8
+     - medium
+     - The north macro row took 2,709 of 2,741 um, leaving no room for pins
+       and power rings, and did not fit at 12% less cell area.
+     - Bank cluster at the west, u_ostage at the north-east, u_ctile and
+       u_dwin south of the banks, pin sides 40 um from the core edge.
+     - floorplan check in CI; placed layout picture
+   * - DR-9
+     - low
+     - A coarse search that uses the whole period pushes the preload of the
+       next tile's first window into its refinement.
+     - Coarse vector due by phase 230.
+     - ``workload``; image comparison
+   * - DR-10
+     - low
+     - One decimator register set is overwritten by the next early fetch
+       while the coarse search still reads it, and the decimated clean tile
+       had no room in the staging buffer.
+     - Two input decimator sets; the decimated clean tile leaves through its
+       own registers.
+     - ``workload``: vectors and decimated output against the model
+   * - DR-11
+     - low
+     - At the end of a tile row the next row needs two strips in one period.
+     - Strip numbers follow tile numbers, so the loader runs one strip ahead
+       across the row end.
+     - ``workload`` with two tile rows or more
+   * - R2-1
+     - medium
+     - With one u_ctile landing buffer, throughput depends on read latency:
+       at 30 cycles a tile takes 368 cycles.
+     - Three landing buffers, each reserved when its burst is issued, and a
+       stated read latency of 48 cycles, at which the workload runs.
+     - ``workload`` at 48 cycles of latency
+   * - R2-2
+     - medium
+     - A read stall froze a write burst half sent; a memory that serves one
+       burst at a time then deadlocks.
+     - An AW is issued only when all its beats are staged, and the write
+       channel drains during a stall. The first late change makes bursts
+       eight beats long.
+     - ``backpressure``
+   * - R2-3
+     - medium
+     - A settings copy between two ring writes gives a frame mixed settings;
+       after a ring reset a frame copies reset values.
+     - Pending and committed sets with a ``COMMIT`` write; a start after a
+       ring reset waits for a commit.
+     - ``commit``, ``ring_reset``
+   * - R2-4
+     - medium
+     - After a core reset with ``seq_start`` high the block either hangs or
+       runs a frame nobody requested.
+     - The block starts only after it has seen ``seq_start`` low; the
+       sequencer lowers it during a core reset.
+     - ``core_reset``
+   * - R2-5
+     - medium
+     - The first frame has no prior frame, and zero memory looks like a good
+       match for dark tiles.
+     - ``NO_PRIOR`` setting: clean pixel equal to the current pixel, state 1.
+     - first frame of every run
+   * - R2-6
+     - low
+     - First-revision software writes the reserved bits as zero; on the
+       second revision that could remove all grain, and a 6-bit limit in
+       pixel steps cannot pass a grain of 100.
+     - Limit 0 (the reset value) means no clamp; the unit is 8 pixel steps.
+     - second late change (not built yet)

@@ -1,0 +1,549 @@
+// AXI4 write engine: drains the staged clean, output and decimated tiles
+//
+// An address sequencer walks the bursts of each tile in order and issues
+// an AW once its region holds enough staged beats, or once the decimated
+// set of the tile sits in a holding register, which takes each set as soon
+// as it is ready. A data sequencer follows the same order, reads the staging
+// buffer one word a cycle, and assembles four words into a beat for a
+// two-beat output register (output flop and skid) on W. A beat is started
+// only while at most one beat is held or in flight, so the register never
+// overflows and the ready inputs only enable its loads.
+module tnr_axi_wr (
+    input              clk,
+    input              rst_n,
+
+    output     [3:0]   m_axi_awid,
+    output     [31:0]  m_axi_awaddr,
+    output     [7:0]   m_axi_awlen,
+    output             m_axi_awvalid,
+    input              m_axi_awready,
+
+    output     [127:0] m_axi_wdata,
+    output             m_axi_wlast,
+    output             m_axi_wvalid,
+    input              m_axi_wready,
+
+    input      [3:0]   m_axi_bid,
+    input      [1:0]   m_axi_bresp,
+    input              m_axi_bvalid,
+    output             m_axi_bready,
+
+    input              frame_begin,
+    input      [7:0]   cfg_tiles_x,
+    input      [7:0]   cfg_tiles_y,
+    input      [19:0]  cfg_clean_base,
+    input      [19:0]  cfg_out_base,
+    input      [19:0]  cfg_dclean_base,
+
+    input      [39:0]  staged_beats,
+    output     [7:0]   region_release,
+    output             ostage_rd_en,
+    output     [8:0]   ostage_rd_addr,
+    input      [31:0]  ostage_rdata,
+
+    input      [1:0]   dclean_ready,
+    input      [383:0] dclean_pixels,
+    output     [1:0]   dclean_release,
+
+    output     [14:0]  tiles_drained,
+    output             wr_idle,
+    output             wr_err,
+    output     [3:0]   wr_err_id
+);
+
+    // Burst length and issue threshold in beats, a divisor of the 16 beats
+    // of a region.
+    localparam BURST_BEATS = 16;
+    localparam [7:0] BURST_LEN = BURST_BEATS - 1;
+    localparam [4:0] BEAT_COUNT = BURST_BEATS;
+    localparam [4:0] BURSTS_PER_REGION = 5'd16 / BEAT_COUNT;
+    localparam [2:0] STEP_DCLEAN = 3'd4;
+    localparam [1:0] AHEAD_LIMIT = 2'd3;
+
+    // address sequencer
+    reg  [14:0]  aw_tile;
+    reg  [6:0]   aw_tx;
+    reg  [6:0]   aw_ty;
+    reg  [2:0]   aw_step;
+    reg  [1:0]   aw_sub;
+    reg          aw_done;
+    reg  [1:0]   aw_ahead;
+
+    wire [2:0]   aw_region;
+    wire [4:0]   aw_staged;
+    wire [6:0]   aw_threshold;
+    wire         aw_cond;
+    wire         aw_issue;
+    wire         aw_last_tile;
+    wire         aw_staged_enough;
+    wire [19:0]  aw_frame_base;
+    wire [31:0]  aw_tile_addr;
+    wire [31:0]  aw_dclean_addr;
+    wire [22:0]  aw_tile_upper;
+    wire [7:0]   aw_sub_offset;
+    wire [3:0]   in_aw_id;
+    wire [31:0]  in_aw_addr;
+    wire [7:0]   in_aw_len;
+
+    // AW output and skid
+    reg          awvalid;
+    reg  [3:0]   aw_out_id;
+    reg  [31:0]  aw_out_addr;
+    reg  [7:0]   aw_out_len;
+    reg          aw_skid_valid;
+    reg  [3:0]   aw_skid_id;
+    reg  [31:0]  aw_skid_addr;
+    reg  [7:0]   aw_skid_len;
+
+    // data sequencer
+    reg          w_open;
+    reg          w_parity;
+    reg  [2:0]   w_step;
+    reg  [1:0]   w_sub;
+    reg  [5:0]   w_word;
+    reg  [1:0]   w_lane;
+    reg  [3:0]   w_beat;
+    reg          w_dbeat;
+    reg  [1:0]   inflight;
+
+    wire         w_dclean;
+    wire [2:0]   w_region;
+    wire         can_start;
+    wire         beat_start;
+    wire         word_issue;
+    wire         beat_end;
+    wire         burst_end;
+    wire         burst_open;
+    wire [1:0]   held;
+
+    // staging reads and beat assembly
+    reg          rd_en;
+    reg  [8:0]   rd_addr;
+    reg  [7:0]   release_pulse;
+    reg  [2:0]   tag_valid;
+    reg  [5:0]   tag0;
+    reg  [5:0]   tag1;
+    reg  [5:0]   tag2;
+    reg  [95:0]  assembly;
+
+    wire         push;
+    wire [127:0] push_data;
+    wire [127:0] dclean_beat;
+
+    // decimated set holding register
+    reg          hold_valid;
+    reg          hold_parity;
+    reg          take_parity;
+    reg  [191:0] hold_data;
+
+    wire         take;
+    wire         hold_done;
+
+    // W output and skid
+    reg          wvalid;
+    reg  [127:0] w_out_data;
+    reg          w_out_last;
+    reg          w_skid_valid;
+    reg  [127:0] w_skid_data;
+    reg          w_skid_last;
+
+    // tile completion
+    reg  [14:0]  drained;
+    reg  [1:0]   release_set;
+
+    // responses
+    reg          bready;
+    reg          bready_last;
+    reg          b_valid_q;
+    reg  [3:0]   b_id_q;
+    reg          b_error_q;
+    reg  [7:0]   outstanding;
+    reg          idle;
+    reg          err_pulse;
+    reg  [3:0]   err_id;
+
+    wire         b_taken;
+    wire         unused;
+    wire [7:0]   outstanding_next;
+    wire         idle_next;
+
+    integer n;
+
+    // only bit 1 of a response tells an error
+    assign unused = m_axi_bresp[0];
+
+    // address sequencer conditions
+    assign aw_region = {aw_tile[0], aw_step[1:0]};
+    assign aw_staged = staged_beats[5*aw_region +: 5];
+    assign aw_threshold = ({5'd0, aw_sub} + 7'd1) * BURST_BEATS;
+    assign aw_staged_enough = ({2'b00, aw_staged} >= aw_threshold);
+    assign aw_cond = (aw_step == STEP_DCLEAN) ? (hold_valid & (hold_parity == aw_tile[0])) : aw_staged_enough;
+    assign aw_issue = ~aw_done & aw_cond & ~aw_skid_valid & (aw_ahead != AHEAD_LIMIT);
+    assign aw_last_tile = ({1'b0, aw_tx} == cfg_tiles_x - 8'd1) & ({1'b0, aw_ty} == cfg_tiles_y - 8'd1);
+
+    // burst fields
+    assign aw_frame_base = aw_step[1] ? cfg_out_base : cfg_clean_base;
+    assign aw_tile_upper = {aw_frame_base, 3'b000} + {8'd0, aw_tile};
+    assign aw_sub_offset = aw_sub * (BURST_BEATS * 16);
+    assign in_aw_id = (aw_step == STEP_DCLEAN) ? 4'd2 : {3'b000, aw_step[1]};
+    assign in_aw_len = (aw_step == STEP_DCLEAN) ? 8'd1 : BURST_LEN;
+    assign aw_tile_addr = {aw_tile_upper, aw_step[0], aw_sub_offset};
+    assign aw_dclean_addr = {cfg_dclean_base + {13'd0, aw_tx}, aw_ty, 5'd0};
+    assign in_aw_addr = (aw_step == STEP_DCLEAN) ? aw_dclean_addr : aw_tile_addr;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aw_tile <= 15'd0;
+            aw_tx <= 7'd0;
+            aw_ty <= 7'd0;
+            aw_step <= 3'd0;
+            aw_sub <= 2'd0;
+            aw_done <= 1'b0;
+        end else if (frame_begin) begin
+            aw_tile <= 15'd0;
+            aw_tx <= 7'd0;
+            aw_ty <= 7'd0;
+            aw_step <= 3'd0;
+            aw_sub <= 2'd0;
+            aw_done <= 1'b0;
+        end else if (aw_issue) begin
+            if (aw_step == STEP_DCLEAN) begin
+                aw_step <= 3'd0;
+                aw_tile <= aw_tile + 15'd1;
+                aw_done <= aw_last_tile;
+                if ({1'b0, aw_tx} == cfg_tiles_x - 8'd1) begin
+                    aw_tx <= 7'd0;
+                    aw_ty <= aw_ty + 7'd1;
+                end else begin
+                    aw_tx <= aw_tx + 7'd1;
+                end
+            end else if ({3'd0, aw_sub} == BURSTS_PER_REGION - 5'd1) begin
+                aw_sub <= 2'd0;
+                aw_step <= aw_step + 3'd1;
+            end else begin
+                aw_sub <= aw_sub + 2'd1;
+            end
+        end
+    end
+
+    // bursts issued on AW and not yet opened on W
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aw_ahead <= 2'd0;
+        end else if (frame_begin) begin
+            aw_ahead <= 2'd0;
+        end else if (aw_issue && !burst_open) begin
+            aw_ahead <= aw_ahead + 2'd1;
+        end else if (burst_open && !aw_issue) begin
+            aw_ahead <= aw_ahead - 2'd1;
+        end
+    end
+
+    // AW output and skid registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            awvalid <= 1'b0;
+            aw_skid_valid <= 1'b0;
+        end else begin
+            if (!awvalid || m_axi_awready) begin
+                awvalid <= aw_skid_valid | aw_issue;
+            end
+            if (aw_skid_valid) begin
+                if (!awvalid || m_axi_awready) begin
+                    aw_skid_valid <= 1'b0;
+                end
+            end else if (aw_issue && awvalid && !m_axi_awready) begin
+                aw_skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!awvalid || m_axi_awready) begin
+            if (aw_skid_valid) begin
+                aw_out_id <= aw_skid_id;
+                aw_out_addr <= aw_skid_addr;
+                aw_out_len <= aw_skid_len;
+            end else begin
+                aw_out_id <= in_aw_id;
+                aw_out_addr <= in_aw_addr;
+                aw_out_len <= in_aw_len;
+            end
+        end
+        if (!aw_skid_valid && awvalid && !m_axi_awready) begin
+            aw_skid_id <= in_aw_id;
+            aw_skid_addr <= in_aw_addr;
+            aw_skid_len <= in_aw_len;
+        end
+    end
+
+    assign m_axi_awvalid = awvalid;
+    assign m_axi_awid = aw_out_id;
+    assign m_axi_awaddr = aw_out_addr;
+    assign m_axi_awlen = aw_out_len;
+
+    // data sequencer
+    assign w_dclean = (w_step == STEP_DCLEAN);
+    assign w_region = {w_parity, w_step[1:0]};
+    assign held = {1'b0, wvalid} + {1'b0, w_skid_valid};
+    assign can_start = (inflight + held) <= 2'd1;
+    assign beat_start = (w_lane == 2'd0) & can_start & (w_open | (aw_ahead != 2'd0));
+    assign burst_open = beat_start & ~w_open;
+    assign word_issue = (w_lane != 2'd0) | (beat_start & ~w_dclean);
+    assign beat_end = w_dclean ? beat_start : (w_lane == 2'd3);
+    assign burst_end = beat_end & (w_dclean ? w_dbeat : ({1'b0, w_beat} == BEAT_COUNT - 5'd1));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w_open <= 1'b0;
+            w_parity <= 1'b0;
+            w_step <= 3'd0;
+            w_sub <= 2'd0;
+            w_word <= 6'd0;
+            w_lane <= 2'd0;
+            w_beat <= 4'd0;
+            w_dbeat <= 1'b0;
+        end else if (frame_begin) begin
+            w_open <= 1'b0;
+            w_parity <= 1'b0;
+            w_step <= 3'd0;
+            w_sub <= 2'd0;
+            w_word <= 6'd0;
+            w_lane <= 2'd0;
+            w_beat <= 4'd0;
+            w_dbeat <= 1'b0;
+        end else begin
+            if (word_issue) begin
+                w_word <= w_word + 6'd1;
+                w_lane <= w_lane + 2'd1;
+            end
+            if (burst_end) begin
+                w_open <= 1'b0;
+                w_beat <= 4'd0;
+                w_dbeat <= 1'b0;
+                if (w_dclean) begin
+                    w_step <= 3'd0;
+                    w_parity <= ~w_parity;
+                end else if ({3'd0, w_sub} == BURSTS_PER_REGION - 5'd1) begin
+                    w_sub <= 2'd0;
+                    w_step <= w_step + 3'd1;
+                end else begin
+                    w_sub <= w_sub + 2'd1;
+                end
+            end else begin
+                if (burst_open) begin
+                    w_open <= 1'b1;
+                end
+                if (beat_end) begin
+                    w_beat <= w_beat + 4'd1;
+                    w_dbeat <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // beats started and not yet pushed
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            inflight <= 2'd0;
+        end else if (beat_start && !push) begin
+            inflight <= inflight + 2'd1;
+        end else if (push && !beat_start) begin
+            inflight <= inflight - 2'd1;
+        end
+    end
+
+    // staging reads, region release after the last word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_en <= 1'b0;
+            release_pulse <= 8'd0;
+        end else begin
+            rd_en <= word_issue;
+            for (n = 0; n < 8; n = n + 1) begin
+                release_pulse[n] <= word_issue & (w_word == 6'd63) & (w_region == n[2:0]);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (word_issue) begin
+            rd_addr <= {w_region, w_word};
+        end
+    end
+
+    assign ostage_rd_en = rd_en;
+    assign ostage_rd_addr = rd_addr;
+    assign region_release = release_pulse;
+
+    // Tags follow each word through the two read cycles. The fields are
+    // lane, push, last, decimated, decimated beat.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= 3'd0;
+        end else begin
+            tag_valid <= {tag_valid[1:0], word_issue | (beat_start & w_dclean)};
+        end
+    end
+
+    always @(posedge clk) begin
+        tag0 <= {w_dbeat, w_dclean, burst_end, beat_end, w_lane};
+        tag1 <= tag0;
+        tag2 <= tag1;
+    end
+
+    always @(posedge clk) begin
+        if (tag_valid[2] && !tag2[4]) begin
+            if (tag2[1:0] == 2'd0) begin
+                assembly[31:0] <= ostage_rdata;
+            end
+            if (tag2[1:0] == 2'd1) begin
+                assembly[63:32] <= ostage_rdata;
+            end
+            if (tag2[1:0] == 2'd2) begin
+                assembly[95:64] <= ostage_rdata;
+            end
+        end
+    end
+
+    // Sets are taken in tile order. The holding register holds tile t-1
+    // or tile t when the address sequencer asks for tile t, so the set
+    // parity tells them apart.
+    assign take = ~hold_valid & dclean_ready[take_parity];
+    assign hold_done = push & tag2[4] & tag2[3];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+            hold_parity <= 1'b0;
+            take_parity <= 1'b0;
+            release_set <= 2'b00;
+        end else if (frame_begin) begin
+            hold_valid <= 1'b0;
+            hold_parity <= 1'b0;
+            take_parity <= 1'b0;
+            release_set <= 2'b00;
+        end else begin
+            release_set[0] <= take & ~take_parity;
+            release_set[1] <= take & take_parity;
+            if (take) begin
+                hold_valid <= 1'b1;
+                hold_parity <= take_parity;
+                take_parity <= ~take_parity;
+            end else if (hold_done) begin
+                hold_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            hold_data <= take_parity ? dclean_pixels[383:192] : dclean_pixels[191:0];
+        end
+    end
+
+    assign dclean_release = release_set;
+
+    // decimated beat: two rows of four pixels, 16-bit slots
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_dclean
+            assign dclean_beat[16*g +: 16] = {4'd0, hold_data[96*tag2[5] + 12*g +: 12]};
+        end
+    endgenerate
+
+    assign push = tag_valid[2] & tag2[2];
+    assign push_data = tag2[4] ? dclean_beat : {ostage_rdata, assembly};
+
+    // W output and skid registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wvalid <= 1'b0;
+            w_skid_valid <= 1'b0;
+        end else begin
+            if (!wvalid || m_axi_wready) begin
+                wvalid <= w_skid_valid | push;
+            end
+            if (w_skid_valid) begin
+                if (!wvalid || m_axi_wready) begin
+                    w_skid_valid <= 1'b0;
+                end
+            end else if (push && wvalid && !m_axi_wready) begin
+                w_skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!wvalid || m_axi_wready) begin
+            if (w_skid_valid) begin
+                w_out_data <= w_skid_data;
+                w_out_last <= w_skid_last;
+            end else begin
+                w_out_data <= push_data;
+                w_out_last <= tag2[3];
+            end
+        end
+        if (!w_skid_valid && wvalid && !m_axi_wready) begin
+            w_skid_data <= push_data;
+            w_skid_last <= tag2[3];
+        end
+    end
+
+    assign m_axi_wvalid = wvalid;
+    assign m_axi_wdata = w_out_data;
+    assign m_axi_wlast = w_out_last;
+
+    // tile completion at the push of the last decimated beat
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drained <= 15'd0;
+        end else if (frame_begin) begin
+            drained <= 15'd0;
+        end else if (hold_done) begin
+            drained <= drained + 15'd1;
+        end
+    end
+
+    assign tiles_drained = drained;
+
+    // write responses
+    assign b_taken = b_valid_q & bready_last;
+    assign outstanding_next = outstanding + {7'd0, aw_issue} - {7'd0, b_taken};
+
+    // Idle is decoded from the registered count, so aw_issue only selects
+    // at the end of the path.
+    assign idle_next = ~aw_issue & ((outstanding == 8'd0) | ((outstanding == 8'd1) & b_taken));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bready <= 1'b0;
+            bready_last <= 1'b0;
+            b_valid_q <= 1'b0;
+            outstanding <= 8'd0;
+            idle <= 1'b1;
+            err_pulse <= 1'b0;
+        end else begin
+            bready <= 1'b1;
+            bready_last <= bready;
+            b_valid_q <= m_axi_bvalid;
+            outstanding <= outstanding_next;
+            idle <= idle_next;
+            err_pulse <= b_taken & b_error_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        b_id_q <= m_axi_bid;
+        b_error_q <= m_axi_bresp[1];
+        if (b_taken) begin
+            err_id <= b_id_q;
+        end
+    end
+
+    assign m_axi_bready = bready;
+    assign wr_idle = idle;
+    assign wr_err = err_pulse;
+    assign wr_err_id = err_id;
+
+endmodule

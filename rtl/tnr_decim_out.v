@@ -1,0 +1,92 @@
+// Output decimator: 4x4 block sums of the clean tile, two sets
+//
+// Every clean pixel is added into the sum of its 4x4 block in set
+// out_half with one shared adder. Each sum starts at 8, so bits 15:4 are
+// the rounded mean without a further adder. A set is ready after pixel
+// (15, 15), the last of a tile, and returns to the start value at its
+// release.
+module tnr_decim_out (
+    input              clk,
+    input              rst_n,
+    input              frame_begin,
+
+    input              out_valid,
+    input      [3:0]   out_x,
+    input      [3:0]   out_y,
+    input              out_half,
+    input      [11:0]  out_q,
+
+    output     [1:0]   dclean_ready,
+    output     [383:0] dclean_pixels,
+    input      [1:0]   dclean_release
+);
+
+    reg  [511:0] sums;
+    reg  [1:0]   ready;
+
+    wire [4:0]   index;
+    wire [15:0]  current;
+    wire [15:0]  updated;
+    wire         last;
+
+    integer n;
+
+    assign index = {out_half, out_y[3:2], out_x[3:2]};
+    assign current = sums[16*index +: 16];
+    assign updated = current + {4'd0, out_q};
+
+    assign last = out_valid & (out_x == 4'd15) & (out_y == 4'd15);
+
+    // block sums
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (n = 0; n < 32; n = n + 1) begin
+                sums[16*n +: 16] <= 16'd8;
+            end
+        end else if (frame_begin) begin
+            for (n = 0; n < 32; n = n + 1) begin
+                sums[16*n +: 16] <= 16'd8;
+            end
+        end else begin
+            if (out_valid) begin
+                sums[16*index +: 16] <= updated;
+            end
+            for (n = 0; n < 32; n = n + 1) begin
+                if (dclean_release[n / 16]) begin
+                    sums[16*n +: 16] <= 16'd8;
+                end
+            end
+        end
+    end
+
+    // ready flags
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready <= 2'b00;
+        end else if (frame_begin) begin
+            ready <= 2'b00;
+        end else begin
+            if (dclean_release[0]) begin
+                ready[0] <= 1'b0;
+            end else if (last && !out_half) begin
+                ready[0] <= 1'b1;
+            end
+            if (dclean_release[1]) begin
+                ready[1] <= 1'b0;
+            end else if (last && out_half) begin
+                ready[1] <= 1'b1;
+            end
+        end
+    end
+
+    assign dclean_ready = ready;
+
+    // rounded means
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : g_mean
+            assign dclean_pixels[12*g +: 12] = sums[16*g + 4 +: 12];
+        end
+    endgenerate
+
+endmodule
