@@ -162,8 +162,9 @@ four cycles of its transfer.
 Writes carry three streams. For each tile, in tile order, the block writes
 the clean records, the output pixels and the decimated clean tile. An AW is
 issued only when all beats of its burst are staged, and W beats follow AW
-order with no gap caused by the block other than ``wvalid`` low while the
-two-beat output register refills.
+order. ``wvalid`` is low only while the staging buffer has no staged beat
+for the next burst, because the block reads one 32-bit word a cycle and a
+beat takes four.
 
 .. list-table:: Write bursts, for tile t = (tx, ty)
    :header-rows: 1

@@ -183,8 +183,10 @@ u_wr drains the tiles in order. For tile t it issues the bursts clean rows
 decimated tile. It copies a decimated set into a holding register of its
 own as soon as ``dclean_ready`` is set and the register is free, and pulses
 ``dclean_release`` then, so the set is free again long before the blend of
-tile t+2 needs it. It reads the staging buffer through a two-beat output
-register, pulses ``region_release`` after the last read of a region, and
+tile t+2 needs it. It reads the staging buffer one word a cycle, back to
+back across regions and tiles, into a W path of four places (output flop,
+skid and a two-entry queue), so that the decimated beats never pause the
+reads. It pulses ``region_release`` after the last read of a region, and
 counts finished tiles in ``tiles_drained``. ``wr_idle`` is high
 when every issued burst has had its response.
 

@@ -3,11 +3,16 @@
 // An address sequencer walks the bursts of each tile in order and issues
 // an AW once its region holds enough staged beats, or once the decimated
 // set of the tile sits in a holding register, which takes each set as soon
-// as it is ready. A data sequencer follows the same order, reads the staging
-// buffer one word a cycle, and assembles four words into a beat for a
-// two-beat output register (output flop and skid) on W. A beat is started
-// only while at most one beat is held or in flight, so the register never
-// overflows and the ready inputs only enable its loads.
+// as it is ready. A data sequencer follows the same order and reads the
+// staging buffer one word a cycle, with no gap between bursts, regions or
+// tiles. Four words make a beat. The two decimated beats come from the
+// holding register and are pushed in the free push slots after the last
+// beat of the tile, while the reads of the next tile go on.
+//
+// Beats go onto W through a two-entry queue, an output flop and a skid. A
+// beat is started only while the beats in flight and held fit in those
+// four places, so nothing overflows and the ready inputs only enable the
+// output and skid loads.
 module tnr_axi_wr (
     input              clk,
     input              rst_n,
@@ -59,6 +64,7 @@ module tnr_axi_wr (
     localparam [4:0] BURSTS_PER_REGION = 5'd16 / BEAT_COUNT;
     localparam [2:0] STEP_DCLEAN = 3'd4;
     localparam [1:0] AHEAD_LIMIT = 2'd3;
+    localparam [2:0] W_PLACES = 3'd4;
 
     // address sequencer
     reg  [14:0]  aw_tile;
@@ -103,31 +109,39 @@ module tnr_axi_wr (
     reg  [5:0]   w_word;
     reg  [1:0]   w_lane;
     reg  [3:0]   w_beat;
-    reg          w_dbeat;
-    reg  [1:0]   inflight;
+    reg  [2:0]   inflight;
 
     wire         w_dclean;
     wire [2:0]   w_region;
+    wire [2:0]   held;
+    wire [2:0]   used;
     wire         can_start;
+    wire         can_open_dclean;
     wire         beat_start;
     wire         word_issue;
     wire         beat_end;
     wire         burst_end;
+    wire         region_end;
+    wire         tile_end;
+    wire         dclean_open;
     wire         burst_open;
-    wire [1:0]   held;
 
     // staging reads and beat assembly
     reg          rd_en;
     reg  [8:0]   rd_addr;
     reg  [7:0]   release_pulse;
     reg  [2:0]   tag_valid;
-    reg  [5:0]   tag0;
-    reg  [5:0]   tag1;
-    reg  [5:0]   tag2;
+    reg  [3:0]   tag0;
+    reg  [3:0]   tag1;
+    reg  [3:0]   tag2;
     reg  [95:0]  assembly;
+    reg  [4:0]   dclean_delay;
 
+    wire         data_push;
+    wire         dclean_push;
     wire         push;
     wire [127:0] push_data;
+    wire         push_last;
     wire [127:0] dclean_beat;
 
     // decimated set holding register
@@ -138,6 +152,23 @@ module tnr_axi_wr (
 
     wire         take;
     wire         hold_done;
+
+    // W queue
+    reg  [1:0]   queue_count;
+    reg          queue_write_slot;
+    reg          queue_read_slot;
+    reg  [127:0] queue_data0;
+    reg  [127:0] queue_data1;
+    reg          queue_last0;
+    reg          queue_last1;
+
+    wire         queue_write;
+    wire         queue_read;
+    wire [127:0] queue_head_data;
+    wire         queue_head_last;
+    wire         feed;
+    wire [127:0] feed_data;
+    wire         feed_last;
 
     // W output and skid
     reg          wvalid;
@@ -282,16 +313,26 @@ module tnr_axi_wr (
     assign m_axi_awaddr = aw_out_addr;
     assign m_axi_awlen = aw_out_len;
 
-    // data sequencer
+    // data sequencer conditions
     assign w_dclean = (w_step == STEP_DCLEAN);
     assign w_region = {w_parity, w_step[1:0]};
-    assign held = {1'b0, wvalid} + {1'b0, w_skid_valid};
-    assign can_start = (inflight + held) <= 2'd1;
-    assign beat_start = (w_lane == 2'd0) & can_start & (w_open | (aw_ahead != 2'd0));
-    assign burst_open = beat_start & ~w_open;
-    assign word_issue = (w_lane != 2'd0) | (beat_start & ~w_dclean);
-    assign beat_end = w_dclean ? beat_start : (w_lane == 2'd3);
-    assign burst_end = beat_end & (w_dclean ? w_dbeat : ({1'b0, w_beat} == BEAT_COUNT - 5'd1));
+    assign held = {1'b0, queue_count} + {2'b00, wvalid} + {2'b00, w_skid_valid};
+    assign used = inflight + held;
+    assign can_start = (used < W_PLACES);
+    assign can_open_dclean = (used < W_PLACES - 3'd1);
+    assign beat_start = ~w_dclean & (w_lane == 2'd0) & can_start & (w_open | (aw_ahead != 2'd0));
+    assign word_issue = (w_lane != 2'd0) | beat_start;
+    assign beat_end = (w_lane == 2'd3);
+    assign burst_end = beat_end & ({1'b0, w_beat} == BEAT_COUNT - 5'd1);
+    assign region_end = burst_end & ({3'd0, w_sub} == BURSTS_PER_REGION - 5'd1);
+    assign tile_end = region_end & (w_step == 3'd3);
+
+    // The decimated burst opens with the last read of the tile when its AW
+    // is out and there is room for both beats, so the next tile reads on
+    // without a gap. Otherwise the sequencer waits for both in the
+    // decimated step.
+    assign dclean_open = (tile_end | w_dclean) & (aw_ahead != 2'd0) & can_open_dclean;
+    assign burst_open = (beat_start & ~w_open) | dclean_open;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -302,7 +343,6 @@ module tnr_axi_wr (
             w_word <= 6'd0;
             w_lane <= 2'd0;
             w_beat <= 4'd0;
-            w_dbeat <= 1'b0;
         end else if (frame_begin) begin
             w_open <= 1'b0;
             w_parity <= 1'b0;
@@ -311,45 +351,40 @@ module tnr_axi_wr (
             w_word <= 6'd0;
             w_lane <= 2'd0;
             w_beat <= 4'd0;
-            w_dbeat <= 1'b0;
         end else begin
             if (word_issue) begin
                 w_word <= w_word + 6'd1;
                 w_lane <= w_lane + 2'd1;
             end
+
             if (burst_end) begin
                 w_open <= 1'b0;
                 w_beat <= 4'd0;
-                w_dbeat <= 1'b0;
-                if (w_dclean) begin
-                    w_step <= 3'd0;
-                    w_parity <= ~w_parity;
-                end else if ({3'd0, w_sub} == BURSTS_PER_REGION - 5'd1) begin
-                    w_sub <= 2'd0;
-                    w_step <= w_step + 3'd1;
-                end else begin
-                    w_sub <= w_sub + 2'd1;
-                end
-            end else begin
-                if (burst_open) begin
-                    w_open <= 1'b1;
-                end
-                if (beat_end) begin
-                    w_beat <= w_beat + 4'd1;
-                    w_dbeat <= 1'b1;
-                end
+            end else if (beat_end) begin
+                w_beat <= w_beat + 4'd1;
+            end else if (beat_start) begin
+                w_open <= 1'b1;
+            end
+
+            if (dclean_open) begin
+                w_step <= 3'd0;
+                w_sub <= 2'd0;
+                w_parity <= ~w_parity;
+            end else if (region_end) begin
+                w_sub <= 2'd0;
+                w_step <= w_step + 3'd1;
+            end else if (burst_end) begin
+                w_sub <= w_sub + 2'd1;
             end
         end
     end
 
-    // beats started and not yet pushed
+    // beats started and not yet pushed, two for a decimated burst
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            inflight <= 2'd0;
-        end else if (beat_start && !push) begin
-            inflight <= inflight + 2'd1;
-        end else if (push && !beat_start) begin
-            inflight <= inflight - 2'd1;
+            inflight <= 3'd0;
+        end else begin
+            inflight <= inflight + {2'b00, beat_start} + {1'b0, dclean_open, 1'b0} - {2'b00, push};
         end
     end
 
@@ -377,23 +412,23 @@ module tnr_axi_wr (
     assign region_release = release_pulse;
 
     // Tags follow each word through the two read cycles. The fields are
-    // lane, push, last, decimated, decimated beat.
+    // lane, push, last.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_valid <= 3'd0;
         end else begin
-            tag_valid <= {tag_valid[1:0], word_issue | (beat_start & w_dclean)};
+            tag_valid <= {tag_valid[1:0], word_issue};
         end
     end
 
     always @(posedge clk) begin
-        tag0 <= {w_dbeat, w_dclean, burst_end, beat_end, w_lane};
+        tag0 <= {burst_end, beat_end, w_lane};
         tag1 <= tag0;
         tag2 <= tag1;
     end
 
     always @(posedge clk) begin
-        if (tag_valid[2] && !tag2[4]) begin
+        if (tag_valid[2]) begin
             if (tag2[1:0] == 2'd0) begin
                 assembly[31:0] <= ostage_rdata;
             end
@@ -410,7 +445,7 @@ module tnr_axi_wr (
     // or tile t when the address sequencer asks for tile t, so the set
     // parity tells them apart.
     assign take = ~hold_valid & dclean_ready[take_parity];
-    assign hold_done = push & tag2[4] & tag2[3];
+    assign hold_done = dclean_delay[4];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -444,16 +479,66 @@ module tnr_axi_wr (
 
     assign dclean_release = release_set;
 
+    // Push the decimated beats four and five cycles after the open. The
+    // last staged beat of the tile is pushed three cycles after its read
+    // and the first of the next tile seven, so the slots are always free.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dclean_delay <= 5'd0;
+        end else begin
+            dclean_delay <= {dclean_delay[3:0], dclean_open};
+        end
+    end
+
     // decimated beat: two rows of four pixels, 16-bit slots
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_dclean
-            assign dclean_beat[16*g +: 16] = {4'd0, hold_data[96*tag2[5] + 12*g +: 12]};
+            assign dclean_beat[16*g +: 16] = {4'd0, hold_data[96*dclean_delay[4] + 12*g +: 12]};
         end
     endgenerate
 
-    assign push = tag_valid[2] & tag2[2];
-    assign push_data = tag2[4] ? dclean_beat : {ostage_rdata, assembly};
+    assign data_push = tag_valid[2] & tag2[2];
+    assign dclean_push = dclean_delay[3] | dclean_delay[4];
+    assign push = data_push | dclean_push;
+    assign push_data = dclean_push ? dclean_beat : {ostage_rdata, assembly};
+    assign push_last = dclean_push ? dclean_delay[4] : tag2[3];
+
+    // W queue, passed by while it is empty and the skid is free
+    assign feed = ~w_skid_valid & (push | (queue_count != 2'd0));
+    assign queue_read = ~w_skid_valid & (queue_count != 2'd0);
+    assign queue_write = push & (w_skid_valid | (queue_count != 2'd0));
+    assign queue_head_data = queue_read_slot ? queue_data1 : queue_data0;
+    assign queue_head_last = queue_read_slot ? queue_last1 : queue_last0;
+    assign feed_data = (queue_count != 2'd0) ? queue_head_data : push_data;
+    assign feed_last = (queue_count != 2'd0) ? queue_head_last : push_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 2'd0;
+            queue_write_slot <= 1'b0;
+            queue_read_slot <= 1'b0;
+        end else begin
+            queue_count <= queue_count + {1'b0, queue_write} - {1'b0, queue_read};
+            if (queue_write) begin
+                queue_write_slot <= ~queue_write_slot;
+            end
+            if (queue_read) begin
+                queue_read_slot <= ~queue_read_slot;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (queue_write && !queue_write_slot) begin
+            queue_data0 <= push_data;
+            queue_last0 <= push_last;
+        end
+        if (queue_write && queue_write_slot) begin
+            queue_data1 <= push_data;
+            queue_last1 <= push_last;
+        end
+    end
 
     // W output and skid registers
     always @(posedge clk or negedge rst_n) begin
@@ -462,13 +547,13 @@ module tnr_axi_wr (
             w_skid_valid <= 1'b0;
         end else begin
             if (!wvalid || m_axi_wready) begin
-                wvalid <= w_skid_valid | push;
+                wvalid <= w_skid_valid | feed;
             end
             if (w_skid_valid) begin
                 if (!wvalid || m_axi_wready) begin
                     w_skid_valid <= 1'b0;
                 end
-            end else if (push && wvalid && !m_axi_wready) begin
+            end else if (feed && wvalid && !m_axi_wready) begin
                 w_skid_valid <= 1'b1;
             end
         end
@@ -480,13 +565,13 @@ module tnr_axi_wr (
                 w_out_data <= w_skid_data;
                 w_out_last <= w_skid_last;
             end else begin
-                w_out_data <= push_data;
-                w_out_last <= tag2[3];
+                w_out_data <= feed_data;
+                w_out_last <= feed_last;
             end
         end
         if (!w_skid_valid && wvalid && !m_axi_wready) begin
-            w_skid_data <= push_data;
-            w_skid_last <= tag2[3];
+            w_skid_data <= feed_data;
+            w_skid_last <= feed_last;
         end
     end
 
