@@ -1,0 +1,73 @@
+# Layout settings of apricot_tnr, by stage
+
+# run
+set design apricot_tnr
+set threads 8
+set seed 1
+
+# corners
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+
+# floorplan
+# The core is sized from the placed area of the full RTL, which filled the
+# plan's 673 rows of 5969 sites to 52.5%. flow/README.rst derives it.
+set site unithd
+set site_width 0.46
+set row_height 2.72
+set core_rows 730
+set core_sites 6475
+set core_margin 10.0
+set utilization_target 45.0
+set utilization_tolerance 2.0
+set aspect_ratio 1.5
+
+# macros
+set macro_spacing 60.0
+set macro_edge_margin 40.0
+set macro_halo 12.0
+# At 300 um the channel between the bank rows carried 1188 tracks across,
+# where 1428 to 1545 nets had to pass in two of four global routes.
+set bank_channel 330.0
+# The AXI read pins and the upper banks' port 0 share the strip north of
+# the banks, which at 40 um overflowed global routing by 41%.
+set bank_north_margin 150.0
+# The upper banks' port-0 read data crosses from the north strip to the
+# refinement channel between the two bank columns, which at 60 um
+# overflowed global routing.
+set bank_column_gap 120.0
+set bank_orientations {u_bank0 MX u_bank1 MX u_bank2 R0 u_bank3 R0}
+set other_orientations {u_ostage R0 u_ctile R0 u_dwin R0}
+
+# routing
+set min_routing_layer met1
+set max_routing_layer met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met5_pitch 27.2
+set macro_ring_width 2.0
+set macro_ring_spacing 1.6
+set macro_ring_offset 2.0
+
+# placement
+set place_density 0.55
+set tap_distance 14.0
+
+# repair
+set setup_margin 0.0
+set hold_margin 0.10
+set slew_margin 10
+set cap_margin 10
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.15
+
+# routing stage
+set layer_adjustment 0.2

@@ -1,0 +1,84 @@
+# Libraries, design and constraints for every layout stage
+
+source [file dirname [info script]]/settings.tcl
+
+set build_dir $::env(BUILD_DIR)
+set pdk $::env(PDK_ROOT)/sky130A
+set cell_dir $pdk/libs.ref/sky130_fd_sc_hd
+set sram_dir $pdk/libs.ref/sky130_sram_macros
+set sram_names {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set_thread_count $threads
+
+# SRAM timing views
+# The macros' Liberty limits address and mask pins to 0.04 ns, which no
+# cell meets at the slow corner and which stops repair_design there. The
+# flow reads a copy with the limit that the SDC names instead.
+set sdc_file constraints/func.sdc
+if {[info exists ::env(SDC_FILE)]} { set sdc_file $::env(SDC_FILE) }
+set sdc_channel [open $sdc_file]
+regexp {set sram_input_slew ([0-9.]+)} [read $sdc_channel] -> sram_input_slew
+close $sdc_channel
+set kit_dir $build_dir/kit
+file mkdir $kit_dir
+foreach name $sram_names {
+    set in [open $sram_dir/lib/${name}_TT_1p8V_25C.lib]
+    set out [open $kit_dir/${name}_TT_1p8V_25C.lib w]
+    while {[gets $in line] >= 0} {
+        regsub {^(\s*max_transition\s*:\s*)0\.04\s*;} $line "\\1$sram_input_slew ;" line
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
+# corners
+define_corners $slow_corner $fast_corner
+foreach corner [list $slow_corner $fast_corner] {
+    read_liberty -corner $corner $cell_dir/lib/sky130_fd_sc_hd__$corner.lib
+    foreach name $sram_names {
+        read_liberty -corner $corner $kit_dir/${name}_TT_1p8V_25C.lib
+    }
+}
+
+# design
+if {[info exists start_db]} {
+    read_db $build_dir/$start_db
+} else {
+    read_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+    read_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+    foreach name $sram_names {
+        read_lef $sram_dir/lef/$name.lef
+    }
+    read_verilog $build_dir/synth/synth.v
+    link_design $design
+}
+
+# constraints
+read_sdc $sdc_file
+
+# parasitics
+# Estimates follow the kit's slow extraction rules, which set the setup
+# paths. Hold at the fast corner is then read on slower wires, so repair
+# keeps a hold margin.
+set_extraction_rules_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+if {[info exists start_db]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+}
+
+# cells
+set_dont_use [list \
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* \
+    sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdfbb* sky130_fd_sc_hd__sdfxbp* \
+    sky130_fd_sc_hd__sdfrbp* sky130_fd_sc_hd__sdfsbp* \
+    sky130_fd_sc_hd__edf* sky130_fd_sc_hd__df* \
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp*]
+
+# A conb_1 tie cell that abuts some cells breaks the npc.2 rule, so it
+# keeps a site free on each side in every legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc write_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
