@@ -310,8 +310,7 @@ is held inactive.
        (2c, yy) and (2c+1, yy) of a strip (bits 15:0 the even pixel); bank
        ``(c + yy) mod 4``, address ``96 slot + 2 yy + (c >> 2)``, with
        ``yy`` from 0 to 47 the row in the strip and ``c`` from 0 to 7
-     - AXI beat writes (one word in each bank), blend reads, turn reads,
-       preload reads
+     - AXI beat writes (one word in each bank), blend reads, preload reads
      - refinement reads
    * - u_dwin
      - sky130_sram_1kbyte_1rw1r_32x256_8
@@ -351,7 +350,10 @@ column 1 and so on (snake order). A vertical step shifts the window by one
 row and takes one new row of five reference pixels, read as eight records
 from the four banks on port 1 and aligned to the lanes by the row rotator in
 the same cycle. A column turn shifts the window by one column and takes a new
-column of ``REFINE_ROWS`` pixels: four from port 1, the rest from port 0. The
+column of ``REFINE_ROWS`` pixels. Five adjacent records lie in three words,
+so the fourth bank read on port 1 at each vertical step is spare: it brings
+the pixel of the next column for rows 4 and below during the column before
+the turn, and column turns need no port-0 read. The
 first window of the next tile is preloaded through port 0 into a shadow set
 of window registers from phase 240, so the coarse vector changes at the tile
 boundary without a lost cycle. Masked lanes are forced to the largest sum

@@ -82,8 +82,8 @@ it later.
      - port 0
      - port 1
    * - u_bank0 .. u_bank3
-     - u_window: window writes; refinement reads (``refine_rd_*``) only at
-       phases not divisible by 4; blend reads (``blend_rd_*``) only at
+     - u_window: window writes; refinement preload reads (``refine_rd_*``)
+       only at phases not divisible by 4; blend reads (``blend_rd_*``) only at
        phases divisible by 4
      - u_refine
    * - u_ctile
@@ -144,9 +144,9 @@ vector ``coarse_x``, ``coarse_y`` (signed, pixels, multiples of 4) by phase
 230; they hold until the end of the period and drop at ``period_next``.
 
 u_refine scans tile b+1 in period b. It reads u_ctile at even phases (word
-of pixels (x, y) and (x, y+1)), the banks on port 1 for every step, and port
-0 for column turns and for the preload of the first window of tile b+2 from
-phase 240, using the coarse vector of tile b+2. It raises ``best_valid``
+of pixels (x, y) and (x, y+1)) and the banks on port 1 for every step,
+including the column-turn pixels of rows 4 and below, and port 0 only for
+the preload of the first window of tile b+2 from phase 240, using the coarse vector of tile b+2. It raises ``best_valid``
 with ``best_x``, ``best_y`` (signed) and ``best_sad`` of tile b+1 by phase
 12 of period b+1, and holds them until phase 12 of the period after.
 

@@ -143,6 +143,7 @@ module tnr_axi_wr (
     wire [127:0] push_data;
     wire         push_last;
     wire [127:0] dclean_beat;
+    wire [95:0]  dclean_rows;
 
     // decimated set holding register
     reg          hold_valid;
@@ -491,10 +492,12 @@ module tnr_axi_wr (
     end
 
     // decimated beat: two rows of four pixels, 16-bit slots
+    assign dclean_rows = dclean_delay[4] ? hold_data[191:96] : hold_data[95:0];
+
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_dclean
-            assign dclean_beat[16*g +: 16] = {4'd0, hold_data[96*dclean_delay[4] + 12*g +: 12]};
+            assign dclean_beat[16*g +: 16] = {4'd0, dclean_rows[12*g +: 12]};
         end
     endgenerate
 

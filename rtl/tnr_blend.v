@@ -462,23 +462,29 @@ module tnr_blend (
         arrive_tag1 <= arrive_tag0;
     end
 
+    // Each record is written with a part select fixed by the loop, because
+    // Yosys keeps only the last of several writes with a computed index into
+    // one vector, and the mutation and equivalence checks read the RTL there.
     always @(posedge clk) begin : capture
         reg [31:0] bank_word;
         reg [1:0]  bank;
+        integer    set;
         integer    i;
-        if (arrive1) begin
+        for (set = 0; set < 2; set = set + 1) begin
             for (i = 0; i < 4; i = i + 1) begin
                 bank = arrive_tag1[1:0] + i[1:0];
                 bank_word = bank_p0_rdata[32*bank +: 32];
-                if (!arrive_tag1[2]) begin
-                    if (arrive_tag1[4]) begin
-                        prior[128*arrive_tag1[3] + 32*i +: 16] <= bank_word[31:16];
+                if (arrive1 && arrive_tag1[3] == set[0]) begin
+                    if (!arrive_tag1[2]) begin
+                        if (arrive_tag1[4]) begin
+                            prior[128*set + 32*i +: 16] <= bank_word[31:16];
+                        end else begin
+                            prior[128*set + 32*i +: 16] <= bank_word[15:0];
+                            prior[128*set + 32*i + 16 +: 16] <= bank_word[31:16];
+                        end
                     end else begin
-                        prior[128*arrive_tag1[3] + 32*i +: 16] <= bank_word[15:0];
-                        prior[128*arrive_tag1[3] + 32*i + 16 +: 16] <= bank_word[31:16];
+                        prior[128*set + 32*i + 16 +: 16] <= bank_word[15:0];
                     end
-                end else begin
-                    prior[128*arrive_tag1[3] + 32*i + 16 +: 16] <= bank_word[15:0];
                 end
             end
         end

@@ -21,19 +21,17 @@ module tnr_decim_out (
     input      [1:0]   dclean_release
 );
 
-    reg  [511:0] sums;
+    reg  [15:0]  sums [0:31];
     reg  [1:0]   ready;
 
     wire [4:0]   index;
-    wire [15:0]  current;
     wire [15:0]  updated;
     wire         last;
 
     integer n;
 
     assign index = {out_half, out_y[3:2], out_x[3:2]};
-    assign current = sums[16*index +: 16];
-    assign updated = current + {4'd0, out_q};
+    assign updated = sums[index] + {4'd0, out_q};
 
     assign last = out_valid & (out_x == 4'd15) & (out_y == 4'd15);
 
@@ -41,19 +39,14 @@ module tnr_decim_out (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (n = 0; n < 32; n = n + 1) begin
-                sums[16*n +: 16] <= 16'd8;
-            end
-        end else if (frame_begin) begin
-            for (n = 0; n < 32; n = n + 1) begin
-                sums[16*n +: 16] <= 16'd8;
+                sums[n] <= 16'd8;
             end
         end else begin
-            if (out_valid) begin
-                sums[16*index +: 16] <= updated;
-            end
             for (n = 0; n < 32; n = n + 1) begin
-                if (dclean_release[n / 16]) begin
-                    sums[16*n +: 16] <= 16'd8;
+                if (frame_begin || dclean_release[n / 16]) begin
+                    sums[n] <= 16'd8;
+                end else if (out_valid && index == n[4:0]) begin
+                    sums[n] <= updated;
                 end
             end
         end
@@ -85,7 +78,7 @@ module tnr_decim_out (
     genvar g;
     generate
         for (g = 0; g < 32; g = g + 1) begin : g_mean
-            assign dclean_pixels[12*g +: 12] = sums[16*g + 4 +: 12];
+            assign dclean_pixels[12*g +: 12] = sums[g][15:4];
         end
     endgenerate
 

@@ -1,8 +1,8 @@
 // Refinement scan of tile b+1 around its coarse vector.
 // A window of 5 x REFINE_ROWS reference pixels follows the current pixel in
 // snake order; every lane adds |C - ref| to its own 20-bit sum. Vertical
-// steps bring one new row through bank port 1, column turns one new column
-// from port 1 and port 0, and the first window of the next tile is preloaded
+// steps bring one new row through bank port 1, column turns one new column,
+// also from port 1, and the first window of the next tile is preloaded
 // through port 0 into a shadow set. A pipelined minimum tree picks the
 // winner early in the next period.
 module tnr_refine #(
@@ -66,7 +66,7 @@ module tnr_refine #(
 
     localparam LEVELS = clog2(LANES);
 
-    wire unused_inputs = &{1'b0, tile_valid[5:4], tile_valid[0], tile_x[41:14],
+    wire unused_inputs = &{1'b0, tile_valid[5:4], tile_valid[2], tile_valid[0], tile_x[41:14],
                            tile_x[6:0], tile_y[41:14], tile_y[6:0], tile_mod5[17:12],
                            tile_mod5[8:0], ctile_rdata[31:28], ctile_rdata[15:12]};
 
@@ -162,29 +162,41 @@ module tnr_refine #(
     assign ctile_rd_addr = {scan_half, phase[7:4], phase[3:1] ^ {3{phase[4]}}};
 
     // port-1 address pipeline, stage A two pixels ahead
+    genvar gj;
     wire [7:0] a_target = phase + 8'd2;
     wire       a_first = (a_target == 8'd0);
     wire       a_turn = (a_target[3:0] == 4'd0) && !a_first;
     wire       a_up = a_target[4] && !a_turn;
-    wire [3:0] a_column_before = a_target[7:4] - 4'd1;
-    reg  [1:0] a_turn_set;
-
-    always @(*) begin
-        case (a_column_before)
-            4'd0, 4'd3, 4'd6, 4'd9, 4'd12: a_turn_set = 2'd0;
-            4'd1, 4'd4, 4'd7, 4'd10, 4'd13: a_turn_set = 2'd1;
-            default: a_turn_set = 2'd2;
-        endcase
-    end
     wire [3:0] a_yoff = a_target[3:0] ^ {4{a_target[4]}};
     wire [5:0] a_yy_base = (a_up || a_turn) ? scan_yy_top : scan_yy_bottom;
     wire [6:0] a_x_base = a_turn ? scan_col_x : scan_row_x;
     wire [5:0] a_yy = {2'b00, a_yoff} + a_yy_base;
     wire [6:0] a_x = {3'b000, a_target[7:4]} + a_x_base;
 
+    // The turn into column c takes rows 4 and below from the row steps of
+    // column c - 1: a down column ends on them, an up column passes them at
+    // pixel rows 4 to REFINE_ROWS - 1.
+    wire [TURN_COUNT-1:0] a_capture;
+
+    generate
+        for (gj = 0; gj < TURN_COUNT; gj = gj + 1) begin : g_capture
+            if (EXTRA > 0) begin : g_rows
+                localparam integer DOWN_ROW = 20 - REFINE_ROWS + gj;
+                localparam integer UP_ROW = 4 + gj;
+                localparam [3:0] DOWN_Y = DOWN_ROW[3:0];
+                localparam [3:0] UP_Y = UP_ROW[3:0];
+
+                assign a_capture[gj] = !a_first && !a_turn
+                                    && (a_yoff == (a_target[4] ? UP_Y : DOWN_Y));
+            end else begin : g_none
+                assign a_capture[gj] = 1'b0;
+            end
+        end
+    endgenerate
+
     reg        pa_first;
     reg        pa_turn;
-    reg  [1:0] pa_turn_set;
+    reg  [TURN_COUNT-1:0] pa_capture;
     reg        pa_up;
     reg        pa_odd;
     reg        pa_colpar;
@@ -195,7 +207,7 @@ module tnr_refine #(
         if (!rst_n) begin
             pa_first <= 1'b1;
             pa_turn <= 1'b0;
-            pa_turn_set <= 2'd0;
+            pa_capture <= {TURN_COUNT{1'b0}};
             pa_up <= 1'b0;
             pa_odd <= 1'b0;
             pa_colpar <= 1'b0;
@@ -204,7 +216,7 @@ module tnr_refine #(
         end else if (run) begin
             pa_first <= a_first;
             pa_turn <= a_turn;
-            pa_turn_set <= a_turn_set;
+            pa_capture <= a_capture;
             pa_up <= a_up;
             pa_odd <= a_target[0];
             pa_colpar <= a_target[4];
@@ -217,7 +229,6 @@ module tnr_refine #(
     wire [35:0] b_addr;
     wire [1:0]  b_rot = pa_x[2:1] + pa_yy[1:0];
 
-    genvar gj;
     generate
         for (gj = 0; gj < 4; gj = gj + 1) begin : g_p1_item
             localparam [5:0] STEP = gj;
@@ -234,7 +245,7 @@ module tnr_refine #(
 
     reg        pb_first;
     reg        pb_turn;
-    reg  [1:0] pb_turn_set;
+    reg  [TURN_COUNT-1:0] pb_capture;
     reg        pb_up;
     reg        pb_odd;
     reg        pb_colpar;
@@ -246,7 +257,7 @@ module tnr_refine #(
         if (!rst_n) begin
             pb_first <= 1'b1;
             pb_turn <= 1'b0;
-            pb_turn_set <= 2'd0;
+            pb_capture <= {TURN_COUNT{1'b0}};
             pb_up <= 1'b0;
             pb_odd <= 1'b0;
             pb_colpar <= 1'b0;
@@ -256,7 +267,7 @@ module tnr_refine #(
         end else if (run) begin
             pb_first <= pa_first;
             pb_turn <= pa_turn;
-            pb_turn_set <= pa_turn_set;
+            pb_capture <= pa_capture;
             pb_up <= pa_up;
             pb_odd <= pa_odd;
             pb_colpar <= pa_colpar;
@@ -281,7 +292,7 @@ module tnr_refine #(
     // control at the data return, two run cycles later
     reg        c1_first;
     reg        c1_turn;
-    reg  [1:0] c1_turn_set;
+    reg  [TURN_COUNT-1:0] c1_capture;
     reg        c1_up;
     reg        c1_odd;
     reg        c1_colpar;
@@ -289,7 +300,7 @@ module tnr_refine #(
     reg  [1:0] c1_rot;
     reg        c2_first;
     reg        c2_turn;
-    reg  [1:0] c2_turn_set;
+    reg  [TURN_COUNT-1:0] c2_capture;
     reg        c2_up;
     reg        c2_odd;
     reg        c2_colpar;
@@ -303,7 +314,7 @@ module tnr_refine #(
         if (!rst_n) begin
             c1_first <= 1'b0;
             c1_turn <= 1'b0;
-            c1_turn_set <= 2'd0;
+            c1_capture <= {TURN_COUNT{1'b0}};
             c1_up <= 1'b0;
             c1_odd <= 1'b0;
             c1_colpar <= 1'b0;
@@ -311,7 +322,7 @@ module tnr_refine #(
             c1_rot <= 2'd0;
             c2_first <= 1'b0;
             c2_turn <= 1'b0;
-            c2_turn_set <= 2'd0;
+            c2_capture <= {TURN_COUNT{1'b0}};
             c2_up <= 1'b0;
             c2_odd <= 1'b0;
             c2_colpar <= 1'b0;
@@ -323,7 +334,7 @@ module tnr_refine #(
         end else if (run) begin
             c1_first <= pb_first;
             c1_turn <= pb_turn;
-            c1_turn_set <= pb_turn_set;
+            c1_capture <= pb_capture;
             c1_up <= pb_up;
             c1_odd <= pb_odd;
             c1_colpar <= pb_colpar;
@@ -331,7 +342,7 @@ module tnr_refine #(
             c1_rot <= pb_rot;
             c2_first <= c1_first;
             c2_turn <= c1_turn;
-            c2_turn_set <= c1_turn_set;
+            c2_capture <= c1_capture;
             c2_up <= c1_up;
             c2_odd <= c1_odd;
             c2_colpar <= c1_colpar;
@@ -367,78 +378,67 @@ module tnr_refine #(
         end
     endgenerate
 
-    // Port-0 request pipeline: column turns and the preload of tile b+2.
-    // The turn reads go in groups of three, at phases 48 g + 9 to 11 for
-    // the turns into columns 3 g + 1 to 3 g + 3, so that the window path
-    // loses fewer cycles to the ahead warning. No read falls on a phase
-    // where the pipeline waits for AXI reads (32 k - 1, 239, 255), because
-    // a pending read holds the window path and would block them.
-    function turn_phase;
-        input [7:0] value;
-        begin
-            turn_phase = (EXTRA > 0) && (value[3:2] == 2'b10) && (value[1:0] != 2'b00)
-                      && ((value[7:4] == 4'd0) || (value[7:4] == 4'd3) || (value[7:4] == 4'd6)
-                          || (value[7:4] == 4'd9) || (value[7:4] == 4'd12));
-        end
-    endfunction
+    // Record x + 5 of a new row is the next turn column. For even x it is in
+    // the third word of the step, for odd x in the fourth, which the five
+    // row records leave unused, so column turns need no port-0 read.
+    wire [11:0] turn_record = c2_xpar ? p1_record[6] : p1_record[5];
+    reg  [11:0] turn_pixel [0:TURN_COUNT-1];
 
+    generate
+        for (gj = 0; gj < TURN_COUNT; gj = gj + 1) begin : g_turn
+            always @(posedge clk) begin
+                if (run && c2_capture[gj]) begin
+                    turn_pixel[gj] <= turn_record;
+                end
+            end
+        end
+        if (EXTRA == 0) begin : g_no_turn
+            wire unused_turn = &{1'b0, turn_pixel[0]};
+        end
+    endgenerate
+
+    // Port-0 request pipeline: the preload of tile b+2, one row at each of
+    // phases 243, 245 to 247 and 249 to 251.
     wire [7:0] q_target = phase + 8'd2;
-    wire [3:0] q_turn_column = q_target[7:4] + q_target[3:0] - 4'd8;
-    wire       q_turn = turn_phase(q_target) && tile_valid[2];
-    wire [2:0] q_turn_set = {1'b0, q_target[1:0]} - 3'd1;
-    wire       q_pre_hit = (q_target >= 8'd243) && (q_target <= 8'd251) && (q_target[1:0] != 2'd0);
-    wire [2:0] q_pre_row = q_target[2:0] - 3'd3 - {1'b0, q_target[3:2]};
-    wire       q_preload = q_pre_hit && ({1'b0, q_pre_row} < ROW_COUNT) && tile_valid[3];
-    wire [3:0] q_turn_yoff = {4{q_turn_column[0]}};
-    wire [5:0] q_yy = q_turn ? {2'b00, q_turn_yoff} + scan_yy_top + 6'd4
-                             : next_yy_top + {3'b000, q_pre_row};
-    wire [6:0] q_x = q_turn ? {3'b000, q_turn_column} + scan_col_x : next_row_x;
+    wire       q_hit = (q_target >= 8'd243) && (q_target <= 8'd251) && (q_target[1:0] != 2'd0);
+    wire [2:0] q_row = q_target[2:0] - 3'd3 - {1'b0, q_target[3:2]};
+    wire       q_valid = q_hit && ({1'b0, q_row} < ROW_COUNT) && tile_valid[3];
 
     reg        qa_valid;
-    reg        qa_turn;
     reg  [2:0] qa_row;
     reg  [5:0] qa_yy;
-    reg  [6:0] qa_x;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             qa_valid <= 1'b0;
-            qa_turn <= 1'b0;
             qa_row <= 3'd0;
             qa_yy <= 6'd0;
-            qa_x <= 7'd0;
         end else if (frame_begin) begin
             qa_valid <= 1'b0;
         end else if (run) begin
-            qa_valid <= q_turn || q_preload;
-            qa_turn <= q_turn;
-            qa_row <= q_turn ? q_turn_set : q_pre_row;
-            qa_yy <= q_yy;
-            qa_x <= q_x;
+            qa_valid <= q_valid;
+            qa_row <= q_row;
+            qa_yy <= next_yy_top + {3'b000, q_row};
         end
     end
 
     wire [35:0] qb_addr_next;
-    wire [1:0]  qb_rot_next = qa_x[2:1] + qa_yy[1:0];
+    wire [1:0]  qb_rot_next = next_row_x[2:1] + qa_yy[1:0];
 
     generate
         for (gj = 0; gj < 4; gj = gj + 1) begin : g_p0_item
             localparam [5:0] STEP = gj;
-            wire [5:0] word = qa_turn ? qa_x[6:1] : qa_x[6:1] + STEP;
-            wire [5:0] row = qa_turn ? qa_yy + STEP : qa_yy;
+            wire [5:0] word = next_row_x[6:1] + STEP;
             wire [1:0] unused_word = word[1:0];
             wire [2:0] strip = word[5:3];
-            wire [8:0] left = qa_turn ? scan_base[0] : next_base[0];
-            wire [8:0] centre = qa_turn ? scan_base[1] : next_base[1];
-            wire [8:0] right = qa_turn ? scan_base[2] : next_base[2];
-            wire [8:0] base = (strip == 3'b111) ? left : ((strip == 3'b001) ? right : centre);
+            wire [8:0] base = (strip == 3'b111) ? next_base[0]
+                            : ((strip == 3'b001) ? next_base[2] : next_base[1]);
 
-            assign qb_addr_next[9 * gj +: 9] = base + {2'b00, row, word[2]};
+            assign qb_addr_next[9 * gj +: 9] = base + {2'b00, qa_yy, word[2]};
         end
     endgenerate
 
     reg        qb_valid;
-    reg        qb_turn;
     reg  [2:0] qb_row;
     reg        qb_xpar;
     reg  [1:0] qb_rot;
@@ -447,7 +447,6 @@ module tnr_refine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             qb_valid <= 1'b0;
-            qb_turn <= 1'b0;
             qb_row <= 3'd0;
             qb_xpar <= 1'b0;
             qb_rot <= 2'd0;
@@ -456,9 +455,8 @@ module tnr_refine #(
             qb_valid <= 1'b0;
         end else if (run) begin
             qb_valid <= qa_valid;
-            qb_turn <= qa_turn;
             qb_row <= qa_row;
-            qb_xpar <= qa_x[0];
+            qb_xpar <= next_row_x[0];
             qb_rot <= qb_rot_next;
             qb_addr <= qb_addr_next;
         end
@@ -478,14 +476,12 @@ module tnr_refine #(
     // port-0 read phases
     function read_phase;
         input [7:0] value;
-        input       turn_valid;
         input       preload_valid;
         reg   [2:0] row;
         begin
             row = value[2:0] - 3'd3 - {1'b0, value[3:2]};
-            read_phase = (turn_phase(value) && turn_valid)
-                      || ((value >= 8'd243) && (value <= 8'd251) && (value[1:0] != 2'd0)
-                          && ({1'b0, row} < ROW_COUNT) && preload_valid);
+            read_phase = (value >= 8'd243) && (value <= 8'd251) && (value[1:0] != 2'd0)
+                      && ({1'b0, row} < ROW_COUNT) && preload_valid;
         end
     endfunction
 
@@ -494,12 +490,11 @@ module tnr_refine #(
     // is low.
     function read_soon;
         input [7:0] value;
-        input       turn_valid;
         input       preload_valid;
         begin
-            read_soon = read_phase(value, turn_valid, preload_valid)
-                     || read_phase(value + 8'd1, turn_valid, preload_valid)
-                     || read_phase(value + 8'd2, turn_valid, preload_valid);
+            read_soon = read_phase(value, preload_valid)
+                     || read_phase(value + 8'd1, preload_valid)
+                     || read_phase(value + 8'd2, preload_valid);
         end
     endfunction
 
@@ -509,9 +504,9 @@ module tnr_refine #(
         if (!rst_n) begin
             ahead <= 1'b0;
         end else if (run) begin
-            ahead <= read_soon(phase + 8'd2, tile_valid[2], tile_valid[3]);
+            ahead <= read_soon(phase + 8'd2, tile_valid[3]);
         end else begin
-            ahead <= read_soon(phase + 8'd1, tile_valid[2], tile_valid[3]);
+            ahead <= read_soon(phase + 8'd1, tile_valid[3]);
         end
     end
 
@@ -519,12 +514,10 @@ module tnr_refine #(
 
     // port-0 return, captured in the cycle it arrives whatever run is
     reg        t1_valid;
-    reg        t1_turn;
     reg  [2:0] t1_row;
     reg        t1_xpar;
     reg  [1:0] t1_rot;
     reg        t2_valid;
-    reg        t2_turn;
     reg  [2:0] t2_row;
     reg        t2_xpar;
     reg  [1:0] t2_rot;
@@ -532,23 +525,19 @@ module tnr_refine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             t1_valid <= 1'b0;
-            t1_turn <= 1'b0;
             t1_row <= 3'd0;
             t1_xpar <= 1'b0;
             t1_rot <= 2'd0;
             t2_valid <= 1'b0;
-            t2_turn <= 1'b0;
             t2_row <= 3'd0;
             t2_xpar <= 1'b0;
             t2_rot <= 2'd0;
         end else begin
             t1_valid <= refine_rd_en;
-            t1_turn <= qb_turn;
             t1_row <= qb_row;
             t1_xpar <= qb_xpar;
             t1_rot <= qb_rot;
             t2_valid <= t1_valid;
-            t2_turn <= t1_turn;
             t2_row <= t1_row;
             t2_xpar <= t1_xpar;
             t2_rot <= t1_rot;
@@ -557,7 +546,6 @@ module tnr_refine #(
 
     wire [11:0]  p0_record [0:7];
     wire [11:0]  p0_row [0:4];
-    wire [11:0]  p0_column [0:3];
 
     generate
         for (gj = 0; gj < 4; gj = gj + 1) begin : g_p0_rotate
@@ -566,30 +554,14 @@ module tnr_refine #(
 
             assign p0_record[2 * gj] = bank_p0_rdata[32 * bank +: 12];
             assign p0_record[2 * gj + 1] = bank_p0_rdata[32 * bank + 16 +: 12];
-            assign p0_column[gj] = t2_xpar ? p0_record[2 * gj + 1] : p0_record[2 * gj];
         end
         for (gc = 0; gc < 5; gc = gc + 1) begin : g_p0_row
             assign p0_row[gc] = t2_xpar ? p0_record[gc + 1] : p0_record[gc];
         end
     endgenerate
 
-    // turn rows 4 and below, and the shadow window
-    reg  [11:0] turn_pixel [0:3*TURN_COUNT-1];
+    // shadow window
     reg  [11:0] shadow [0:LANES-1];
-
-    generate
-        for (gj = 0; gj < TURN_COUNT; gj = gj + 1) begin : g_turn
-            for (gr = 0; gr < 3; gr = gr + 1) begin : g_set
-                localparam [2:0] SET = gr;
-
-                always @(posedge clk) begin
-                    if (t2_valid && t2_turn && (t2_row == SET)) begin
-                        turn_pixel[TURN_COUNT * gr + gj] <= p0_column[gj];
-                    end
-                end
-            end
-        end
-    endgenerate
 
     generate
         for (gr = 0; gr < ROWS; gr = gr + 1) begin : g_shadow_row
@@ -597,7 +569,7 @@ module tnr_refine #(
 
             for (gc = 0; gc < 5; gc = gc + 1) begin : g_shadow_col
                 always @(posedge clk) begin
-                    if (t2_valid && !t2_turn && (t2_row == ROW)) begin
+                    if (t2_valid && (t2_row == ROW)) begin
                         shadow[5 * gr + gc] <= p0_row[gc];
                     end
                 end
@@ -643,12 +615,10 @@ module tnr_refine #(
 
                 if (gc < 4) begin : g_inner
                     assign shifted_left = window[N + 1];
-                end else if (gr < 4) begin : g_port1
+                end else if (gr < 4) begin : g_turn_read
                     assign shifted_left = new_column[gr];
-                end else begin : g_port0
-                    assign shifted_left = (c2_turn_set == 2'd0) ? turn_pixel[gr - 4]
-                                        : ((c2_turn_set == 2'd1) ? turn_pixel[TURN_COUNT + gr - 4]
-                                        : turn_pixel[2 * TURN_COUNT + gr - 4]);
+                end else begin : g_turn_early
+                    assign shifted_left = turn_pixel[gr - 4];
                 end
 
                 if (gr < ROWS - 1) begin : g_not_bottom
