@@ -11,3 +11,12 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
 # $(call layout,SCRIPT,LOG)
 layout = BUILD_DIR=$(BUILD_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { grep -E 'ERROR|Error|FAILED' $(2) | tail -20; exit 1; }
+
+# $(call equiv,NETLIST,WORK_DIR)
+equiv = tools/equiv.sh $(1) $(2)
+
+# $(call scan_check,NETLIST,STITCH_LOG,WORK_DIR)
+scan_check = tools/scan_check.sh $(1) $(2) $(3)
+
+# $(call xcheck,WORK_DIR,SOURCES)
+xcheck = tools/xcheck.sh $(1) $(2)
