@@ -18,13 +18,13 @@ set_case_analysis 1 [get_ports test_mode]
 # interfaces
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set functional_inputs [get_ports {m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
-                                  m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid
-                                  seq_start ring_in_valid ring_in_data*}]
-set functional_outputs [get_ports {m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready
-                                   m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_awvalid
-                                   m_axi_wdata* m_axi_wlast m_axi_wvalid m_axi_bready
-                                   seq_done ring_out_valid ring_out_data*}]
+set core_inputs [get_ports {m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid
+                             m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid seq_start}]
+set core_outputs [get_ports {m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready
+                              m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_awvalid
+                              m_axi_wdata* m_axi_wlast m_axi_wvalid m_axi_bready seq_done}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -53,12 +53,16 @@ set_input_delay {*}$ring_outside -max 20.0 [get_ports scan_en] -add_delay
 set_input_delay {*}$ring_outside -min 0.0 [get_ports scan_en] -add_delay
 
 # functional pins
-# The tester holds the functional pins steady around each capture, and
-# their budgets hold in operation only. Half a shift period bounds the
-# paths from them.
-set_max_delay -ignore_clock_latency -from $functional_inputs 20.0
-# As above, for the paths to the functional outputs.
-set_max_delay -ignore_clock_latency -to $functional_outputs 20.0
+# The tester drives and samples the functional pins at the shift rate, so
+# they take half a shift period on their own clock, as the scan pins do.
+set_input_delay {*}$core_outside -max 20.0 $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max 20.0 $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+set_input_delay {*}$ring_outside -max 20.0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # resets
 # Test mode holds every clear pin inactive, so the reset pins reach no
