@@ -386,6 +386,15 @@ module tnr_coarse (
     end
 
     assign coarse_valid = out_valid;
+
+    // The preload of the next tile's first window starts at phase 240 and
+    // needs the vector.
+    always @(posedge clk) begin
+        if (rst_n && run && phase == 8'd231 && tile_valid[3]) begin
+            assert (out_valid)
+                else $error("coarse vector not ready by phase 230");
+        end
+    end
     assign coarse_x = out_x;
     assign coarse_y = out_y;
 

@@ -142,4 +142,35 @@ module tnr_window (
 
     assign strip_done = done_flag || !tile_valid[4];
 
+    // landing check
+    // A beat shows on win_* the cycle after its transfer, so a queued beat
+    // may wait at most three cycles here to reach its bank within four.
+    reg [2:0] landing_cycle;
+    reg [2:0] arrival [0:3];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            landing_cycle <= 3'd0;
+        end else begin
+            landing_cycle <= landing_cycle + 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            arrival[queue_tail] <= landing_cycle;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && pop) begin
+            assert (landing_cycle - arrival[queue_head] <= 3'd3)
+                else $error("window beat reached its bank more than four cycles after its transfer");
+        end
+        if (rst_n && push && !pop) begin
+            assert (queue_count < 3'd4)
+                else $error("window beat queue overflow");
+        end
+    end
+
 endmodule
