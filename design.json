@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=commit"
+      "+test=commit",
+      "+test=address_stalls +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

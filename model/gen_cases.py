@@ -236,6 +236,56 @@ def worn_prior_sequence(case, seed, tiles_x, tiles_y, vector):
     return first
 
 
+def planted_coarse_frame(case, seed, tiles_x, tiles_y, tile, near, far):
+    """A frame whose prior decimated frame is not the decimation of its prior clean frame.
+
+    Tile ``tile`` of the current frame matches the prior decimated frame exactly at
+    candidate ``near`` and closely at ``far``. The decimated pixels of ``near`` in odd
+    columns carry bit 4, and those of ``far`` are 15 lower with bit 4 clear, so the
+    winner turns on that bit alone."""
+    rng = np.random.default_rng(seed)
+    height, width = 16 * tiles_y, 16 * tiles_x
+    margin = 24
+    scene = texture(rng, height + 2 * margin, width + 2 * margin, low=300, high=3700)
+    prior = scene[margin:margin + height, margin:margin + width]
+    states = rng.integers(0, 16, size=prior.shape)
+    x0, y0 = margin + 4 * near[0], margin + 4 * near[1]
+    current = scene[y0:y0 + height, x0:x0 + width] \
+        + np.round(rng.standard_normal(prior.shape) * 20).astype(np.int64)
+
+    # shift each 4x4 block so that its decimated pixel has the wanted low bits
+    tx, ty = tile
+    dec = tnr.decimate(current)
+    block = dec[4 * ty:4 * ty + 4, 4 * tx:4 * tx + 4]
+    wanted = block.copy()
+    wanted[:, 1::2] = (block[:, 1::2] & ~31) | 16
+    offset = np.kron(wanted - block, np.ones((4, 4), dtype=np.int64))
+    current[16 * ty:16 * ty + 16, 16 * tx:16 * tx + 16] += offset
+    assert np.array_equal(tnr.decimate(current)[4 * ty:4 * ty + 4, 4 * tx:4 * tx + 4], wanted)
+
+    dec_prior = rng.integers(0, 1 << 12, size=(4 * tiles_y, 4 * tiles_x))
+    lower = wanted.copy()
+    lower[:, 1::2] -= 15
+    for (u, v), values in ((near, wanted), (far, lower)):
+        i0, j0 = 4 * tx + u, 4 * ty + v
+        assert i0 % 2 == 0
+        dec_prior[j0:j0 + 4, i0:i0 + 4] = values
+
+    buffers = case.buffers(tiles_x, tiles_y)
+    settings = tnr.Settings(tiles_x=tiles_x, tiles_y=tiles_y, no_prior=0, match_shift=1,
+                            grain_scale=40, grain_table=grain_table(),
+                            prior_base=buffers["clean"][1], clean_base=buffers["clean"][0],
+                            out_base=buffers["out"], dprior_base=buffers["dec"][1],
+                            dclean_base=buffers["dec"][0])
+    case.place(tnr.raster_frame_writes((states << 12) | prior, settings.prior_base,
+                                       tiles_x, tiles_y))
+    case.place(tnr.decimated_frame_writes(dec_prior, settings.dprior_base, tiles_x, tiles_y))
+    result = case.add_frame(settings, current)
+    index = ty * tiles_x + tx
+    assert result.coarse[index][:2] == (4 * near[0], 4 * near[1]), result.coarse[index]
+    return result
+
+
 def motion_score(settings, result, vector):
     """Tiles whose refined vector is the scene motion, over tiles that can see it."""
     hits = total = 0
@@ -279,6 +329,7 @@ def build(folder):
     report.append(("motion", found))
     for hits, total in found:
         assert 4 * hits >= 3 * total, f"motion case: scene vector found in {hits} of {total} tiles"
+    planted_coarse_frame(motion, 71, 4, 3, (1, 1), (2, 0), (-2, -2))
     cases.append(motion)
 
     first = Case("first", 0x0040_0000)

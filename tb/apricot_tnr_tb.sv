@@ -262,6 +262,8 @@ module apricot_tnr_tb;
   bit interleave_beats = 0;
   bit response_delays = 0;
   bit axi_quiet = 0;
+  bit address_stalls = 0;
+  int address_stall_cycles = 0;
   int error_read_id = -1, error_read_nth = 0;
   int slow_id = -1, slow_cycles = 0;
   int error_write_id = -1, error_write_nth = 0;
@@ -611,7 +613,13 @@ module apricot_tnr_tb;
       if (!m_axi_rvalid || m_axi_rready) drive_read();
       if (!m_axi_bvalid || m_axi_bready) drive_response();
       m_axi_arready <= random_ready ? random_below(3) != 0 : 1'b1;
-      m_axi_awready <= random_ready ? random_below(3) != 0 : 1'b1;
+      if (address_stalls) begin
+        // The address channel refuses for long stretches while W stays open, so
+        // the write engine can run through a tile's data ahead of its addresses.
+        if (address_stall_cycles > 0) address_stall_cycles--;
+        else if (random_below(32) == 0) address_stall_cycles = 60 + random_below(200);
+        m_axi_awready <= address_stall_cycles == 0;
+      end else m_axi_awready <= random_ready ? random_below(3) != 0 : 1'b1;
       m_axi_wready <= random_ready ? random_below(4) != 0 : 1'b1;
     end
   end
@@ -1279,7 +1287,7 @@ module apricot_tnr_tb;
     case (name)
       "workload": return "workload";
       "edges": return "edges";
-      "motion": return "motion";
+      "motion", "address_stalls": return "motion";
       "backpressure": return "first";
       "core_reset": return "first";
       "both_resets": return "tiny";
@@ -1324,6 +1332,7 @@ module apricot_tnr_tb;
       response_delays = 1;
     end
     if (test_name == "edges") reorder_ids = 1;
+    if (test_name == "address_stalls") address_stalls = 1;
 
     // both resets at the start of every run; the outputs are judged once they have acted
     #(1.0);
@@ -1342,7 +1351,7 @@ module apricot_tnr_tb;
 
     case (test_name)
       "workload": test_workload();
-      "edges", "motion": test_frames();
+      "edges", "motion", "address_stalls": test_frames();
       "backpressure": test_backpressure();
       "errors": test_errors();
       "ring": test_ring();
