@@ -9,14 +9,16 @@ STAND_INS ?=
 RTL := $(wildcard rtl/*.v) $(wildcard design.json)
 LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route finish ci-flow check-floorplan picture
+.PHONY: synth floorplan place cts route finish gds final check-antennas ci-flow check-floorplan picture picture-routed
 
 synth: $(BUILD_DIR)/synth/synth.v
 floorplan: $(BUILD_DIR)/2_3_scan_swap.odb
 place: $(BUILD_DIR)/3_5_place_detail.odb
 cts: $(BUILD_DIR)/4_1_cts.odb
-route: $(BUILD_DIR)/5_2_route.odb
+route: $(BUILD_DIR)/5_3_route_repair.odb
 finish: $(BUILD_DIR)/6_final.odb
+gds: $(FINAL_DIR)/$(DESIGN).gds
+final: $(BUILD_DIR)/synth/synth.v $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 
 # synthesis
 $(BUILD_DIR)/synth/synth.v: $(RTL) $(STAND_INS) tools/synth.tcl $(FUNC_SDC)
@@ -60,9 +62,35 @@ $(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_1_cts.odb flow/global_route.tc
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_global_route.odb flow/route.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/route.tcl,$(BUILD_DIR)/5_2_route.log)
 
+$(BUILD_DIR)/5_3_route_repair.odb: $(BUILD_DIR)/5_2_route.odb flow/route_repair.tcl $(LAYOUT_SETUP)
+	$(call layout,flow/route_repair.tcl,$(BUILD_DIR)/5_3_route_repair.log)
+
 # finish
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_route_repair.odb flow/finish.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/finish.tcl,$(BUILD_DIR)/6_final.log)
+
+# layout for sign-off
+$(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/6_final.def $@
+
+# The SRAM LEFs are the flow's run-time copies in $(BUILD_DIR)/kit.
+STREAM_LEFS := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef \
+	$(foreach name,$(SRAM_NAMES),$(BUILD_DIR)/kit/$(name).lef)
+STREAM_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/gds/$(name).gds)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd design=$(DESIGN) -rd def_file=$< \
+		-rd lyt=$(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt -rd tech=$(BUILD_DIR)/kit/$(DESIGN).lyt \
+		-rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@.partial > $(BUILD_DIR)/stream_gds.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/stream_gds.log; exit 1; }
+	mv $@.partial $@
+
+# The router's own antenna check reads long nets more leniently than
+# OpenROAD's, which sign-off runs, so the final DEF is checked in OpenROAD.
+check-antennas: $(FINAL_DIR)/$(DESIGN).def flow/check_antennas.tcl
+	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -exit flow/check_antennas.tcl > $(BUILD_DIR)/check_antennas.log 2>&1
+	@grep 'antenna check:' $(BUILD_DIR)/check_antennas.log
 
 # checks
 ci-flow: $(BUILD_DIR)/3_3_place_global.odb flow/ci_checks.tcl
@@ -79,3 +107,59 @@ picture: $(BUILD_DIR)/3_5_place_detail.odb flow/picture.tcl
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/3_5_place_detail.def PICTURE_PNG=$(PICTURE) \
 		openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+ROUTED_PICTURE ?= runs/$(DESIGN)_routed.png
+picture-routed: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_VIEW=routing \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
+
+# checks of the placed design
+# Stages are built here only when missing, because another run may own
+# the layout in the same folder.
+CHECK_DIR ?= build/checks
+PLACED_DB ?= $(BUILD_DIR)/3_5_place_detail.odb
+PLACED_NETLIST := $(CHECK_DIR)/place.v
+SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHECK_DIR ?= $(CHECK_DIR)/scan
+XCHECK_RTL_DIR ?= rtl
+XCHECK_RTL = $(addprefix $(XCHECK_RTL_DIR)/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+if_missing = $(if $(wildcard $(1)),,$(1))
+
+.PHONY: placed-netlist equiv scan-check xcheck
+
+placed-netlist: LAYOUT_THREADS = 4
+placed-netlist: $(call if_missing,$(PLACED_DB))
+	@mkdir -p $(CHECK_DIR)
+	@( NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$(PLACED_NETLIST) \
+		$(call layout,scripts/write_netlist.tcl,$(CHECK_DIR)/write_netlist.log) ) \
+		|| { echo "placed netlist: FAIL (see $(CHECK_DIR)/write_netlist.log)"; exit 1; }
+
+equiv: placed-netlist $(call if_missing,$(SYNTH_NETLIST))
+	@status=0; \
+	$(call equiv,$(PLACED_NETLIST),$(CHECK_DIR)/equiv_place) || status=1; \
+	$(call equiv,$(SYNTH_NETLIST),$(CHECK_DIR)/equiv_synth) || status=1; \
+	if [ $$status -eq 0 ]; then echo "equiv: PASS"; else echo "equiv: FAIL"; exit 1; fi
+
+scan-check: placed-netlist
+	@mkdir -p $(SCAN_CHECK_DIR)
+	@$(call scan_check,$(SCAN_NETLIST),$(BUILD_DIR)/3_2_scan_stitch.log,$(SCAN_CHECK_DIR))
+
+xcheck: $(call if_missing,$(SYNTH_NETLIST))
+	@mkdir -p $(CHECK_DIR)/xcheck_rtl $(CHECK_DIR)/xcheck_synth
+	@status=0; \
+	$(call xcheck,$(CHECK_DIR)/xcheck_rtl,$(XCHECK_RTL)) || status=1; \
+	$(call xcheck,$(CHECK_DIR)/xcheck_synth,$(SYNTH_NETLIST)) || status=1; \
+	if [ $$status -eq 0 ]; then echo "xcheck: PASS"; else echo "xcheck: FAIL"; exit 1; fi
+
+# landing checks, the README's test command
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off from a clean checkout: the layout, the own checks on the
+# final netlist, then the sign-off command.
+signoff: final
+	$(MAKE) equiv scan-check xcheck PLACED_DB=$(BUILD_DIR)/6_final.odb CHECK_DIR=build/checks/final
+	signoff run signoff/apricot_tnr.toml

@@ -72,14 +72,18 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # Capture crosses between the domains as in operation. Every path from
 # ring_clk to core_clk ends at a synchronizer or at a word held stable by
 # the handshake, and 11.9 ns bounds the skew between the bits of a word.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 11.9
+# Only register-to-register paths are bounded, because the scan pins are
+# timed against both clocks at the shift rate.
+set ring_registers [all_registers -clock ring_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay -ignore_clock_latency -from $ring_registers -to $core_registers 11.9
 # The status word and acknowledge go back the same way, bounded alike.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 11.9
+set_max_delay -ignore_clock_latency -from $core_registers -to $ring_registers 11.9
 # The crossings are built for unrelated clocks and capture relies on no
 # phase between them, so a hold check across them means nothing.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $ring_registers -to $core_registers
 # As above, in the other direction.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_registers -to $ring_registers
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -1,14 +1,12 @@
-# Fill, extraction at both corners and final reports
+# Extraction at both corners and final reports
 
-set start_db 5_2_route.odb
+set start_db 5_3_route_repair.odb
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# fill
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-                  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
-                  sky130_fd_sc_hd__fill_1}
+# supplies
+# Decaps and fill cells are placed by the routing stages.
 global_connect
 check_placement -verbose
 
@@ -35,6 +33,16 @@ report_checks -path_delay min -group_path_count 10 -corner $fast_corner > $repor
 report_wns -max > $report_dir/final_summary.rpt
 report_tns -max >> $report_dir/final_summary.rpt
 report_worst_slack -min >> $report_dir/final_summary.rpt
+set summary [open $report_dir/final_summary.rpt a]
+foreach corner [list $slow_corner $fast_corner] {
+    set line $corner
+    foreach {check delay} {setup max hold min} {
+        set worst [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+        append line [format "  %s %.3f" $check [get_property [lindex $worst 0] slack]]
+    }
+    puts $summary $line
+}
+close $summary
 report_clock_skew >> $report_dir/final_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
 report_design_area >> $report_dir/final_summary.rpt

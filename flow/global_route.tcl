@@ -18,7 +18,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
-repair_antennas
+# antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $report_dir/grt_antennas.rpt
 check_placement -verbose
 write_stage 5_1_global_route
 

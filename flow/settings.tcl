@@ -63,6 +63,7 @@ set setup_margin 0.0
 set hold_margin 0.10
 set slew_margin 10
 set cap_margin 10
+set max_slew 1.0
 
 # clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -71,3 +72,17 @@ set clock_max_skew 0.15
 
 # routing stage
 set layer_adjustment 0.2
+set antenna_diode sky130_fd_sc_hd__diode_2
+# The router's antenna check reads long nets on met3 and met4 up to four
+# times more leniently than OpenROAD's. At a margin of 30, 61 nets passed
+# the first and broke the second, and at 75 none did.
+set antenna_margin 75
+# After routing, hold is repaired only to a small margin, because the
+# margin of the earlier stages would add some 2000 buffers here.
+set route_hold_margin 0.05
+
+# fill
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                sky130_fd_sc_hd__fill_1}

@@ -31,6 +31,24 @@ foreach name $sram_names {
     close $out
 }
 
+# SRAM abstracts
+# The macros' LEFs carry no antenna values, so the antenna check would pass
+# long nets into their pins that break the rule in the GDS. The flow reads a
+# copy that gives every input pin a gate area, and repair then protects them.
+set sram_gate_area 0.06
+foreach name $sram_names {
+    set in [open $sram_dir/lef/$name.lef]
+    set out [open $kit_dir/$name.lef w]
+    while {[gets $in line] >= 0} {
+        puts $out $line
+        if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+            puts $out "      ANTENNAGATEAREA $sram_gate_area ;"
+        }
+    }
+    close $in
+    close $out
+}
+
 # corners
 define_corners $slow_corner $fast_corner
 foreach corner [list $slow_corner $fast_corner] {
@@ -47,7 +65,7 @@ if {[info exists start_db]} {
     read_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
     read_lef $cell_dir/lef/sky130_fd_sc_hd.lef
     foreach name $sram_names {
-        read_lef $sram_dir/lef/$name.lef
+        read_lef $kit_dir/$name.lef
     }
     read_verilog $build_dir/synth/synth.v
     link_design $design
@@ -55,6 +73,11 @@ if {[info exists start_db]} {
 
 # constraints
 read_sdc $sdc_file
+
+# The SDC leaves the cells' own 1.5 ns slew limit in force. The flow holds
+# every net to less, because the antenna cells that routing adds last land
+# on the slowest nets and would break that limit at their own pins.
+set_max_transition $max_slew [current_design]
 
 # parasitics
 # Estimates follow the kit's slow extraction rules, which set the setup
