@@ -95,3 +95,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # ports and clocks, so the layout flow writes this value into its run-time
 # copy of the SRAM Liberty in place of 0.04.
 set sram_input_slew 0.10
+
+# design slew
+# The timer takes a slew limit only on the design, ports and clocks, so the
+# SRAM pins listed for sign-off are held to this design limit, and the
+# layout flow holds them to sram_input_slew itself. The cells' own
+# Liberty limit is 1.5 ns.
+set_max_transition 1.0 [current_design]

@@ -81,9 +81,12 @@ modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
+# The tester drives and samples every pin at the shift rate.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
