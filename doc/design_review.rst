@@ -7,7 +7,7 @@ floorplan, the clock and power plans, and the block's own hazards. Each
 finding below was shown with a failing case and changed the plan. The last
 column names the bench run (``+test=NAME``), assertion or layout run that
 covers it. A second review of the revised plan gave the findings R2-1 to
-R2-6.
+R2-6, and the first integration runs gave R3-1 to R3-3.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,27 @@ R2-6.
        pixel steps cannot pass a grain of 100.
      - Limit 0 (the reset value) means no clamp; the unit is 8 pixel steps.
      - second late change (not built yet)
+   * - R3-1
+     - high
+     - The plan held each period at phase 255 until the drain of the tile
+       before was complete, but the drain reads 256 words from a 32-bit port
+       and starts only once the tile's first rows are staged, so every
+       period lost about 30 cycles (285.5 cycles a tile).
+     - Staging regions and decimator sets are checked where they are
+       reused; the drain reads back to back through a four-place W path.
+     - ``workload``: 256.00 cycles a tile (run r02)
+   * - R3-2
+     - medium
+     - Four lane rows (``b`` from -2 to 1) are lopsided: a two-row motion
+       whose coarse SAD ties between 0 and 4 resolves to 0, and +2 is then
+       out of reach.
+     - ``REFINE_ROWS`` stays at 5, although 4 would come nearer the planned
+       size.
+     - ``motion`` case generator check (run r01)
+   * - R3-3
+     - medium
+     - Two units wrote one vector through several computed indices in one
+       process; Yosys kept only part of it, so the mutation and
+       equivalence checks saw a design that failed its own bench.
+     - Those writes use indices fixed by the loop.
+     - sign-off mutants: the bench passes on the RTL as Yosys reads it

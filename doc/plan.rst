@@ -404,11 +404,17 @@ Utilization counts standard cells (taps, buffers and clock tree included,
 fill and decap not) and macros over the core. The seven macros take
 5 x 683.1 x 416.54 + 2 x 479.78 x 397.5 = 1,804,100 um2. With about
 0.45 mm2 of standard cells, 45% gives a core of about 5.0 mm2, or
-2740 x 1830 um at 3:2. The outline is set from the placed area at RTL
-freeze.
+2740 x 1830 um at 3:2. The full RTL placed with about 835,000 um2 of cells
+and taps, 52.5% of that core, so the core is (1,804,100 + 835,000) / 0.45
+= 5.86 mm2: 730 rows of 6475 sites, or 2978.50 x 1985.60 um. The outline is
+fixed from the placed area at RTL freeze.
 
 The four banks form a 2x2 cluster at the west with the refinement array in a
-channel about 300 um tall between the two rows. The upper pair is mirrored
+channel 330 um tall between the two rows. At 300 um the channel carried
+1188 routing tracks across where up to 1545 nets had to pass. The bank
+columns stand 120 um apart, because the upper banks' port-0 data crosses
+between them to the channel, and the upper row stands 150 um below the
+north edge, where the AXI read pins share the strip with port 0. The upper pair is mirrored
 (MX), so its port-0 pins face the AXI read pins on the north edge and its
 port-1 pins face the array. The lower pair is unmirrored, so its port 1 also
 faces the array. The output staging buffer stands unmirrored in the

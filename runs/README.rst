@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that decided something, oldest first. Setup is at
+ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV, 10% on the SRAMs and
+the specification's uncertainty. Figures before sign-off come from the
+flow's own reports and extraction. Cells count everything placed except
+taps, fill, decap and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - `r01 first synthesis <r01_first_synthesis.rst>`_
+     - a252efb
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 50,301 (5 rows), 48,680 (4 rows)
+     - n/a
+   * - `r02 throughput <r02_throughput.rst>`_
+     - 2ead4ea
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r03 placed <r03_placed.rst>`_
+     - 73e6fda
+     - detailed placement
+     - +0.18
+     - 0
+     - +0.10 (ideal clocks)
+     - n/a
+     - n/a
+     - 66,764
+     - 44.8%
+   * - `r04 routed <r04_routed.rst>`_
+     - d0d569b
+     - GDS
+     - +0.27
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 75,258
+     - 46%
