@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $route_hold_margin
 
+# The hold buffers load the scan_en tree, so its slew is repaired after them.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+
 # legalization
 # Cells that stay are locked, so only new and resized cells move.
 set locked {}
