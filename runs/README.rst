@@ -60,3 +60,23 @@ taps, fill, decap and macros.
      - 0
      - 75,258
      - 46%
+   * - `r05 first sign-off <r05_first_signoff.rst>`_
+     - b75e77c
+     - whole sign-off run
+     - >= 0 (slack check passes)
+     - 0
+     - >= 0 in both modes
+     - 0
+     - 72 npc.2 (first run)
+     - 75,258
+     - 46%
+   * - `r05 slew repair (r06) <r05_first_signoff.rst>`_
+     - 0fb7e21
+     - partial sign-off run
+     - +0.27 (flow)
+     - 0
+     - +0.13 (flow)
+     - 0
+     - not run
+     - not counted
+     - 46%
