@@ -63,11 +63,11 @@ taps, fill, decap and macros.
    * - `r05 first sign-off <r05_first_signoff.rst>`_
      - b75e77c
      - whole sign-off run
-     - >= 0 (slack check passes)
+     - +0.334
      - 0
-     - >= 0 in both modes
+     - +0.004
      - 0
-     - 72 npc.2 (first run)
+     - 72 npc.2
      - 75,258
      - 46%
    * - `r05 slew repair (r06) <r05_first_signoff.rst>`_

@@ -31,10 +31,18 @@ Causes and fixes, all in commit b75e77c:
 * Shift-mode port budgets: the functional pins now have input and output
   delays at the shift rate, and the configuration gives them that budget.
 
-The second run (commit b75e77c) passed slack, sdc, lvs, rtl, ir, power,
-gatesim, coverage, mutants, crossings and equiv. It still failed antenna
-(the same net) and electrical: 35 pins on the scan_en tree over the new
-1.0 ns limit, worst 1.204 ns, because the shift-mode hold buffers load it.
+The second run (commit b75e77c) passed 26 checks, among them slack, sdc,
+lvs, rtl, ir, power, gatesim, coverage, mutants, crossings and equiv. It
+still failed antenna (the same net), drc (the same 72 npc.2 markers),
+record, and electrical: 35 pins on the scan_en tree over the new 1.0 ns
+limit, worst 1.204 ns, because the shift-mode hold buffers load it.
+
+.. code-block:: text
+
+   FAIL  drc          rule/npc.2: 72 markers at (1942.04, 659.76), (1917.66, 915.44), (2239.20, 1916.40) and 69 more
+   figures: bench_tile_cycles=256 synth_cells=57958 core_area_um2=5.9141e+06 cell_area_um2=8.619e+05
+            power_mw=149 setup_slack_ns=0.33414 hold_slack_ns=0.003806
+   SIGNOFF FAIL apricot_tnr (not signed off): 26 passed; failed: antenna, drc, electrical, record
 
 A slew repair after the shift-mode hold repair (r06) brought the 35 pins
 down to 4 (worst 1.14 ns) with timing unchanged (setup +0.268 ns at ss, hold
