@@ -41,8 +41,10 @@ foreach name $sram_names {
 
 # cells
 # Scan flops are left to the swap after the floorplan, and flops without
-# a scan twin are barred, so that every register can be swapped.
+# a scan twin are barred, so that every register can be swapped. and2_0
+# breaks the npc.2 spacing rule beside decap and some logic cells.
 set_dont_use [list \
+    sky130_fd_sc_hd__and2_0 \
     sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfxbp* \
