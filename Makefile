@@ -9,7 +9,7 @@ STAND_INS ?=
 RTL := $(wildcard rtl/*.v) $(wildcard design.json)
 LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route finish gds final check-antennas ci-flow check-floorplan picture picture-routed
+.PHONY: synth floorplan place cts route finish gds final check-antennas ci-flow check-floorplan check-clock picture picture-routed
 
 synth: $(BUILD_DIR)/synth/synth.v
 floorplan: $(BUILD_DIR)/2_3_scan_swap.odb
@@ -77,8 +77,8 @@ $(FINAL_DIR)/$(DESIGN).def: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(@D)
 	cp $(BUILD_DIR)/6_final.def $@
 
-# The SRAM LEFs are the flow's run-time copies in $(BUILD_DIR)/kit.
-STREAM_LEFS := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef \
+# The cell and SRAM LEFs are the flow's run-time copies in $(BUILD_DIR)/kit.
+STREAM_LEFS := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(BUILD_DIR)/kit/sky130_fd_sc_hd.lef \
 	$(foreach name,$(SRAM_NAMES),$(BUILD_DIR)/kit/$(name).lef)
 STREAM_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/gds/$(name).gds)
 
@@ -101,8 +101,22 @@ ci-flow: $(BUILD_DIR)/3_3_place_global.odb flow/ci_checks.tcl
 	SDC_FILE=$(SHIFT_SDC) $(call layout,flow/ci_checks.tcl,$(BUILD_DIR)/ci_checks_shift.log)
 	@grep -h 'layout checks passed' $(BUILD_DIR)/ci_checks.log $(BUILD_DIR)/ci_checks_shift.log
 
-check-floorplan: $(BUILD_DIR)/3_5_place_detail.odb scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_5_place_detail.def --settings flow/settings.tcl
+FLOORPLAN_STAGE ?= 3_5_place_detail
+check-floorplan: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FLOORPLAN_STAGE).def --settings flow/settings.tcl
+
+# Insertion delay and skew of the routed trees, one corner a run
+CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+check-clock: $(BUILD_DIR)/6_final.odb scripts/clock_tree.tcl flow/settings.tcl
+	@mkdir -p $(BUILD_DIR)/reports
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		report=$(BUILD_DIR)/reports/clock_tree_$$corner.rpt; \
+		( CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_REPORT=$$report \
+			$(call layout,scripts/clock_tree.tcl,$(BUILD_DIR)/clock_tree_$$corner.log) ) || status=1; \
+		cat $$report 2>/dev/null || { echo "clock tree: no report at $$corner"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-clock: PASS"; else echo "check-clock: FAIL"; exit 1; fi
 
 # picture of the placed design
 PICTURE ?= runs/$(DESIGN)_placed.png
@@ -162,7 +176,13 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off from a clean checkout: the layout, the own checks on the
-# final netlist, then the sign-off command.
+# final layout and netlist, then the sign-off command. Every check runs,
+# and the target fails if any of them failed.
+SIGNOFF_ARGS ?=
 signoff: final
-	$(MAKE) equiv scan-check xcheck PLACED_DB=$(BUILD_DIR)/6_final.odb CHECK_DIR=build/checks/final
-	signoff run signoff/apricot_tnr.toml
+	@status=0; \
+	$(MAKE) -k equiv scan-check xcheck PLACED_DB=$(BUILD_DIR)/6_final.odb CHECK_DIR=build/checks/final || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_STAGE=6_final || status=1; \
+	$(MAKE) check-clock || status=1; \
+	signoff run signoff/apricot_tnr.toml $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAIL"; exit 1; fi

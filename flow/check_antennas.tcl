@@ -3,7 +3,7 @@
 set pdk $::env(PDK_ROOT)/sky130A
 set build_dir $::env(BUILD_DIR)
 read_lef $pdk/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $pdk/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $build_dir/kit/sky130_fd_sc_hd.lef
 foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     read_lef $build_dir/kit/$name.lef
 }

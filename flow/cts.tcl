@@ -14,7 +14,7 @@ read_sdc $sdc_file
 
 estimate_parasitics -placement
 repair_clock_nets
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

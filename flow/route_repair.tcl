@@ -27,7 +27,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
 
 # SRAM address drivers
 # Repair can leave a strong driver of an SRAM address pin behind a weak
@@ -50,8 +50,11 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+/(?:addr|wmask)\d\S*)\s
     }
 }
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Setup repair can leave a strong driver on a long new wire.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
 
 # legalization
 # Cells that stay are locked, so only new and resized cells move.

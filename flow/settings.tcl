@@ -64,11 +64,18 @@ set hold_margin 0.10
 set slew_margin 10
 set cap_margin 10
 set max_slew 1.0
+# The flow's timer reads the slew at the far end of a long wire lower than
+# sign-off does (0.41 against 1.14 ns on a 2 mm net), so repair also cuts
+# every unrouted net longer than this.
+set max_wire_length 1000
 
 # clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
+# targets on the routed design, at each corner
+set clock_insertion_target 6.0
+set clock_skew_target 0.6
 
 # routing stage
 set layer_adjustment 0.2
@@ -80,6 +87,9 @@ set antenna_margin 75
 # After routing, hold is repaired only to a small margin, because the
 # margin of the earlier stages would add some 2000 buffers here.
 set route_hold_margin 0.05
+# Sign-off read the worst setup path 0.04 ns slower than the flow's own
+# extraction did, so setup is repaired after routing with a margin.
+set route_setup_margin 0.1
 
 # fill
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -49,6 +49,22 @@ foreach name $sram_names {
     close $out
 }
 
+# cell abstracts
+# The kit's LEF gives the diode's pin a gate area as well as its diffusion,
+# which lowers the ratio of every net that a diode protects. Sign-off reads
+# the diode as diffusion alone, so the flow reads a copy without that gate
+# area and its antenna repair judges nets as sign-off does.
+set in [open $cell_dir/lef/sky130_fd_sc_hd.lef]
+set out [open $kit_dir/sky130_fd_sc_hd.lef w]
+set macro ""
+while {[gets $in line] >= 0} {
+    regexp {^\s*MACRO\s+(\S+)} $line -> macro
+    if {$macro eq "sky130_fd_sc_hd__diode_2" && [regexp {^\s*ANTENNAGATEAREA\s} $line]} continue
+    puts $out $line
+}
+close $in
+close $out
+
 # corners
 define_corners $slow_corner $fast_corner
 foreach corner [list $slow_corner $fast_corner] {
@@ -63,7 +79,7 @@ if {[info exists start_db]} {
     read_db $build_dir/$start_db
 } else {
     read_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-    read_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+    read_lef $kit_dir/sky130_fd_sc_hd.lef
     foreach name $sram_names {
         read_lef $kit_dir/$name.lef
     }
@@ -89,12 +105,14 @@ if {[info exists start_db]} {
 }
 
 # cells
+# and2_0 breaks the npc.2 spacing rule beside decap and some logic cells.
 set_dont_use [list \
     sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* \
     sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdfbb* sky130_fd_sc_hd__sdfxbp* \
     sky130_fd_sc_hd__sdfrbp* sky130_fd_sc_hd__sdfsbp* \
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__df* \
-    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp*]
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp* \
+    sky130_fd_sc_hd__and2_0]
 
 # A conb_1 tie cell that abuts some cells breaks the npc.2 rule, so it
 # keeps a site free on each side in every legalization.
