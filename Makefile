@@ -89,6 +89,21 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py
 		|| { tail -20 $(BUILD_DIR)/stream_gds.log; exit 1; }
 	mv $@.partial $@
 
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+.PHONY: views
+views: $(BUILD_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) $(call layout,flow/views.tcl,$(BUILD_DIR)/views_func.log)
+	VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(SHIFT_SDC) $(call layout,flow/views.tcl,$(BUILD_DIR)/views_shift.log)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) \
+		$(call layout,flow/views.tcl,$(BUILD_DIR)/views_$(corner).log) && \
+		cp $(BUILD_DIR)/6_final.$(corner).spef $(VIEW_DIR)/$(DESIGN)_$(corner).spef;)
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).gds
+	@ls $(VIEW_DIR)
+
 # The router's own antenna check reads long nets more leniently than
 # OpenROAD's, which sign-off runs, so the final DEF is checked in OpenROAD.
 check-antennas: $(FINAL_DIR)/$(DESIGN).def flow/check_antennas.tcl
