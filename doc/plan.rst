@@ -375,7 +375,11 @@ Clocks, resets and modes
      - 40 ns, asynchronous to core_clk
      - 40 ns
 
-Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns in both modes. In
+Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns in both modes.
+Each tree must reach all its register and SRAM clock pins within 6.0 ns at
+ss_100C_1v60, half the core period, so that the chip's tree can balance the
+block against its neighbours, and the latest arrivals at one corner must
+lie within 0.6 ns of each other, 5% of the core period. In
 the ``shift`` mode ``test_mode`` is 1 and ``scan_en`` is an input timed at
 25 MHz, so shift and capture are both timed. Every flop is a scan flop, on
 eight chains: seven on core_clk and one on ring_clk. The clock gates are
@@ -407,7 +411,10 @@ fill and decap not) and macros over the core. The seven macros take
 2740 x 1830 um at 3:2. The full RTL placed with about 835,000 um2 of cells
 and taps, 52.5% of that core, so the core is (1,804,100 + 835,000) / 0.45
 = 5.86 mm2: 730 rows of 6475 sites, or 2978.50 x 1985.60 um. The outline is
-fixed from the placed area at RTL freeze.
+fixed from the placed area at RTL freeze. There the design placed with
+880,300 um2 of standard cells and taps beside the macros' 1,804,100 um2,
+which at 45% and 3:2 gives 5.97 mm2, or 2991 x 1994 um. The core above
+comes to 45.4% with that area, within the 2-point tolerance, so it stands.
 
 The four banks form a 2x2 cluster at the west with the refinement array in a
 channel 330 um tall between the two rows. At 300 um the channel carried
