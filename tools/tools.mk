@@ -20,3 +20,11 @@ scan_check = tools/scan_check.sh $(1) $(2) $(3)
 
 # $(call xcheck,WORK_DIR,SOURCES)
 xcheck = tools/xcheck.sh $(1) $(2)
+
+# $(call synthesize_copy,SOURCE_DIR,OUT_DIR): synthesis of a patched copy, from inside it
+synthesize_copy = cd $(1) && $(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl $(abspath $(2)) > $(abspath $(2))/synth.log 2>&1 \
+	|| { tail -20 $(abspath $(2))/synth.log; exit 1; }
+
+# $(call layout_in,BUILD_DIR,SCRIPT,LOG): a layout step in another build folder
+layout_in = BUILD_DIR=$(1) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+	|| { grep -E 'ERROR|Error|FAILED' $(3) | tail -20; exit 1; }
