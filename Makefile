@@ -122,16 +122,21 @@ check-floorplan: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.py
 
 # Insertion delay and skew of the routed trees, one corner a run
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# $(call clock_check,BUILD_DIR,STAGE)
+define clock_check
+mkdir -p $(1)/reports; \
+status=0; \
+for corner in $(CLOCK_CORNERS); do \
+	report=$(1)/reports/clock_tree_$$corner.rpt; \
+	( CLOCK_STAGE=$(2) CLOCK_CORNER=$$corner CLOCK_REPORT=$$report \
+		$(call layout_in,$(1),scripts/clock_tree.tcl,$(1)/clock_tree_$$corner.log) ) || status=1; \
+	cat $$report 2>/dev/null || { echo "clock tree: no report at $$corner"; status=1; }; \
+done; \
+if [ $$status -eq 0 ]; then echo "check-clock: PASS"; else echo "check-clock: FAIL"; exit 1; fi
+endef
+
 check-clock: $(BUILD_DIR)/6_final.odb scripts/clock_tree.tcl flow/settings.tcl
-	@mkdir -p $(BUILD_DIR)/reports
-	@status=0; \
-	for corner in $(CLOCK_CORNERS); do \
-		report=$(BUILD_DIR)/reports/clock_tree_$$corner.rpt; \
-		( CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_REPORT=$$report \
-			$(call layout,scripts/clock_tree.tcl,$(BUILD_DIR)/clock_tree_$$corner.log) ) || status=1; \
-		cat $$report 2>/dev/null || { echo "clock tree: no report at $$corner"; status=1; }; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "check-clock: PASS"; else echo "check-clock: FAIL"; exit 1; fi
+	@$(call clock_check,$(BUILD_DIR),6_final)
 
 # picture of the placed design
 PICTURE ?= runs/$(DESIGN)_placed.png
@@ -201,3 +206,80 @@ signoff: final
 	$(MAKE) check-clock || status=1; \
 	signoff run signoff/apricot_tnr.toml $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAIL"; exit 1; fi
+
+# Functional ECOs on the frozen routed design
+# Each patch in eco/ applies to a copy of the sources. The copy is
+# synthesized, eco/cones.py writes the edit of the logic that changed, and
+# the edit is placed, routed and repaired on the frozen database.
+ECO_NAMES := eco1 eco2
+ECO_SOURCES := rtl tb tests model constraints doc scripts design.json
+ECO_LEFS := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(name).lef)
+ECO_STAGES := flow/eco_edit.tcl flow/eco_repair.tcl flow/eco_final.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
+
+define eco_rules
+$(1)_DIR := build/$(DESIGN)_$(1)
+
+$$($(1)_DIR)/src/design.json: eco/$(1).patch $(RTL) $(wildcard tb/* tests/* tests/cases/* model/* doc/*) eco/design_json.py
+	rm -rf $$($(1)_DIR)/src
+	mkdir -p $$($(1)_DIR)/src
+	cp -r $(ECO_SOURCES) $$($(1)_DIR)/src/
+	patch -s -d $$($(1)_DIR)/src -p1 < eco/$(1).patch
+	cd $$($(1)_DIR)/src && python3 model/gen_cases.py --out tests/cases > /dev/null
+	python3 eco/design_json.py $$($(1)_DIR)/src/design.json $$($(1)_DIR)/src $$($(1)_DIR)/design.json
+
+$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/src/design.json tools/synth.tcl
+	mkdir -p $$(@D)
+	$$(call synthesize_copy,$$($(1)_DIR)/src,$$(@D))
+
+$$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $(BUILD_DIR)/6_final.odb eco/cones.py $(ECO_STAGES)
+	mkdir -p $$($(1)_DIR)/reports
+	cp $(BUILD_DIR)/6_final.odb $$($(1)_DIR)/6_frozen.odb
+	python3 eco/cones.py --frozen $(BUILD_DIR)/synth/synth.v --changed $$< \
+		--layout $(BUILD_DIR)/6_final.v --def $(BUILD_DIR)/6_final.def \
+		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
+		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt
+	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=6_frozen ECO_TO=7_1_eco_edit \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_edit.tcl,$$($(1)_DIR)/7_1_eco_edit.log)
+
+$$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb
+	ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_repair \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_2_eco_repair.log)
+
+$$($(1)_DIR)/7_3_eco_shift.odb: $$($(1)_DIR)/7_2_eco_repair.odb
+	SDC_FILE=$(SHIFT_SDC) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_shift \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_3_eco_shift.log)
+
+$$($(1)_DIR)/7_4_eco_final.odb: $$($(1)_DIR)/7_3_eco_shift.odb
+	ECO_FROM=7_3_eco_shift ECO_TO=7_4_eco_final \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_final.tcl,$$($(1)_DIR)/7_4_eco_final.log)
+
+$$($(1)_DIR)/final/$(DESIGN).gds: $$($(1)_DIR)/7_4_eco_final.odb flow/stream_gds.py
+	mkdir -p $$(@D)
+	cp $$($(1)_DIR)/7_4_eco_final.def $$($(1)_DIR)/final/$(DESIGN).def
+	klayout -zz -r flow/stream_gds.py -rd design=$(DESIGN) -rd def_file=$$($(1)_DIR)/final/$(DESIGN).def \
+		-rd lyt=$(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt -rd tech=$$($(1)_DIR)/kit/$(DESIGN).lyt \
+		-rd lefs="$(subst $(BUILD_DIR)/kit,$$($(1)_DIR)/kit,$(STREAM_LEFS))" -rd gds="$(STREAM_GDS)" \
+		-rd out=$$@.partial > $$($(1)_DIR)/stream_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/stream_gds.log; exit 1; }
+	mv $$@.partial $$@
+
+.PHONY: $(1) $(1)-checks $(1)-signoff
+$(1): $$($(1)_DIR)/final/$(DESIGN).gds
+
+# own checks of the ECO's netlist and layout: equivalence with the patched
+# RTL, a shift through the chains, the floorplan and the clock trees
+$(1)-checks: $(1)
+	@mkdir -p $$($(1)_DIR)/checks/equiv $$($(1)_DIR)/checks/scan
+	@NETLIST_DB=$$($(1)_DIR)/7_4_eco_final.odb NETLIST_OUT=$$($(1)_DIR)/checks/eco.v \
+		$$(call layout_in,$$($(1)_DIR),scripts/write_netlist.tcl,$$($(1)_DIR)/checks/write_netlist.log)
+	@status=0; \
+	( cd $$($(1)_DIR)/src && $(CURDIR)/tools/equiv.sh $(CURDIR)/$$($(1)_DIR)/checks/eco.v $(CURDIR)/$$($(1)_DIR)/checks/equiv ) || status=1; \
+	$$(call scan_check,$$($(1)_DIR)/checks/eco.v,$$($(1)_DIR)/7_1_eco_edit.log,$$($(1)_DIR)/checks/scan) || status=1; \
+	python3 scripts/check_floorplan.py --def $$($(1)_DIR)/7_4_eco_final.def --settings flow/settings.tcl || status=1; \
+	( $$(call clock_check,$$($(1)_DIR),7_4_eco_final) ) || status=1; \
+	if [ $$$$status -eq 0 ]; then echo "$(1) checks: PASS"; else echo "$(1) checks: FAIL"; exit 1; fi
+
+$(1)-signoff: $(1)-checks
+	signoff run signoff/$(DESIGN)_$(1).toml $(SIGNOFF_ARGS)
+endef
+
+$(foreach name,$(ECO_NAMES),$(eval $(call eco_rules,$(name))))

@@ -1,0 +1,68 @@
+Functional ECOs
+===============
+
+The two late changes are made on the frozen routed design, not by a new
+run of the flow. The frozen RTL, constraints and flow scripts stay as they
+are, so ``make final`` still rebuilds the frozen database, and each change
+lives here as a patch that ``make`` applies to a copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - change
+     - patch
+     - sign-off
+   * - eco1
+     - write bursts of 8 beats, issued once 8 beats are staged
+     - ``eco1.patch``: RTL, testbench, interface and plan
+     - ``signoff/apricot_tnr_eco1.toml``
+   * - eco2
+     - grain limit in bits 13:8 of ``GRAIN``
+     - ``eco2.patch``: RTL, model, case generator, testbench, documents
+     - ``signoff/apricot_tnr_eco2.toml``
+
+How an ECO is made
+------------------
+
+``make eco1`` (or ``eco2``) runs these steps in ``build/apricot_tnr_eco1``:
+
+1. The sources are copied to ``src/`` and the patch is applied. Where the
+   patch changes the case generator, the cases are generated again there.
+2. The copy is synthesized with the frozen synthesis script.
+3. ``cones.py`` reads the frozen and the changed netlists and the routed
+   netlist, and simulates all three on the same 4096 random values at their
+   leaves (register, clock gate and macro outputs, ports, constants). Every
+   register, clock gate and macro input and every output port whose values
+   differ between the two synthesized netlists takes the changed netlist's
+   logic cone. A cone stops wherever the routed design already carries the
+   same values, and then takes the copy of that signal nearest to the end
+   point. The result is ``edit.tcl``, a list of new cells and reconnections.
+4. ``flow/eco_edit.tcl`` applies the edit to the frozen database, removes
+   the logic that no longer drives anything, places each new register on
+   the clock leaf of its nearest register on the same clock and ahead of it
+   in its scan chain, places the new cells near the cells they connect to,
+   legalizes them with every old cell locked, and routes the nets that
+   changed.
+5. ``flow/eco_repair.tcl`` repairs setup, slew and load on the ECO's own
+   extraction, then the scan paths' hold in the shift mode, and
+   ``flow/eco_final.tcl`` extracts both corners and writes the reports.
+   Hold is repaired only where it misses, so that the narrow but passing
+   hold ends of the frozen design are not padded again.
+6. The GDS is streamed as for the frozen design.
+
+The random simulation only selects the logic to replace. Whether the
+result is right is decided by the equivalence check against the patched
+RTL (``make eco1-checks``, and the sign-off's ``equiv`` and ``rtl``
+checks), by the scan shift through all eight chains, and by the bench of
+the patched testbench at gate level.
+
+Limits
+------
+
+Each ECO may add or move at most 300 cells, and macros, pins, power grid
+and clock tree stay as they are. The sign-off configuration of each ECO
+includes the block's limits and adds a ``[frozen]`` table against the
+frozen DEF (pins, pin order, outline, clock tree) and a goal on
+``cells_added + cells_moved``. New registers are listed there as the clock
+tree's only new sinks.

@@ -1,0 +1,571 @@
+#!/usr/bin/env python3
+"""Logic that a change of the RTL alters, as an edit of the routed design.
+
+The frozen and the changed RTL are synthesized flat. Every input pin of a
+register, clock gate or macro and every output port is an end point. All
+three netlists (frozen, changed, routed) are simulated on the same random
+values at their leaves, which are register and macro outputs, clock gate
+outputs, ports and constants, with scan_en and test_mode at 0. An end point
+whose values differ between the frozen and the changed netlist takes the
+changed netlist's cone. Where a net of the routed design carries the same
+values as a net of that cone, the routed net is used and the cone stops
+there. The edit is written as a Tcl script for the layout tool and proved
+afterwards by the equivalence check.
+"""
+
+import argparse
+import collections
+import random
+import re
+import sys
+
+sys.setrecursionlimit(400000)
+
+WORDS = 4096
+MASK = (1 << WORDS) - 1
+LEAF_CELL = re.compile(r"^sky130_fd_sc_hd__(s?df|sedf|edf|dlx|dlr|s?dlclkp)|^sky130_sram_")
+SCAN_TWIN = re.compile(r"^sky130_fd_sc_hd__(df(xtp|rtp|stp|rtn))_(\d)$")
+HELD_LOW = ("scan_en", "test_mode")
+# scan outputs are tied low in the RTL and take the chains in the layout
+INSERTED_OUTPUT = re.compile(r"^scan_out\[")
+
+
+def read_liberty(path):
+    """Boolean function of every output pin of the library's combinational cells."""
+    functions = collections.defaultdict(dict)
+    cell = None
+    pin = None
+    for line in open(path):
+        match = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            cell, pin = match.group(1), None
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            functions[cell][pin] = compile_function(match.group(1))
+    return functions
+
+
+def compile_function(text):
+    expression = text.replace("!", "~").replace("+", "|").replace("*", "&")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    return compile(expression, text, "eval")
+
+
+def read_lef_pins(paths):
+    """Pin directions of every cell and macro, buses as NAME[INDEX]."""
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            name, body = macro.groups()
+            table = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                if use and use.group(1).upper() in ("POWER", "GROUND"):
+                    continue
+                table[pin.group(1)] = direction.group(1).upper() if direction else "INPUT"
+            pins[name] = table
+    return pins
+
+
+def net_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        token = token[1:]
+    return token.strip()
+
+
+def split_nets(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        inner = expression[1:expression.rindex("}")]
+        return [net_name(part) for part in inner.split(",") if part.strip()]
+    return [net_name(expression)]
+
+
+class Netlist:
+    def __init__(self, path, lef_pins):
+        self.path = path
+        self.ports = {}
+        self.instances = {}
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        start = text.index(";", text.index("module")) + 1
+        body = text[start:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            head = statement.split(None, 1)[0]
+            if head in ("wire", "reg"):
+                continue
+            if head in ("input", "output", "inout"):
+                self.read_port(head, statement)
+                continue
+            if head == "assign":
+                raise SystemExit(f"{path}: assign statements are not read: {statement[:80]}")
+            self.read_instance(statement, lef_pins)
+        for name, direction in self.ports.items():
+            if direction == "INPUT":
+                self.driver[name] = ("port", name)
+            else:
+                self.loads[name].append(("port", name))
+
+    def read_port(self, direction, statement):
+        match = re.match(r"\w+\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+        for name in (net_name(name) for name in match.group(4).split(",")):
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    self.ports[f"{name}[{bit}]"] = direction.upper()
+            else:
+                self.ports[name] = direction.upper()
+
+    def read_instance(self, statement, lef_pins):
+        master, rest = statement.split(None, 1)
+        if rest.startswith("\\"):
+            end = rest.index(" ")
+            name, rest = rest[1:end], rest[end:]
+        else:
+            end = rest.index("(")
+            name, rest = rest[:end].strip(), rest[end:]
+        if master not in lef_pins:
+            raise SystemExit(f"{self.path}: {name} is a {master}, which no LEF describes")
+        connections = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", rest):
+            if not expression.strip():
+                continue
+            nets = split_nets(expression)
+            if len(nets) == 1 and pin in lef_pins[master]:
+                connections[pin] = nets[0]
+            else:
+                for index, net in enumerate(nets):
+                    connections[f"{pin}[{len(nets) - 1 - index}]"] = net
+        self.instances[name] = (master, connections)
+        for pin, net in connections.items():
+            direction = lef_pins[master].get(pin)
+            if direction is None:
+                raise SystemExit(f"{self.path}: {master} has no pin {pin}")
+            if direction == "OUTPUT":
+                self.driver[net] = ("pin", name, pin)
+            else:
+                self.loads[net].append(("pin", name, pin))
+
+
+class Simulation:
+    """Values of every net for random values at the leaves."""
+
+    def __init__(self, netlist, lef_pins, functions, seed):
+        self.netlist = netlist
+        self.lef_pins = lef_pins
+        self.functions = functions
+        self.seed = seed
+        self.values = {}
+
+    def leaf_value(self, key):
+        generator = random.Random(f"{self.seed}:{key}")
+        return generator.getrandbits(WORDS)
+
+    def leaf(self, net):
+        """Key of the leaf that drives a net, or None behind logic."""
+        source = self.netlist.driver.get(net)
+        if source is None:
+            return ("undriven", net)
+        if source[0] == "port":
+            return ("port", net)
+        _, instance, pin = source
+        master = self.netlist.instances[instance][0]
+        if LEAF_CELL.match(master) or pin not in self.functions.get(master, {}):
+            if pin == "Q_N":
+                return ("register_n", instance)
+            if pin in ("Q", "GCLK") or not master.startswith("sky130_sram_"):
+                return ("register", instance, pin)
+            return ("macro", instance, pin)
+        if not [p for p, d in self.lef_pins[master].items() if d != "OUTPUT"]:
+            return ("tie", master, pin)
+        return None
+
+    def of(self, net):
+        value = self.values.get(net)
+        if value is not None:
+            return value
+        leaf = self.leaf(net)
+        if leaf is not None:
+            kind = leaf[0]
+            if kind == "port" and net in HELD_LOW:
+                value = 0
+            elif kind == "undriven":
+                value = 0
+            elif kind == "tie":
+                value = MASK if eval(self.functions[leaf[1]][leaf[2]], {"v": {}}) else 0
+            elif kind == "register_n":
+                value = self.leaf_value(("register", leaf[1], "Q")) ^ MASK
+            else:
+                value = self.leaf_value(leaf)
+        else:
+            _, instance, pin = self.netlist.driver[net]
+            master, connections = self.netlist.instances[instance]
+            inputs = {}
+            for input_pin, direction in self.lef_pins[master].items():
+                if direction != "OUTPUT":
+                    inputs[input_pin] = self.of(connections[input_pin]) if input_pin in connections else 0
+            value = eval(self.functions[master][pin], {"v": inputs}) & MASK
+        self.values[net] = value
+        return value
+
+
+def read_def_places(path):
+    """Center of every placed component, by its name without escapes."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    places = {}
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 section, re.M):
+        places[name.replace("\\", "")] = (int(x) / units, int(y) / units)
+    return places
+
+
+def blif_name(text):
+    return re.sub(r"[\s#=\\]", "_", text)
+
+
+def write_blif(simulation, roots, path):
+    """The logic of the given nets down to the leaves, one output a root."""
+    netlist = simulation.netlist
+    lines = []
+    inputs = set()
+    done = set()
+
+    def name_of(net):
+        leaf = simulation.leaf(net)
+        if leaf is None:
+            return blif_name("n:" + net)
+        kind = leaf[0]
+        if kind == "register_n":
+            return blif_name("inv:" + leaf[1])
+        if kind in ("undriven", "tie") or (kind == "port" and net in HELD_LOW):
+            return blif_name("const:" + net)
+        return blif_name("leaf:" + repr(leaf))
+
+    def emit(net):
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in done:
+                continue
+            done.add(current)
+            leaf = simulation.leaf(current)
+            if leaf is not None:
+                kind = leaf[0]
+                if kind == "register_n":
+                    source = blif_name("leaf:" + repr(("register", leaf[1], "Q")))
+                    inputs.add(source)
+                    lines.append(f".names {source} {name_of(current)}\n0 1")
+                elif kind in ("undriven", "tie") or (kind == "port" and current in HELD_LOW):
+                    value = simulation.of(current)
+                    lines.append(f".names {name_of(current)}" + ("\n1" if value else ""))
+                else:
+                    inputs.add(name_of(current))
+                continue
+            _, instance, pin = netlist.driver[current]
+            master, connections = netlist.instances[instance]
+            pins = [p for p, d in simulation.lef_pins[master].items() if d != "OUTPUT"]
+            rows = []
+            for bits in range(1 << len(pins)):
+                values = {p: (bits >> index) & 1 for index, p in enumerate(pins)}
+                if eval(simulation.functions[master][pin], {"v": values}) & 1:
+                    rows.append("".join(str(values[p]) for p in pins) + " 1")
+            names = []
+            for p in pins:
+                if p in connections:
+                    names.append(name_of(connections[p]))
+                    stack.append(connections[p])
+                else:
+                    names.append(blif_name("const:open"))
+            lines.append(f".names {' '.join(names)} {name_of(current)}\n" + "\n".join(rows))
+        return name_of(net)
+
+    outputs = []
+    for output, net in roots.items():
+        source = emit(net)
+        outputs.append(blif_name("po:" + output))
+        lines.append(f".names {source} {outputs[-1]}\n1 1")
+    with open(path, "w") as handle:
+        handle.write(".model cones\n")
+        handle.write(".inputs " + " ".join(sorted(inputs)) + "\n")
+        handle.write(".outputs " + " ".join(outputs) + "\n")
+        handle.write(".names const:open\n")
+        handle.write("\n".join(lines) + "\n.end\n")
+    return sorted(inputs)
+
+
+def prove(first, first_roots, second, second_roots, work, label):
+    """Names of the roots whose logic differs, by ABC's equivalence check."""
+    import subprocess
+    failing = set()
+    names = sorted(set(first_roots) & set(second_roots))
+    for attempt in range(200):
+        kept = [name for name in names if name not in failing]
+        if not kept:
+            return failing
+        first_inputs = write_blif(first, {name: first_roots[name] for name in kept}, f"{work}/{label}_a.blif")
+        second_inputs = write_blif(second, {name: second_roots[name] for name in kept}, f"{work}/{label}_b.blif")
+        # both networks must read the same inputs
+        for path, own, other in ((f"{work}/{label}_a.blif", first_inputs, second_inputs),
+                                 (f"{work}/{label}_b.blif", second_inputs, first_inputs)):
+            missing = sorted(set(other) - set(own))
+            if missing:
+                text = open(path).read().split("\n")
+                text[1] = text[1] + " " + " ".join(missing)
+                open(path, "w").write("\n".join(text))
+        result = subprocess.run(["yosys-abc", "-c", f"cec {work}/{label}_a.blif {work}/{label}_b.blif"],
+                                capture_output=True, text=True, timeout=1800)
+        text = result.stdout
+        if "Networks are equivalent" in text:
+            return failing
+        match = re.search(r"Verification failed for at least \d+ outputs:\s*(.*)", text)
+        if not match:
+            raise SystemExit(f"{label}: the equivalence check neither passed nor named an output:\n{text[-2000:]}")
+        found = {name for name in kept if blif_name("po:" + name) in match.group(1).split()}
+        if not found:
+            raise SystemExit(f"{label}: failing outputs not understood: {match.group(1)[:200]}")
+        failing |= found
+    raise SystemExit(f"{label}: more than 200 rounds of the equivalence check")
+
+
+def end_points(netlist, lef_pins):
+    points = {}
+    for name, (master, connections) in netlist.instances.items():
+        if not LEAF_CELL.match(master):
+            continue
+        for pin, net in connections.items():
+            if lef_pins[master].get(pin) != "OUTPUT":
+                points[("pin", name, pin)] = net
+    for name, direction in netlist.ports.items():
+        if direction == "OUTPUT" and not INSERTED_OUTPUT.match(name):
+            points[("port", name)] = name
+    return points
+
+
+def quote(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--frozen", required=True, help="synthesized netlist of the frozen RTL")
+    parser.add_argument("--changed", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--layout", required=True, help="netlist of the routed design")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed design")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--tcl", required=True, help="edit script to write")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--work", required=True, help="folder for the equivalence checks' files")
+    args = parser.parse_args()
+
+    lef_pins = read_lef_pins(args.lef)
+    functions = read_liberty(args.liberty)
+    frozen = Netlist(args.frozen, lef_pins)
+    changed = Netlist(args.changed, lef_pins)
+    layout = Netlist(args.layout, lef_pins)
+    old = Simulation(frozen, lef_pins, functions, args.seed)
+    new = Simulation(changed, lef_pins, functions, args.seed)
+    routed = Simulation(layout, lef_pins, functions, args.seed)
+
+    old_points = end_points(frozen, lef_pins)
+    new_points = end_points(changed, lef_pins)
+    layout_points = end_points(layout, lef_pins)
+
+    # The routed design must compute what the frozen netlist does, or its
+    # nets can't be matched. Scan pins are held by scan_en.
+    mismatches = [point for point, net in old_points.items()
+                  if point in layout_points and routed.of(layout_points[point]) != old.of(net)]
+    missing = [point for point in old_points if point not in layout_points]
+    if mismatches or missing:
+        for point in (mismatches + missing)[:20]:
+            print("routed design differs from the frozen netlist at", "/".join(point[1:]), file=sys.stderr)
+        raise SystemExit(f"{len(mismatches)} end points differ and {len(missing)} are missing in the routed design")
+
+    differing = {point for point, net in new_points.items()
+                 if point not in old_points or old.of(old_points[point]) != new.of(net)}
+    # Random values can miss a difference that needs rare inputs, so the
+    # end points that look unchanged are proved so.
+    alike = {"/".join(point[1:]): point for point in new_points if point not in differing}
+    proved_different = prove(old, {key: old_points[point] for key, point in alike.items()},
+                             new, {key: new_points[point] for key, point in alike.items()},
+                             args.work, "end_points")
+    differing |= {alike[key] for key in proved_different}
+    differing = sorted(differing)
+    removed_registers = sorted(name for name, (master, _) in frozen.instances.items()
+                               if LEAF_CELL.match(master) and name not in changed.instances)
+    added_registers = sorted(name for name, (master, _) in changed.instances.items()
+                             if LEAF_CELL.match(master) and name not in frozen.instances)
+    for name in added_registers + removed_registers:
+        master = (changed.instances.get(name) or frozen.instances[name])[0]
+        if not SCAN_TWIN.match(master):
+            raise SystemExit(f"the change adds or removes {name} ({master}), which the edit can't make")
+
+    # routed nets by their values, and where their drivers stand
+    places = read_def_places(args.def_file)
+    by_value = collections.defaultdict(list)
+    for net, source in layout.driver.items():
+        if source[0] == "pin" and source[1] in places:
+            by_value[routed.of(net)].append((net, places[source[1]]))
+        elif source[0] == "port":
+            by_value[routed.of(net)].append((net, None))
+
+    def nearest(net, value, target):
+        if net in banned:
+            return None
+        candidates = by_value[value]
+        if not candidates:
+            return None
+        if target is None:
+            return candidates[0][0]
+        placed = [(abs(x - target[0]) + abs(y - target[1]), net)
+                  for net, place in candidates if place is not None for x, y in [place]]
+        return min(placed)[1] if placed else candidates[0][0]
+
+    banned = set()
+    needed = {}
+    mapped = {}
+
+    def source_of(net, target=None):
+        if net in mapped:
+            return mapped[net]
+        leaf = new.leaf(net)
+        value = new.of(net)
+        if leaf is not None and leaf[0] == "register" and leaf[1] in added_registers:
+            result = ("added", leaf[1], leaf[2])
+        elif value in by_value and nearest(net, value, target) is not None:
+            result = ("net", nearest(net, value, target))
+        elif leaf is not None and leaf[0] == "tie":
+            result = ("tie", "HI" if value else "LO")
+        elif leaf is not None:
+            raise SystemExit(f"leaf {leaf} of the changed netlist has no counterpart in the routed design")
+        else:
+            _, instance, pin = changed.driver[net]
+            master, connections = changed.instances[instance]
+            needed[instance] = master
+            mapped[net] = ("new", net)
+            for input_pin, input_net in connections.items():
+                if lef_pins[master].get(input_pin) != "OUTPUT":
+                    source_of(input_net, target)
+            result = ("new", net)
+        mapped[net] = result
+        return result
+
+    # Each cone takes the nearest copy of a signal to its end point. A new
+    # register stands where its first load in the frozen design does.
+    def target_of(point):
+        if point[0] == "pin" and point[1] in places:
+            return places[point[1]]
+        return None
+
+    # Every net of the routed design taken for a net of a new cone is proved
+    # to carry the same logic; one that doesn't is built from the cone.
+    for attempt in range(20):
+        needed.clear()
+        mapped.clear()
+        for point in differing:
+            source_of(new_points[point], target_of(point))
+        pairs = {f"m{index}": (net, kind[1]) for index, (net, kind)
+                 in enumerate(sorted(mapped.items())) if kind[0] == "net" and new.leaf(net) is None}
+        wrong = prove(new, {key: pair[0] for key, pair in pairs.items()},
+                      routed, {key: pair[1] for key, pair in pairs.items()}, args.work, "reuse")
+        if not wrong:
+            break
+        banned |= {pairs[key][0] for key in wrong}
+    else:
+        raise SystemExit("nets taken from the routed design still differ after 20 rounds")
+
+    # edit script
+    lines = [f"# generated by eco/cones.py from {args.frozen} and {args.changed}"]
+    net_names = {}
+    for instance in sorted(needed):
+        master, connections = changed.instances[instance]
+        for pin, net in sorted(connections.items()):
+            if lef_pins[master].get(pin) == "OUTPUT":
+                net_names[net] = f"{args.prefix}_n{len(net_names)}"
+    for net, name in net_names.items():
+        lines.append(f"eco_net {name}")
+
+    def expression(net):
+        kind = mapped.get(net) or source_of(net)
+        if kind[0] == "new":
+            return f"[eco_find_net {net_names[net]}]"
+        if kind[0] == "net":
+            return f"[eco_find_net {quote(kind[1])}]"
+        if kind[0] == "tie":
+            return f"[eco_tie {kind[1]}]"
+        if kind[0] == "added":
+            return f"[eco_pin_net {quote(kind[1])} {kind[2]}]"
+        raise SystemExit(f"no source for {net}")
+
+    for register in added_registers:
+        master, connections = changed.instances[register]
+        twin = SCAN_TWIN.match(master)
+        scan_master = f"sky130_fd_sc_hd__s{twin.group(1)}_{twin.group(3)}"
+        clock = connections["CLK"]
+        neighbours = sorted(load[1] for load in frozen.loads.get(clock, [])
+                            if load[0] == "pin" and load[2] == "CLK" and load[1] in layout.instances
+                            and SCAN_TWIN.match(frozen.instances[load[1]][0]))
+        if not neighbours:
+            raise SystemExit(f"new register {register}: no register of the routed design shares its clock {clock}")
+        outputs = " ".join(f"{pin} {quote(net)}" for pin, net in sorted(connections.items())
+                           if lef_pins[master].get(pin) == "OUTPUT")
+        candidates = " ".join(quote(name) for name in neighbours)
+        lines.append(f"eco_register {quote(register)} {scan_master} [list {candidates}] [list {outputs}]")
+    for index, instance in enumerate(sorted(needed)):
+        master, connections = changed.instances[instance]
+        pins = " ".join(f"{pin} {expression(net)}" for pin, net in sorted(connections.items()))
+        lines.append(f"eco_cell {args.prefix}_c{index} {master} [list {pins}]")
+    for point in differing:
+        net = new_points[point]
+        if point[0] == "port":
+            lines.append(f"eco_drive_port {quote(point[1])} {expression(net)}")
+        elif point[1] in added_registers and point[2] == "CLK":
+            continue
+        else:
+            lines.append(f"eco_reconnect {quote(point[1])} {point[2]} {expression(net)}")
+    for register in removed_registers:
+        lines.append(f"eco_remove {quote(register)}")
+    open(args.tcl, "w").write("\n".join(lines) + "\n")
+
+    counts = collections.Counter(re.sub(r"_\d+$", "", master) for master in needed.values())
+    with open(args.report, "w") as report:
+        report.write(f"end points that differ: {len(differing)}\n")
+        for point in differing:
+            report.write("  " + "/".join(point[1:]) + "\n")
+        report.write(f"registers added: {len(added_registers)}\n")
+        for name in added_registers:
+            report.write(f"  {name}\n")
+        report.write(f"registers removed: {len(removed_registers)}\n")
+        for name in removed_registers:
+            report.write(f"  {name}\n")
+        report.write(f"new logic cells: {len(needed)}\n")
+        for name, count in counts.most_common():
+            report.write(f"  {count:4d} {name.replace('sky130_fd_sc_hd__', '')}\n")
+        reused = sorted({kind[1] for kind in mapped.values() if kind[0] == "net"})
+        report.write(f"nets of the routed design used: {len(reused)}\n")
+        report.write(f"end points that looked unchanged but were proved different: {len(proved_different)}\n")
+        report.write(f"nets of the routed design that looked alike but were proved different: {len(banned)}\n")
+    for line in open(args.report):
+        if not line.startswith("  "):
+            print(line.rstrip())
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,32 @@
+include = ["signoff/apricot_tnr.limits.toml", "signoff/apricot_tnr.common.toml"]
+name = "apricot_tnr_eco1"
+design = "build/apricot_tnr_eco1/design.json"
+
+# first ECO: write bursts of eight beats, on the frozen routed design
+[vars]
+layout = "build/apricot_tnr_eco1/final/apricot_tnr"
+
+[files]
+synth = "build/apricot_tnr_eco1/synth/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/apricot_tnr_eco1/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/apricot_tnr_eco1/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[frozen]
+start = "build/apricot_tnr/final/apricot_tnr.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+# the staged-beat counts' bit 3, new sinks on existing clock leaves
+except = ["u_stage.beats*"]
+reason = "an ECO keeps the macros, pins, power grid and clock tree of the frozen layout; its new flops join existing clock leaves"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
