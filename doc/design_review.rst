@@ -7,7 +7,8 @@ floorplan, the clock and power plans, and the block's own hazards. Each
 finding below was shown with a failing case and changed the plan. The last
 column names the bench run (``+test=NAME``), assertion or layout run that
 covers it. A second review of the revised plan gave the findings R2-1 to
-R2-6, and the first integration runs gave R3-1 to R3-3.
+R2-6, and the first integration runs gave R3-1 to R3-3. Runs are named as
+in ``runs/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ R2-6, and the first integration runs gave R3-1 to R3-3.
      - Outputs from flops; a ready input only enables its channel's output
        and skid registers; each channel's pins and flops placed as a group.
      - ``backpressure``: every burst and beat counted once; port budgets in
-       sign-off timing
+       sign-off timing (run r08)
    * - DR-3
      - high
      - Decimated strips at a column pitch of 98 tiles cross 4 KB
@@ -57,7 +58,7 @@ R2-6, and the first integration runs gave R3-1 to R3-3.
        at ss, so about 150 macro pins fail the slew check.
      - Strong drivers at the pins, an SDC transition they can hold, and the
        pins listed with that reason for sign-off.
-     - sign-off electrical check at every corner
+     - sign-off electrical check at every corner (run r08)
    * - DR-6
      - medium
      - With three lane rows a tile moved by 2, 6, 10 or 14 rows is never
@@ -78,7 +79,8 @@ R2-6, and the first integration runs gave R3-1 to R3-3.
        and power rings, and did not fit at 12% less cell area.
      - Bank cluster at the west, u_ostage at the north-east, u_ctile and
        u_dwin south of the banks, pin sides 40 um from the core edge.
-     - floorplan check in CI; placed layout picture
+     - floorplan check in CI and on the final layout in ``make signoff``
+       (run r08); placed layout picture
    * - DR-9
      - low
      - A coarse search that uses the whole period pushes the preload of the
@@ -140,7 +142,8 @@ R2-6, and the first integration runs gave R3-1 to R3-3.
        second revision that could remove all grain, and a 6-bit limit in
        pixel steps cannot pass a grain of 100.
      - Limit 0 (the reset value) means no clamp; the unit is 8 pixel steps.
-     - second late change (not built yet)
+     - the second ECO's bench, with frames at limits of 1, 6 and 63
+       (``eco/eco2.patch``)
    * - R3-1
      - high
      - The plan held each period at phase 255 until the drain of the tile

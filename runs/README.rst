@@ -80,3 +80,23 @@ taps, fill, decap and macros.
      - not run
      - not counted
      - 46%
+   * - `r07 rules closed <r07_rules_closed.rst>`_
+     - 1c297c7
+     - whole sign-off run
+     - +0.201
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 57,924 synthesized
+     - 45.4% placed, 46.2% final
+   * - `r08 clean checkout <r08_clean_signoff.rst>`_
+     - b339548
+     - make signoff, SIGNOFF PASS
+     - +0.201
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 57,924 synthesized
+     - 46.2% final
