@@ -232,9 +232,9 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/src/design.json tools/synth.tcl
 	$$(call synthesize_copy,$$($(1)_DIR)/src,$$(@D))
 
 $$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $(BUILD_DIR)/6_final.odb eco/cones.py $(ECO_STAGES)
-	mkdir -p $$($(1)_DIR)/reports
+	mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/cones
 	cp $(BUILD_DIR)/6_final.odb $$($(1)_DIR)/6_frozen.odb
-	python3 eco/cones.py --frozen $(BUILD_DIR)/synth/synth.v --changed $$< \
+	python3 eco/cones.py --frozen $(BUILD_DIR)/synth/synth.v --changed $$< --work $$($(1)_DIR)/cones --prove-end-points \
 		--layout $(BUILD_DIR)/6_final.v --def $(BUILD_DIR)/6_final.def \
 		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
 		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt

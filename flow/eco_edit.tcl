@@ -193,6 +193,13 @@ while {[llength $work]} {
 }
 puts "ECO: [llength $::eco_new] cells added, $removed cells removed as unloaded"
 
+# setup margin of the repair before routing, in ns
+set eco_setup_margin 0.1
+
+# net spans, in um, above which a new cell is sized up
+set eco_medium_span 150
+set eco_strong_span 400
+
 # placement of new cells at the mean of the cells they connect to
 # Nets with many pins, such as resets, would pull the cells to the middle
 # of the die, so they are left out.
@@ -314,6 +321,71 @@ foreach chain [chains] {
     if {![llength $chain]} { error "ECO: chain $index is empty" }
     puts "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     incr index
+}
+
+# New cells that drive long nets take a stronger size, so that the repair
+# after routing has fewer slow nets to buffer.
+proc net_span {net} {
+    set x_min 1e12
+    set x_max -1e12
+    set y_min 1e12
+    set y_max -1e12
+    foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] x y
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+    }
+    expr {($x_max - $x_min + $y_max - $y_min) / double([$::block getDbUnitsPerMicron])}
+}
+set resized 0
+foreach inst $::eco_new {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?df|__conb} $master]} continue
+    set span 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set span [expr {max($span, [net_span [$iterm getNet]])}]
+        }
+    }
+    set sizes {}
+    if {$span > $eco_strong_span} {
+        set sizes {4 2}
+    } elseif {$span > $eco_medium_span} {
+        set sizes {2}
+    }
+    foreach size $sizes {
+        set stronger [$db findMaster [regsub {_[0-9]+$} $master _$size]]
+        if {$stronger ne "NULL" && [$stronger getName] ne $master} {
+            $inst swapMaster $stronger
+            incr resized
+            break
+        }
+    }
+}
+puts "ECO: $resized new cells on long nets take a stronger size"
+
+# The new logic is timed and repaired on placement estimates before it is
+# routed, since repair after routing only sizes and buffers. The old cells
+# are kept as they are, so only the new logic changes.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} { lappend kept [$inst getName] }
+}
+set touched_names [lsort -unique [lmap net $::eco_touched { $net getName }]]
+set_dont_touch [get_cells $kept]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffering
+unset_dont_touch [get_cells $kept]
+set ::eco_new {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend ::eco_new $inst }
+}
+set ::eco_touched {}
+foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend ::eco_touched $net }
 }
 
 # legalization with the old cells locked
