@@ -93,15 +93,20 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 .PHONY: views
+# $(call write_views,BUILD_DIR,STAGE,GDS)
+define write_views
+rm -rf $(1)/views
+mkdir -p $(1)/views
+VIEW_DIR=$(1)/views VIEW_STAGE=$(2) $(call layout_in,$(1),flow/views.tcl,$(1)/views_func.log)
+VIEW_DIR=$(1)/views VIEW_STAGE=$(2) SDC_FILE=$(SHIFT_SDC) $(call layout_in,$(1),flow/views.tcl,$(1)/views_shift.log)
+$(foreach corner,$(VIEW_CORNERS),VIEW_DIR=$(1)/views VIEW_STAGE=$(2) VIEW_CORNER=$(corner) \
+	$(call layout_in,$(1),flow/views.tcl,$(1)/views_$(corner).log) && \
+	cp $(1)/$(2).$(corner).spef $(1)/views/$(DESIGN)_$(corner).spef;)
+cp $(3) $(1)/views/$(DESIGN).gds
+endef
+
 views: $(BUILD_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl
-	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(VIEW_DIR) $(call layout,flow/views.tcl,$(BUILD_DIR)/views_func.log)
-	VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(SHIFT_SDC) $(call layout,flow/views.tcl,$(BUILD_DIR)/views_shift.log)
-	$(foreach corner,$(VIEW_CORNERS),VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) \
-		$(call layout,flow/views.tcl,$(BUILD_DIR)/views_$(corner).log) && \
-		cp $(BUILD_DIR)/6_final.$(corner).spef $(VIEW_DIR)/$(DESIGN)_$(corner).spef;)
-	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).gds
+	$(call write_views,$(BUILD_DIR),6_final,$(FINAL_DIR)/$(DESIGN).gds)
 	@ls $(VIEW_DIR)
 
 # The router's own antenna check reads long nets more leniently than
@@ -262,7 +267,7 @@ $$($(1)_DIR)/final/$(DESIGN).gds: $$($(1)_DIR)/7_4_eco_final.odb flow/stream_gds
 		-rd out=$$@.partial > $$($(1)_DIR)/stream_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/stream_gds.log; exit 1; }
 	mv $$@.partial $$@
 
-.PHONY: $(1) $(1)-checks $(1)-signoff
+.PHONY: $(1) $(1)-checks $(1)-views $(1)-signoff
 $(1): $$($(1)_DIR)/final/$(DESIGN).gds
 
 # own checks of the ECO's netlist and layout: equivalence with the patched
@@ -277,6 +282,12 @@ $(1)-checks: $(1)
 	python3 scripts/check_floorplan.py --def $$($(1)_DIR)/7_4_eco_final.def --settings flow/settings.tcl || status=1; \
 	( $$(call clock_check,$$($(1)_DIR),7_4_eco_final) ) || status=1; \
 	if [ $$$$status -eq 0 ]; then echo "$(1) checks: PASS"; else echo "$(1) checks: FAIL"; exit 1; fi
+
+# hand-off views of the ECO, with its register map
+$(1)-views: $(1)
+	$$(call write_views,$$($(1)_DIR),7_4_eco_final,$$($(1)_DIR)/final/$(DESIGN).gds)
+	cp $$($(1)_DIR)/src/doc/interface.rst $$($(1)_DIR)/views/interface.rst
+	@ls $$($(1)_DIR)/views
 
 $(1)-signoff: $(1)-checks
 	signoff run signoff/$(DESIGN)_$(1).toml $(SIGNOFF_ARGS)

@@ -9,6 +9,7 @@ source [file dirname [info script]]/settings.tcl
 
 set build_dir $::env(BUILD_DIR)
 set view_dir $::env(VIEW_DIR)
+set stage $::env(VIEW_STAGE)
 set pdk $::env(PDK_ROOT)/sky130A
 file mkdir $view_dir
 
@@ -34,15 +35,15 @@ if {[info exists ::env(VIEW_CORNER)]} {
     foreach name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
         read_liberty $build_dir/kit/${name}_TT_1p8V_25C.lib
     }
-    read_db $build_dir/6_final.odb
+    read_db $build_dir/$stage.odb
     read_constraints constraints/func.sdc $view_dir/model_$corner.sdc
-    read_spef $build_dir/6_final.$corner.spef
+    read_spef $build_dir/$stage.$corner.spef
     write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
     file delete $view_dir/model_$corner.sdc
     exit
 }
 
-set start_db 6_final.odb
+set start_db $stage.odb
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
