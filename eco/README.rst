@@ -35,27 +35,69 @@ How an ECO is made
    leaves (register, clock gate and macro outputs, ports, constants). Every
    register, clock gate and macro input and every output port whose values
    differ between the two synthesized netlists takes the changed netlist's
-   logic cone. A cone stops wherever the routed design already carries the
-   same values, and then takes the copy of that signal nearest to the end
-   point. The result is ``edit.tcl``, a list of new cells and reconnections.
+   logic cone, and so does every one that ABC's ``cec`` proves different
+   although it simulates alike. A cone stops wherever the routed design
+   already carries the same logic, taking the copy of that signal nearest to
+   the end point, and each net so taken is proved equal by ``cec`` too; one
+   that differs on rare inputs is built from the cone instead. The result is
+   ``edit.tcl``, a list of new cells and reconnections.
 4. ``flow/eco_edit.tcl`` applies the edit to the frozen database, removes
    the logic that no longer drives anything, places each new register on
    the clock leaf of its nearest register on the same clock and ahead of it
-   in its scan chain, places the new cells near the cells they connect to,
-   legalizes them with every old cell locked, and routes the nets that
-   changed.
+   in its scan chain, and places the new cells near the cells they connect
+   to. New cells on long nets are sized up, and the new logic is repaired
+   for setup on placement estimates while every old cell is kept as it is.
+   The new cells are then legalized with every old cell locked, and the
+   nets that changed are routed.
 5. ``flow/eco_repair.tcl`` repairs setup, slew and load on the ECO's own
    extraction, then the scan paths' hold in the shift mode, and
    ``flow/eco_final.tcl`` extracts both corners and writes the reports.
    Hold is repaired only where it misses, so that the narrow but passing
    hold ends of the frozen design are not padded again.
-6. The GDS is streamed as for the frozen design.
+6. The GDS is streamed as for the frozen design. ``make eco1-views`` writes
+   the hand-off views with the patched register map.
 
-The random simulation only selects the logic to replace. Whether the
-result is right is decided by the equivalence check against the patched
-RTL (``make eco1-checks``, and the sign-off's ``equiv`` and ``rtl``
-checks), by the scan shift through all eight chains, and by the bench of
-the patched testbench at gate level.
+The equivalence of each result is then checked three ways: ``cec`` against
+the changed netlist on every end point, the equivalence check against the
+patched RTL (``make eco1-checks``, and the sign-off's ``equiv`` and ``rtl``
+checks), and the patched bench at gate level in sign-off.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - end points changed
+     - new flops
+     - new logic cells
+     - cells added, all told
+     - setup at ss (flow)
+     - equivalence
+   * - eco1
+     - 57
+     - 8
+     - 274
+     - 355
+     - +0.216 ns
+     - proved (eqcheck and cec)
+   * - eco2
+     - 66
+     - 18
+     - 204 before repair, 177 after
+     - 299
+     - +0.198 ns
+     - proved (eqcheck and cec)
+
+The first ECO is over its limit of 300 cells. Most of its logic is bit 3 of
+each region's staged-beat count (eight new flops, each behind an AND of 32
+mask bits), which the frozen design never needed, and the rest rebuilds the
+write control's state and counters, whose logic the changed synthesis
+structures differently. Mapping the new cones again for area with ABC gave
+more cells, not fewer, and a search for single nets whose loads could move
+to new logic corrected 11 end points but saved only 5 cells, so neither is
+used.
 
 Limits
 ------

@@ -100,3 +100,13 @@ taps, fill, decap and macros.
      - 0
      - 57,924 synthesized
      - 46.2% final
+   * - `r09 second ECO <r09_eco2.rst>`_
+     - 5616e6d
+     - ECO sign-off, SIGNOFF PASS
+     - +0.295
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 297 added (limit 300)
+     - 46.5% final

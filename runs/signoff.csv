@@ -13,3 +13,18 @@ apricot_tnr,setup_slack_ns,0.201304
 apricot_tnr,synth_cells,57924
 apricot_tnr,timed_endpoints,80014
 apricot_tnr,wire_length_um,4.86682e+06
+apricot_tnr_eco2,bench_tile_cycles,256
+apricot_tnr_eco2,cell_area_um2,879737
+apricot_tnr_eco2,core_area_um2,5.91411e+06
+apricot_tnr_eco2,die_area_um2,6.01379e+06
+apricot_tnr_eco2,eco_cells,297
+apricot_tnr_eco2,excepted_endpoints,2772
+apricot_tnr_eco2,exceptions,15
+apricot_tnr_eco2,hold_slack_ns,0.063397
+apricot_tnr_eco2,max_delays_ns,16.9
+apricot_tnr_eco2,period_ns,11.9
+apricot_tnr_eco2,power_mw,152.877
+apricot_tnr_eco2,setup_slack_ns,0.295136
+apricot_tnr_eco2,synth_cells,59607
+apricot_tnr_eco2,timed_endpoints,80116
+apricot_tnr_eco2,wire_length_um,4.89423e+06
