@@ -73,21 +73,21 @@ Results
      - new flops
      - new logic cells
      - cells added, all told
-     - setup at ss (flow)
+     - setup at ss
      - equivalence
    * - eco1
      - 57
      - 8
      - 274
-     - 355
-     - +0.216 ns
+     - 352 (sign-off)
+     - +0.294 ns (sign-off)
      - proved (eqcheck and cec)
    * - eco2
      - 66
      - 18
      - 204 before repair, 177 after
-     - 299
-     - +0.198 ns
+     - 297 (sign-off)
+     - +0.295 ns (sign-off)
      - proved (eqcheck and cec)
 
 The first ECO is over its limit of 300 cells. Most of its logic is bit 3 of

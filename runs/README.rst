@@ -110,3 +110,13 @@ taps, fill, decap and macros.
      - 0
      - 297 added (limit 300)
      - 46.5% final
+   * - `r10 first ECO <r10_eco1.rst>`_
+     - 5616e6d
+     - ECO sign-off, SIGNOFF OPEN (cell limit)
+     - +0.294
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 352 added or moved (limit 300)
+     - 46.5% final
