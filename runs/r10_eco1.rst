@@ -22,7 +22,7 @@ Two ways to shrink it were tried and dropped: mapping the new cones again
 for area with ABC (274 cells became 312), and moving the loads of a single
 net onto new logic (11 end points corrected, 5 cells saved, and two end
 points broken that only a proof caught). Restricting the repair before
-routing to sizing and pin swaps gave 354 cells against 355.
+routing to sizing and pin swaps gave 354 cells against 355 in the flow's own count.
 
 Sign-off
 --------
