@@ -38,16 +38,14 @@ Sign-off
    PASS  antenna      1 of 1 items passed, 161 s
    PASS  lvs          11 of 11 items passed, 1545 s
    PASS  drc          3 of 3 items passed, 2686 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: bench_tile_cycles=256 synth_cells=57924 core_area_um2=5.9141e+06 cell_area_um2=8.7803e+05
             wire_length_um=4.8668e+06 power_mw=152.76 setup_slack_ns=0.2013 hold_slack_ns=0.063693
    SIGNOFF PASS apricot_tnr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    make signoff: every check passed
 
-The lock is not applicable in a clone that stands alone. In the working
-tree, where the locked limits lie beside the project, the lock check passed
-in r07. ``runs/signoff.csv`` holds the recorded figures; the next run
+The lock check was not applicable in the clone, which stands alone; in the
+working tree it passed in r07. ``runs/signoff.csv`` holds the recorded figures; the next run
 compares its main figures with them within 2%.
 
 Notes of the run: DRC checked no density; the SRAMs are black boxes in DRC
