@@ -220,6 +220,9 @@ ECO_NAMES := eco1 eco2
 ECO_SOURCES := rtl tb tests model constraints doc scripts design.json
 ECO_LEFS := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(name).lef)
 ECO_STAGES := flow/eco_edit.tcl flow/eco_repair.tcl flow/eco_final.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
+# The first ECO's AND terms and control cones shrink by half when they are
+# built from the routed design's own terms and nets.
+CONES_OPTIONS_eco1 := --resubstitute
 
 define eco_rules
 $(1)_DIR := build/$(DESIGN)_$(1)
@@ -236,10 +239,10 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/src/design.json tools/synth.tcl
 	mkdir -p $$(@D)
 	$$(call synthesize_copy,$$($(1)_DIR)/src,$$(@D))
 
-$$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $(BUILD_DIR)/6_final.odb eco/cones.py $(ECO_STAGES)
+$$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $(BUILD_DIR)/6_final.odb eco/cones.py eco/resubstitute.py $(ECO_STAGES)
 	mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/cones
 	cp $(BUILD_DIR)/6_final.odb $$($(1)_DIR)/6_frozen.odb
-	python3 eco/cones.py --frozen $(BUILD_DIR)/synth/synth.v --changed $$< --work $$($(1)_DIR)/cones --prove-end-points \
+	python3 eco/cones.py --frozen $(BUILD_DIR)/synth/synth.v --changed $$< --work $$($(1)_DIR)/cones --prove-end-points $(CONES_OPTIONS_$(1)) \
 		--layout $(BUILD_DIR)/6_final.v --def $(BUILD_DIR)/6_final.def \
 		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
 		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt

@@ -11,6 +11,11 @@ changed netlist's cone. Where a net of the routed design carries the same
 values as a net of that cone, the routed net is used and the cone stops
 there. The edit is written as a Tcl script for the layout tool and proved
 afterwards by the equivalence check.
+
+With --resubstitute, wide AND terms and single gate inputs are taken from
+the routed design where they serve (eco/resubstitute.py), and the edited
+routed netlist is proved equal to the changed netlist at every end point
+that the edit drives before the script is written.
 """
 
 import argparse
@@ -18,6 +23,8 @@ import collections
 import random
 import re
 import sys
+
+import resubstitute
 
 sys.setrecursionlimit(400000)
 
@@ -163,16 +170,30 @@ class Netlist:
 class Simulation:
     """Values of every net for random values at the leaves."""
 
-    def __init__(self, netlist, lef_pins, functions, seed):
+    def __init__(self, netlist, lef_pins, functions, seed, biased=False, forced=None):
         self.netlist = netlist
         self.lef_pins = lef_pins
         self.functions = functions
         self.seed = seed
+        self.biased = biased
+        self.forced = forced or {}
         self.values = {}
 
     def leaf_value(self, key):
+        if key in self.forced:
+            return self.forced[key]
         generator = random.Random(f"{self.seed}:{key}")
-        return generator.getrandbits(WORDS)
+        if not self.biased:
+            return generator.getrandbits(WORDS)
+        # A third of the values are even, a third 1 with odds 7/8 and a
+        # third with 31/32, so that wide AND terms are seen true too.
+        draws = [generator.getrandbits(WORDS) for _ in range(5)]
+        third = WORDS // 3
+        low = (1 << third) - 1
+        middle = ((1 << (2 * third)) - 1) ^ low
+        high = MASK ^ low ^ middle
+        return ((draws[0] & low) | ((draws[0] | draws[1] | draws[2]) & middle)
+                | ((draws[0] | draws[1] | draws[2] | draws[3] | draws[4]) & high))
 
     def leaf(self, net):
         """Key of the leaf that drives a net, or None behind logic."""
@@ -375,6 +396,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the equivalence checks' files")
     parser.add_argument("--prove-end-points", action="store_true",
                         help="also prove the end points that simulate alike")
+    parser.add_argument("--resubstitute", action="store_true",
+                        help="build AND terms and gate inputs from routed nets where they serve, "
+                             "on biased random values, and prove the whole edit")
     args = parser.parse_args()
 
     lef_pins = read_lef_pins(args.lef)
@@ -382,9 +406,9 @@ def main():
     frozen = Netlist(args.frozen, lef_pins)
     changed = Netlist(args.changed, lef_pins)
     layout = Netlist(args.layout, lef_pins)
-    old = Simulation(frozen, lef_pins, functions, args.seed)
-    new = Simulation(changed, lef_pins, functions, args.seed)
-    routed = Simulation(layout, lef_pins, functions, args.seed)
+    old = Simulation(frozen, lef_pins, functions, args.seed, args.resubstitute)
+    new = Simulation(changed, lef_pins, functions, args.seed, args.resubstitute)
+    routed = Simulation(layout, lef_pins, functions, args.seed, args.resubstitute)
 
     old_points = end_points(frozen, lef_pins)
     new_points = end_points(changed, lef_pins)
@@ -433,7 +457,7 @@ def main():
     def nearest(net, value, target):
         if net in banned:
             return None
-        candidates = by_value[value]
+        candidates = by_value.get(value, [])
         if not candidates:
             return None
         if target is None:
@@ -453,23 +477,218 @@ def main():
         value = new.of(net)
         if leaf is not None and leaf[0] == "register" and leaf[1] in added_registers:
             result = ("added", leaf[1], leaf[2])
-        elif value in by_value and nearest(net, value, target) is not None:
+        elif nearest(net, value, target) is not None:
             result = ("net", nearest(net, value, target))
         elif leaf is not None and leaf[0] == "tie":
             result = ("tie", "HI" if value else "LO")
         elif leaf is not None:
             raise SystemExit(f"leaf {leaf} of the changed netlist has no counterpart in the routed design")
+        elif args.resubstitute and cover_cube(net):
+            result = ("new", net)
         else:
             _, instance, pin = changed.driver[net]
             master, connections = changed.instances[instance]
             needed[instance] = master
             mapped[net] = ("new", net)
+            # One input at most is taken from the routed design, since the
+            # care set of each was found with the other inputs as they are.
+            relieved = None
+            if args.resubstitute:
+                best = 0
+                for input_pin in sorted(connections):
+                    if lef_pins[master].get(input_pin) == "OUTPUT":
+                        continue
+                    candidate = relieve_input(instance, input_pin)
+                    saved = changed_cost(connections[input_pin], set()) if candidate else 0
+                    if saved > best:
+                        best, relieved = saved, (input_pin, candidate)
+            if relieved:
+                overrides[(instance, relieved[0])] = relieved[1]
+                counters["inputs"] += 1
             for input_pin, input_net in connections.items():
                 if lef_pins[master].get(input_pin) != "OUTPUT":
+                    if relieved and input_pin == relieved[0]:
+                        continue
                     source_of(input_net, target)
             result = ("new", net)
         mapped[net] = result
         return result
+
+    # AND terms and gate inputs from the routed design
+    kinds = resubstitute.GateKinds(functions, lef_pins)
+    builder = resubstitute.Builder(kinds, resubstitute.read_areas(args.liberty))
+    changed_cubes = resubstitute.Cubes(new, kinds)
+    routed_cubes = resubstitute.Cubes(routed, kinds)
+    cover_gates = []
+    overrides = {}
+    banned_overrides = set()
+    banned_covers = set()
+    counters = collections.Counter()
+
+    def is_register(master):
+        return bool(LEAF_CELL.match(master))
+
+    def routed_leaf_net(key):
+        if key[0] == "port":
+            return key[1] if key[1] in layout.ports else None
+        instance = layout.instances.get(key[1])
+        return instance[1].get(key[2]) if instance else None
+
+    def matched(net):
+        return new.leaf(net) is not None or nearest(net, new.of(net), None) is not None
+
+    def changed_cost(net, seen):
+        """Gates of a changed cone down to leaves and routed matches."""
+        if net in seen or matched(net):
+            return 0
+        seen.add(net)
+        _, instance, _ = changed.driver[net]
+        master, connections = changed.instances[instance]
+        return 1 + sum(changed_cost(n, seen) for p, n in connections.items()
+                       if lef_pins[master].get(p) != "OUTPUT")
+
+    def cover_cube(net):
+        if net in banned_covers:
+            return False
+        cube = changed_cubes.of(net)
+        if cube is None or len(cube[1]) < 5:
+            return False
+        polarity, literals = cube
+        starts = []
+        for key, _ in literals:
+            leaf_net = routed_leaf_net(key)
+            if leaf_net is None:
+                return False
+            starts.append(leaf_net)
+
+        def inside(candidate):
+            found = routed_cubes.of(candidate)
+            return found is not None and found[1] <= literals
+
+        pool = resubstitute.forward_pool(layout, lef_pins, starts, inside, 12, 4000, is_register)
+        candidates = sorted((len(routed_cubes.of(n)[1]), n) for n in pool)
+        uncovered = set(literals)
+        terms = []
+        while True:
+            best = None
+            for size, candidate in candidates:
+                gain = len(routed_cubes.of(candidate)[1] & uncovered)
+                if gain >= 2 and (best is None or gain > best[0] or (gain == best[0] and size < best[1])):
+                    best = (gain, size, candidate)
+            if best is None:
+                break
+            found_polarity, found = routed_cubes.of(best[2])
+            terms.append((("routed", best[2]), found_polarity))
+            uncovered -= found
+        if not terms:
+            return False
+        for key, level in sorted(uncovered):
+            terms.append((("routed", routed_leaf_net(key)), level))
+        if builder.cost(len(terms)) >= changed_cost(net, set()):
+            return False
+        names = iter(range(1 << 30))
+
+        def new_net():
+            return ("internal", f"cover:{net}:{next(names)}")
+
+        gates_before = len(cover_gates)
+        out = builder.build(terms, polarity, new_net, cover_gates)
+        if out[0] != "internal":
+            del cover_gates[gates_before:]
+            return False
+        # the last gate drives the cone's own net
+        master, pins = cover_gates[-1]
+        for pin, signal in pins.items():
+            if signal == out:
+                pins[pin] = ("internal", net)
+        counters["covers"] += 1
+        return True
+
+    sensitizing = {}
+
+    def sensitizing_cube(master, output_pin, input_pin):
+        """Values of the other inputs, as far as they are fixed, under which
+        the input decides the output, if that set is a cube."""
+        key = (master, input_pin)
+        if key in sensitizing:
+            return sensitizing[key]
+        code = functions[master][output_pin]
+        others = sorted(p for p, d in lef_pins[master].items() if d != "OUTPUT" and p != input_pin)
+        rows = []
+        try:
+            for bits in range(1 << len(others)):
+                values = {p: (bits >> i) & 1 for i, p in enumerate(others)}
+                if (eval(code, {"v": {**values, input_pin: 0}}) ^ eval(code, {"v": {**values, input_pin: 1}})) & 1:
+                    rows.append(values)
+        except KeyError:
+            rows = []
+        result = None
+        if rows:
+            fixed = {p: rows[0][p] for p in others if all(row[p] == rows[0][p] for row in rows)}
+            if len(rows) == 1 << (len(others) - len(fixed)):
+                result = fixed
+        sensitizing[key] = result
+        return result
+
+    def relieve_input(instance, input_pin):
+        """Take a routed net for an input where it decides the gate alike."""
+        if (instance, input_pin) in banned_overrides:
+            return None
+        master, connections = changed.instances[instance]
+        input_net = connections[input_pin]
+        if matched(input_net) or new.leaf(input_net) is not None:
+            return None
+        output_pin = [p for p, d in lef_pins[master].items() if d == "OUTPUT"]
+        if len(output_pin) != 1 or output_pin[0] not in functions.get(master, {}):
+            return None
+        # Where the other inputs of an AND-type gate are terms, the input
+        # decides the output exactly where those terms hold: simulate there.
+        changed_values, routed_values = new, routed
+        condition = sensitizing_cube(master, output_pin[0], input_pin)
+        if condition:
+            literals = set()
+            for other_pin, level in condition.items():
+                part = changed_cubes.term(connections[other_pin], level) if other_pin in connections else None
+                if part is None:
+                    literals = None
+                    break
+                literals |= part
+            if literals and len({key for key, _ in literals}) == len(literals):
+                forced = {key: MASK if level else 0 for key, level in literals}
+                changed_values = Simulation(changed, lef_pins, functions, args.seed, True, forced)
+                routed_values = Simulation(layout, lef_pins, functions, args.seed, True, forced)
+        if changed_values is new:
+            code = functions[master][output_pin[0]]
+            values = {p: new.of(n) for p, n in connections.items() if lef_pins[master].get(p) != "OUTPUT"}
+            low = eval(code, {"v": {**values, input_pin: 0}}) & MASK
+            high = eval(code, {"v": {**values, input_pin: MASK}}) & MASK
+            care = low ^ high
+        else:
+            care = MASK
+        wanted = changed_values.of(input_net) & care
+        # values that hardly vary on the care set match too many nets
+        if bin(wanted).count("1") < 32 or bin(care & ~wanted).count("1") < 32:
+            return None
+        support = set()
+        stack = [input_net]
+        while stack and len(support) < 200:
+            current = stack.pop()
+            leaf = new.leaf(current)
+            if leaf is not None:
+                if leaf[0] in ("register", "register_n", "macro", "port"):
+                    key = ("register", leaf[1], "Q") if leaf[0] == "register_n" else leaf
+                    start = routed_leaf_net(key)
+                    if start is not None:
+                        support.add(start)
+                continue
+            _, driver_instance, _ = changed.driver[current]
+            driver_master, driver_connections = changed.instances[driver_instance]
+            stack.extend(n for p, n in driver_connections.items() if lef_pins[driver_master].get(p) != "OUTPUT")
+        pool = resubstitute.forward_pool(layout, lef_pins, sorted(support), lambda n: True, 10, 20000, is_register)
+        for candidate in pool:
+            if routed_values.of(candidate) & care == wanted:
+                return candidate
+        return None
 
     # Each cone takes the nearest copy of a signal to its end point. A new
     # register stands where its first load in the frozen design does.
@@ -480,32 +699,141 @@ def main():
 
     # Every net of the routed design taken for a net of a new cone is proved
     # to carry the same logic; one that doesn't is built from the cone.
+    # gates of the new cones, with their nets and where each came from
+    def build_gates():
+        built = []
+        for instance in sorted(needed):
+            master, connections = changed.instances[instance]
+            pins = {}
+            for pin, net in connections.items():
+                if (instance, pin) in overrides:
+                    pins[pin] = ("routed", overrides[(instance, pin)])
+                elif lef_pins[master].get(pin) == "OUTPUT" or mapped[net][0] == "new":
+                    pins[pin] = ("internal", net)
+                else:
+                    pins[pin] = ("boundary", net)
+            built.append((master, pins, ("instance", instance)))
+        for master, pins in cover_gates:
+            root = [signal[1] for pin, signal in pins.items()
+                    if lef_pins[master].get(pin) == "OUTPUT"][0]
+            if root.startswith("cover:"):
+                root = root[len("cover:"):].rsplit(":", 1)[0]
+            built.append((master, pins, ("cover", root)))
+        return built
+
+    # The edited routed design, simulated and proved against the changed
+    # netlist at every end point that the edit drives.
+    def prove_edit(built):
+        edited = Netlist.__new__(Netlist)
+        edited.path = "edited"
+        edited.ports = layout.ports
+        edited.instances = dict(layout.instances)
+        edited.driver = dict(layout.driver)
+        edited.loads = layout.loads
+
+        def boundary_net(net):
+            kind = mapped[net]
+            if kind[0] == "net":
+                return kind[1]
+            if kind[0] == "tie":
+                name = f"eco:tie:{kind[1]}"
+                edited.instances["eco:tie"] = ("sky130_fd_sc_hd__conb_1", {"HI": "eco:tie:HI", "LO": "eco:tie:LO"})
+                edited.driver["eco:tie:HI"] = ("pin", "eco:tie", "HI")
+                edited.driver["eco:tie:LO"] = ("pin", "eco:tie", "LO")
+                return name
+            if kind[0] == "added":
+                name = f"eco:reg:{kind[1]}:{kind[2]}"
+                master = changed.instances[kind[1]][0]
+                edited.instances[kind[1]] = (master, {kind[2]: name})
+                edited.driver[name] = ("pin", kind[1], kind[2])
+                return name
+            return f"eco:{net}"
+
+        def signal_net(value):
+            if value[0] == "internal":
+                return f"eco:{value[1]}"
+            if value[0] == "routed":
+                return value[1]
+            return boundary_net(value[1])
+
+        for index, (master, pins, _) in enumerate(built):
+            name = f"eco:c{index}"
+            connections = {pin: signal_net(value) for pin, value in pins.items()}
+            edited.instances[name] = (master, connections)
+            for pin, net in connections.items():
+                if lef_pins[master].get(pin) == "OUTPUT":
+                    edited.driver[net] = ("pin", name, pin)
+        roots = {}
+        changed_roots = {}
+        for point in differing:
+            if point[0] == "pin" and point[1] in added_registers and point[2] == "CLK":
+                continue
+            net = new_points[point]
+            key = "/".join(point[1:])
+            roots[key] = f"eco:{net}" if mapped[net][0] == "new" else boundary_net(net)
+            changed_roots[key] = net
+        simulation = Simulation(edited, lef_pins, functions, args.seed, args.resubstitute)
+        failing = {key for key in roots if simulation.of(roots[key]) != new.of(changed_roots[key])}
+        failing |= prove(new, {k: v for k, v in changed_roots.items() if k not in failing},
+                         simulation, {k: v for k, v in roots.items() if k not in failing}, args.work, "edit")
+        return failing, roots, edited
+
+    def origins_of(edited, built, nets):
+        by_name = {f"eco:c{index}": origin for index, (_, _, origin) in enumerate(built)}
+        found = set()
+        stack = list(nets)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = edited.driver.get(net)
+            if not source or source[0] != "pin" or source[1] not in by_name:
+                continue
+            found.add(by_name[source[1]])
+            stack.extend(edited.instances[source[1]][1].values())
+        return found
+
     for attempt in range(20):
         needed.clear()
         mapped.clear()
+        cover_gates.clear()
+        overrides.clear()
+        counters.clear()
         for point in differing:
             source_of(new_points[point], target_of(point))
         pairs = {f"m{index}": (net, kind[1]) for index, (net, kind)
                  in enumerate(sorted(mapped.items())) if kind[0] == "net" and new.leaf(net) is None}
         wrong = prove(new, {key: pair[0] for key, pair in pairs.items()},
                       routed, {key: pair[1] for key, pair in pairs.items()}, args.work, "reuse")
-        if not wrong:
+        if wrong:
+            banned |= {pairs[key][0] for key in wrong}
+            continue
+        if not args.resubstitute:
             break
-        banned |= {pairs[key][0] for key in wrong}
+        failing, roots, edited = prove_edit(build_gates())
+        if not failing:
+            break
+        built = build_gates()
+        origins = origins_of(edited, built, [roots[key] for key in failing])
+        print(f"edit differs at {len(failing)} end points; dropping {len(origins)} rewrites", file=sys.stderr)
+        for key in sorted(failing):
+            print(f"  {key}", file=sys.stderr)
+        for origin in sorted(origins):
+            print(f"  drop {origin}", file=sys.stderr)
+        if not origins:
+            raise SystemExit("the edit differs from the changed netlist without a rewrite to drop")
+        # inputs taken on random values are the likelier fault, so they go first
+        suspects = {key for kind, name in origins if kind == "instance" for key in overrides if key[0] == name}
+        if suspects:
+            banned_overrides.update(suspects)
+        else:
+            banned_covers.update(name for kind, name in origins if kind == "cover")
     else:
-        raise SystemExit("nets taken from the routed design still differ after 20 rounds")
+        raise SystemExit("the edit still differs from the changed netlist after 20 rounds")
 
-    # gates of the new cones, with their nets
-    gates = []
-    for instance in sorted(needed):
-        master, connections = changed.instances[instance]
-        pins = {}
-        for pin, net in connections.items():
-            if lef_pins[master].get(pin) == "OUTPUT" or mapped[net][0] == "new":
-                pins[pin] = ("internal", net)
-            else:
-                pins[pin] = ("boundary", net)
-        gates.append((master, pins))
+    gates = [(master, pins) for master, pins, _ in build_gates()]
     root_signals = {net: ("internal", net) for net, kind in mapped.items() if kind[0] == "new"}
 
     # edit script
@@ -528,6 +856,8 @@ def main():
     def signal_expression(value):
         if value[0] == "internal":
             return f"[eco_find_net {net_names[value[1]]}]"
+        if value[0] == "routed":
+            return f"[eco_find_net {quote(value[1])}]"
         if value[0] == "constant":
             return f"[eco_tie {'HI' if value[1] else 'LO'}]"
         return boundary_expression(value[1])
@@ -583,6 +913,10 @@ def main():
         reused = sorted({kind[1] for kind in mapped.values() if kind[0] == "net"})
         report.write(f"nets of the routed design used: {len(reused)}\n")
         report.write(f"end points that looked unchanged but were proved different: {len(proved_different)}\n")
+        if args.resubstitute:
+            report.write(f"AND terms built from the routed design's terms: {counters['covers']}\n")
+            report.write(f"gate inputs taken from routed nets: {counters['inputs']}\n")
+            report.write("edit proved equal to the changed netlist at every end point it drives\n")
         report.write(f"nets of the routed design that looked alike but were proved different: {len(banned)}\n")
     for line in open(args.report):
         if not line.startswith("  "):
