@@ -210,6 +210,7 @@ signoff: final
 	$(MAKE) check-floorplan FLOORPLAN_STAGE=6_final || status=1; \
 	$(MAKE) check-clock || status=1; \
 	signoff run signoff/apricot_tnr.toml $(SIGNOFF_ARGS) || status=1; \
+	for name in $(ECO_NAMES); do $(MAKE) $$name-signoff || status=1; done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAIL"; exit 1; fi
 
 # Functional ECOs on the frozen routed design
