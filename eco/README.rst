@@ -41,6 +41,19 @@ How an ECO is made
    the end point, and each net so taken is proved equal by ``cec`` too; one
    that differs on rare inputs is built from the cone instead. The result is
    ``edit.tcl``, a list of new cells and reconnections.
+   For the first ECO, ``cones.py`` runs with ``--resubstitute``, which
+   makes the cones smaller in two ways. A net of the changed logic that is
+   an AND of register outputs (a staged-beat count, for example, which is
+   an AND of 32 written flags) is built from the AND terms that the routed
+   design already has, plus the flags left over. And one input of a gate
+   may be taken from a routed net that carries the same values wherever
+   that input decides the gate's output. Both are chosen on random values
+   (biased so that wide AND terms are seen true), so the edited netlist is
+   then proved by ``cec`` against the changed netlist at every end point
+   that the edit drives, and a rewrite that fails the proof is dropped.
+   In the first ECO the proof failed twice, at three and then one end
+   point of the write control's step counter, and the gate inputs taken
+   on random values in those cones were dropped.
 4. ``flow/eco_edit.tcl`` applies the edit to the frozen database, removes
    the logic that no longer drives anything, places each new register on
    the clock leaf of its nearest register on the same clock and ahead of it
@@ -78,9 +91,9 @@ Results
    * - eco1
      - 57
      - 8
-     - 274
-     - 352 (sign-off)
-     - +0.294 ns (sign-off)
+     - 164
+     - 241 (sign-off)
+     - +0.197 ns (sign-off)
      - proved (eqcheck and cec)
    * - eco2
      - 66
@@ -90,14 +103,16 @@ Results
      - +0.295 ns (sign-off)
      - proved (eqcheck and cec)
 
-The first ECO is over its limit of 300 cells. Most of its logic is bit 3 of
-each region's staged-beat count (eight new flops, each behind an AND of 32
-mask bits), which the frozen design never needed, and the rest rebuilds the
-write control's state and counters, whose logic the changed synthesis
-structures differently. Mapping the new cones again for area with ABC gave
-more cells, not fewer, and a search for single nets whose loads could move
-to new logic corrected 11 end points but saved only 5 cells, so neither is
-used.
+Most of the first ECO's logic is bit 3 of each region's staged-beat count,
+which the frozen design never needed, so it adds eight flops. They are now
+fed by 52 cells, five to nine each: an AND of the region's first 32 written
+flags, made mostly of the frozen design's own four-flag terms, and a gate
+that takes the rest of the condition from the net that feeds the bit-4
+flop's D input, which already holds the AND of all 64 flags. Built straight
+from the changed netlist, each took 17 to 23 cells, and the whole edit took
+274 new logic cells and 352 cells added or moved (run r10). The rest of the
+edit rebuilds the write control's state and counters from the changed
+synthesis.
 
 Limits
 ------

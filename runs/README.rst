@@ -120,3 +120,13 @@ taps, fill, decap and macros.
      - 0
      - 352 added or moved (limit 300)
      - 46.5% final
+   * - `r11 first ECO, routed terms <r11_eco1_resubstitution.rst>`_
+     - fcb52f4
+     - ECO sign-off, every check passed, FAIL on a stale pending row
+     - +0.197
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 241 added or moved (limit 300)
+     - 46.5% final
