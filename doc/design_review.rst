@@ -115,7 +115,8 @@ in ``runs/README.rst``.
      - An AW is issued only when all its beats are staged, and the write
        channel drains during a stall. The first late change makes bursts
        eight beats long.
-     - ``backpressure``
+     - ``backpressure``, also with eight-beat bursts in the first ECO's
+       bench (r12)
    * - R2-3
      - medium
      - A settings copy between two ring writes gives a frame mixed settings;

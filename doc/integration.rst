@@ -99,9 +99,10 @@ needed, since each chain stays on one clock.
 Revisions
 ---------
 
-The frozen design (RTL freeze at commit 33a203e) is signed off in run r08.
-The second revision, with the grain limit in ``GRAIN`` bits 13:8, is signed
-off in run r09 on the same macros, pins, power grid and clock tree. The
-first revision's write bursts of eight beats have no signed-off layout:
-that ECO is proved equal to its RTL but adds more cells than its limit
-allows (``eco/README.rst``).
+The frozen design (RTL freeze at commit 33a203e) and both revisions are
+signed off on the same macros, pins, power grid and clock tree, all three
+by one ``make signoff`` from a clean checkout (run r12). The first revision
+has write bursts of eight beats and adds 241 cells (``eco/README.rst``).
+The second has the grain limit in ``GRAIN`` bits 13:8 and adds 297.
+``make eco1-views`` and ``make eco2-views`` write each revision's hand-off
+views with its register map.

@@ -130,3 +130,13 @@ taps, fill, decap and macros.
      - 0
      - 241 added or moved (limit 300)
      - 46.5% final
+   * - `r12 clean checkout, every level <r12_clean_signoff_all.rst>`_
+     - ff080ae
+     - make signoff, SIGNOFF PASS at all three levels
+     - +0.201, +0.197, +0.295
+     - 0
+     - +0.064, +0.064, +0.063
+     - 0
+     - 0
+     - 57,924 synthesized; 241 and 297 added or moved
+     - 46.2% final (block)
