@@ -90,3 +90,10 @@ max = 256
 [[goal]]
 figure = "macro_area_um2"
 min = 1804000
+
+# the 3:2 outline at 45 to 46% utilization of the areas placed at RTL freeze
+# (880,323 um2 of cells and taps, 1,804,117 um2 of macros), with a 10 um core spacing
+[[goal]]
+figure = "die_area_um2"
+min = 5935000
+max = 6066000
