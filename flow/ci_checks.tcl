@@ -4,13 +4,40 @@ set start_db 3_3_place_global.odb
 if {[info exists ::env(CHECK_DB)]} { set start_db $::env(CHECK_DB) }
 
 # Object queries are wrapped before the SDC is read, so that a
-# constraint whose pattern matches nothing is counted.
+# constraint whose pattern matches nothing is counted. Each pattern of a
+# list is looked up alone, because the list as a whole still matches when
+# one of its patterns has a typo.
 set unmatched_queries {}
+proc split_query {arguments} {
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set argument [lindex $arguments $index]
+        if {$argument in {-of_objects -filter -hsc}} {
+            lappend options $argument [lindex $arguments [incr index]]
+        } elseif {[string match -* $argument]} {
+            lappend options $argument
+        } else {
+            lappend patterns {*}$argument
+        }
+    }
+    return [list $options $patterns]
+}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::sta::$command ::sta::unchecked_$command
     proc ::sta::$command {args} [format {
         set found [uplevel 1 [list ::sta::unchecked_%1$s {*}$args]]
-        if {![llength $found] && "-quiet" ni $args} { lappend ::unmatched_queries [list %1$s {*}$args] }
+        if {"-quiet" in $args} { return $found }
+        lassign [::split_query $args] options patterns
+        if {![llength $found] || "-of_objects" in $options} {
+            if {![llength $found]} { lappend ::unmatched_queries [list %1$s {*}$args] }
+            return $found
+        }
+        foreach pattern $patterns {
+            if {![llength [uplevel 1 [list ::sta::unchecked_%1$s -quiet {*}$options $pattern]]]} {
+                lappend ::unmatched_queries [list %1$s {*}$options $pattern]
+            }
+        }
         return $found
     } $command]
     catch {rename ::$command ""}
