@@ -94,14 +94,14 @@ Results
      - 164
      - 241 (sign-off)
      - +0.197 ns (sign-off)
-     - proved (eqcheck and cec)
+     - proved (equivalence check and cec)
    * - eco2
      - 66
      - 18
      - 204 before repair, 177 after
      - 297 (sign-off)
      - +0.295 ns (sign-off)
-     - proved (eqcheck and cec)
+     - proved (equivalence check and cec)
 
 Most of the first ECO's logic is bit 3 of each region's staged-beat count,
 which the frozen design never needed, so it adds eight flops. They are now

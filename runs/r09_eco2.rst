@@ -47,7 +47,7 @@ The whole run of ``signoff/apricot_tnr_eco2.toml`` (43 minutes) passed:
             synth_cells=59607 power_mw=152.88 setup_slack_ns=0.29514 hold_slack_ns=0.063397
    SIGNOFF PASS apricot_tnr_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The ECO's own checks passed too: eqcheck against the patched RTL (EQUIVALENT
+The ECO's own checks passed too: the equivalence check against the patched RTL (equal
 in 17 s), the scan shift through all eight chains (chain 7 now 1523 flops,
 chain 4 1960), the floorplan and the clock trees (ring_clk spread 0.101 ns at
 ss with the twelve new ring-side flops).

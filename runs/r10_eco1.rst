@@ -43,7 +43,7 @@ Sign-off
    SIGNOFF OPEN apricot_tnr_eco1 (not signed off): 29 passed; open: goals
 
 Every check but the cell limit passes. The ECO's own checks passed too:
-eqcheck against the patched RTL (EQUIVALENT in 12 s), the scan shift, the
+the equivalence check against the patched RTL (equal in 12 s), the scan shift, the
 floorplan and the clock trees.
 
 The limit is missed by 52 cells. The eight new flops each sit behind an AND
