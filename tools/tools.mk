@@ -28,3 +28,6 @@ synthesize_copy = cd $(1) && $(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl $(abspath $
 # $(call layout_in,BUILD_DIR,SCRIPT,LOG): a layout step in another build folder
 layout_in = BUILD_DIR=$(1) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
 	|| { grep -E 'ERROR|Error|FAILED' $(3) | tail -20; exit 1; }
+
+# $(call workload,CASE_DIR,WORK_DIR,LATENCY): the bench's workload run on the RTL, from a generated case
+workload = tools/workload.sh $(1) $(2) $(3)
