@@ -298,3 +298,18 @@ $(1)-signoff: $(1)-checks
 endef
 
 $(foreach name,$(ECO_NAMES),$(eval $(call eco_rules,$(name))))
+
+# Full-width workload run (run r13), outside make ci and make signoff: the
+# workload case's frames at 128 tiles a row, on the RTL at READ_LATENCY.
+# Each latency runs in its own folder, so two may run side by side once the
+# case is written.
+WORKLOAD_FULL_TILES ?= 128x4
+READ_LATENCY ?= 48
+WORKLOAD_FULL_CASE := build/workload_full/$(WORKLOAD_FULL_TILES)
+
+.PHONY: workload-full
+$(WORKLOAD_FULL_CASE)/tests/cases/workload_vectors.txt: model/gen_cases.py model/tnr_model.py
+	python3 model/gen_cases.py --out $(@D) --workload $(WORKLOAD_FULL_TILES)
+
+workload-full: $(WORKLOAD_FULL_CASE)/tests/cases/workload_vectors.txt
+	@$(call workload,$(WORKLOAD_FULL_CASE),$(WORKLOAD_FULL_CASE)/latency_$(READ_LATENCY),$(READ_LATENCY))

@@ -304,18 +304,39 @@ def check_first_frame(case, index):
     assert np.array_equal(result.clean, (1 << 12) | cur), "first frame must copy the current frame"
 
 
-def build(folder):
-    cases = []
-    report = []
-
+def workload_case(tiles_x=8, tiles_y=3):
+    """Four frames of a moving scene with an object. The bench's workload run takes
+    8x3 tiles; make workload-full takes the same frames at full width."""
     workload = Case("workload", 0x8000_0000)
-    found = sequence(workload, 11, 8, 3, [
+    found = sequence(workload, 11, tiles_x, tiles_y, [
         {"vector": (5, 2), "object": (-9, 6), "grain_scale": 80},
         {"vector": (-3, -6), "object": (7, -3), "match_shift": 3, "grain_scale": 48},
         {"vector": (0, 4), "object": (2, 2), "match_shift": 5, "grain_scale": 64,
          "table": [max(1, g - 2) for g in grain_table()]},
     ], with_object=True)
     check_first_frame(workload, 0)
+    return workload, found
+
+
+def write_workload(folder, size):
+    """The workload case alone, at a size of TXxTY tiles."""
+    global COMMAND
+    COMMAND = f"python3 model/gen_cases.py --out {folder} --workload {size}"
+    tiles_x, tiles_y = (int(value) for value in size.lower().split("x"))
+    workload, found = workload_case(tiles_x, tiles_y)
+    os.makedirs(folder, exist_ok=True)
+    workload.write(folder)
+    scores = ", ".join(f"{hits}/{total}" for hits, total in found)
+    print(f"workload {tiles_x}x{tiles_y}: {len(workload.frames)} frames, "
+          f"scene vector found in {scores} tiles")
+    return 0
+
+
+def build(folder):
+    cases = []
+    report = []
+
+    workload, found = workload_case()
     report.append(("workload", found))
     cases.append(workload)
 
@@ -378,6 +399,11 @@ def build(folder):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--workload", metavar="TXxTY",
+                        help="write only the workload case, at this size in tiles")
+    options = parser.parse_args(argv)
+    if options.workload:
+        return write_workload(options.out, options.workload)
     args = parser.parse_args(argv)
     global COMMAND
     COMMAND = f"python3 model/gen_cases.py --out {args.out}"

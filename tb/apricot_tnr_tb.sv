@@ -3,7 +3,7 @@
 
 module apricot_tnr_tb;
 
-  localparam int IMAGE_DEPTH = 16384;
+  parameter int IMAGE_DEPTH = 16384;  // a larger case (make workload-full) sets it with -G
   localparam int CFG_DEPTH = 1024;
   localparam int WORDS_PER_FRAME = 73;
   localparam logic [31:0] ID_VALUE = 32'h41544E52;
@@ -891,6 +891,9 @@ module apricot_tnr_tb;
       tile_span_sum += tile_last_cycle - tile_first_cycle;
       tile_span_count += frame_tiles - 1;
     end
+    if (trace_tiles)
+      $display("frame %0d cycles: start %0d first AW %0d last tile AW %0d seq_done %0d", frame,
+               start_cycle, tile_first_cycle, tile_last_cycle, done_cycle);
     compare_images(frame);
   endtask
 
@@ -1296,6 +1299,8 @@ module apricot_tnr_tb;
   endfunction
 
   function automatic real watchdog_us(input string name);
+    real given;
+    if ($value$plusargs("watchdog_us=%f", given)) return given;
     case (name)
       "workload": return 800.0;
       "both_resets": return 5000.0;
