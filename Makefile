@@ -143,18 +143,22 @@ endef
 check-clock: $(BUILD_DIR)/6_final.odb scripts/clock_tree.tcl flow/settings.tcl
 	@$(call clock_check,$(BUILD_DIR),6_final)
 
-# picture of the placed design
+# pictures of the placed and routed design
 PICTURE ?= runs/$(DESIGN)_placed.png
-picture: $(BUILD_DIR)/3_5_place_detail.odb flow/picture.tcl
-	mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/3_5_place_detail.def PICTURE_PNG=$(PICTURE) \
-		openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
-
 ROUTED_PICTURE ?= runs/$(DESIGN)_routed.png
-picture-routed: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+PICTURE_LEFS := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(name).lef)
+
+picture: $(BUILD_DIR)/3_5_place_detail.odb flow/picture.py
+	mkdir -p $(dir $(PICTURE))
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD_DIR)/3_5_place_detail.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd title="$(DESIGN) placed" -rd out=$(PICTURE) > $(BUILD_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+
+picture-routed: $(BUILD_DIR)/6_final.odb flow/picture.py
 	mkdir -p $(dir $(ROUTED_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_VIEW=routing \
-		openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD_DIR)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd title="$(DESIGN) routed" -rd out=$(ROUTED_PICTURE) > $(BUILD_DIR)/picture_routed.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/picture_routed.log; exit 1; }
 
 # checks of the placed design
 # Stages are built here only when missing, because another run may own
