@@ -89,11 +89,12 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/stream_gds.py
 		|| { tail -20 $(BUILD_DIR)/stream_gds.log; exit 1; }
 	mv $@.partial $@
 
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC
+# hand-off views: GDS, LEF, Liberty and its SDC at each corner, netlist, SPEF,
+# SDC, register map
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 .PHONY: views
-# $(call write_views,BUILD_DIR,STAGE,GDS)
+# $(call write_views,BUILD_DIR,STAGE,GDS,REGISTER_MAP)
 define write_views
 rm -rf $(1)/views
 mkdir -p $(1)/views
@@ -103,10 +104,11 @@ $(foreach corner,$(VIEW_CORNERS),VIEW_DIR=$(1)/views VIEW_STAGE=$(2) VIEW_CORNER
 	$(call layout_in,$(1),flow/views.tcl,$(1)/views_$(corner).log) && \
 	cp $(1)/$(2).$(corner).spef $(1)/views/$(DESIGN)_$(corner).spef;)
 cp $(3) $(1)/views/$(DESIGN).gds
+cp $(4) $(1)/views/interface.rst
 endef
 
-views: $(BUILD_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl
-	$(call write_views,$(BUILD_DIR),6_final,$(FINAL_DIR)/$(DESIGN).gds)
+views: $(BUILD_DIR)/6_final.odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl doc/interface.rst
+	$(call write_views,$(BUILD_DIR),6_final,$(FINAL_DIR)/$(DESIGN).gds,doc/interface.rst)
 	@ls $(VIEW_DIR)
 
 # The router's own antenna check reads long nets more leniently than
@@ -293,8 +295,7 @@ $(1)-checks: $(1)
 
 # hand-off views of the ECO, with its register map
 $(1)-views: $(1)
-	$$(call write_views,$$($(1)_DIR),7_4_eco_final,$$($(1)_DIR)/final/$(DESIGN).gds)
-	cp $$($(1)_DIR)/src/doc/interface.rst $$($(1)_DIR)/views/interface.rst
+	$$(call write_views,$$($(1)_DIR),7_4_eco_final,$$($(1)_DIR)/final/$(DESIGN).gds,$$($(1)_DIR)/src/doc/interface.rst)
 	@ls $$($(1)_DIR)/views
 
 $(1)-signoff: $(1)-checks
@@ -317,3 +318,31 @@ $(WORKLOAD_FULL_CASE)/tests/cases/workload_vectors.txt: model/gen_cases.py model
 
 workload-full: $(WORKLOAD_FULL_CASE)/tests/cases/workload_vectors.txt
 	@$(call workload,$(WORKLOAD_FULL_CASE),$(WORKLOAD_FULL_CASE)/latency_$(READ_LATENCY),$(READ_LATENCY))
+
+# Hand-off of every revision
+# The views of the frozen design and of each ECO, each read back as the chip
+# reads them, the clock trees measured again, and the list of view files.
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN ?= r15
+HANDOFF_REVISIONS := $(BUILD_DIR):6_final $(foreach name,$(ECO_NAMES),$($(name)_DIR):7_4_eco_final)
+revision_dir = $(firstword $(subst :, ,$(1)))
+revision_stage = $(lastword $(subst :, ,$(1)))
+
+# $(call read_views,VIEW_DIR,OUT_DIR)
+read_views = rm -rf $(2); mkdir -p $(2); \
+	$(foreach step,abstract supplies,VIEW_DIR=$(1) READ_STEP=$(step) READ_OUT=$(2) \
+		$(call layout_in,$(2),scripts/read_views.tcl,$(2)/read_$(step).log);) \
+	$(foreach mode,func shift,VIEW_DIR=$(1) READ_STEP=netlist READ_MODE=$(mode) READ_OUT=$(2) \
+		$(call layout_in,$(2),scripts/read_views.tcl,$(2)/read_netlist_$(mode).log);) \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,VIEW_DIR=$(1) READ_STEP=model READ_CORNER=$(corner) \
+		READ_MODE=$(mode) READ_OUT=$(2) $(call layout_in,$(2),scripts/read_views.tcl,$(2)/read_$(corner)_$(mode).log);)) \
+	cat $(2)/read_views.txt
+
+.PHONY: handoff
+handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/release_files.py
+	@$(foreach revision,$(HANDOFF_REVISIONS),echo "read-back of $(call revision_dir,$(revision))/views"; \
+		$(call read_views,$(call revision_dir,$(revision))/views,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision))));)
+	@$(foreach revision,$(HANDOFF_REVISIONS),echo "clock trees of $(call revision_dir,$(revision))"; \
+		$(call clock_check,$(call revision_dir,$(revision)),$(call revision_stage,$(revision)));)
+	python3 scripts/release_files.py --run $(HANDOFF_RUN) --readback $(HANDOFF_DIR) --out $(HANDOFF_DIR)/release_files.rst \
+		$(foreach revision,$(HANDOFF_REVISIONS),$(notdir $(call revision_dir,$(revision)))=$(call revision_dir,$(revision)))

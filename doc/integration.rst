@@ -3,17 +3,44 @@ Integration notes
 
 Apricot-TNR is delivered as a hard block of 2998.5 x 2005.6 um (core
 2978.50 x 1985.60 um) that the chip places three times, once for each color
-plane. This note lists what the chip team needs beyond the interface
-description (``doc/interface.rst``), which specifies ports, registers and
+plane. It comes in three revisions on the same macros, pins, power grid and
+clock tree: the frozen design and two functional ECOs made on its routed
+database. This note lists what the chip team needs beyond the interface
+description (Apricot-TNR interface), which specifies ports, registers and
 protocols.
 
 Views
 -----
 
-``make views`` writes the views of the frozen block into
-``build/apricot_tnr/views``, and ``make eco2-views`` those of the second
-revision into ``build/apricot_tnr_eco2/views``, with that revision's
-register map (``interface.rst``) beside them.
+One call writes the views of all three revisions, reads each back as the
+chip will read it, measures the clock trees and lists every file with its
+size and SHA-256:
+
+.. code-block:: text
+
+   make handoff LAYOUT_THREADS=4
+
+Its prerequisites build any layout that is missing first. In run r15 it
+took 1 minute 38 seconds on layouts that were already built. The file list
+of that run is the run record "Hand-off files, run r15".
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - change
+     - folder
+   * - frozen design (RTL freeze at 33a203e)
+     - none
+     - ``build/apricot_tnr/views``
+   * - first revision, eco1
+     - write bursts of eight beats
+     - ``build/apricot_tnr_eco1/views``
+   * - second revision, eco2
+     - grain limit in ``GRAIN`` bits 13:8
+     - ``build/apricot_tnr_eco2/views``
+
+Each folder holds the same 15 files:
 
 .. list-table::
    :header-rows: 1
@@ -23,18 +50,99 @@ register map (``interface.rst``) beside them.
    * - ``apricot_tnr.gds``
      - layout with the cells' and SRAMs' layouts merged
    * - ``apricot_tnr.lef``
-     - abstract, 410 signal pins and the supply straps
+     - abstract: 410 signal pins, ``VPWR`` and ``VGND`` as 73 met5 straps
+       each, every layer from li1 to met5 blocked over the outline
    * - ``apricot_tnr_ss_100C_1v60.lib``, ``apricot_tnr_ff_n40C_1v95.lib``
-     - timing models, each written with only its own corner loaded
+     - timing models of the functional mode, each written with only its own
+       corner loaded
+   * - ``apricot_tnr_<corner>_func.sdc``, ``apricot_tnr_<corner>_shift.sdc``
+     - constraints of each mode for the model of that corner (four files)
    * - ``apricot_tnr.v``, ``apricot_tnr.pg.v``
-     - netlist without and with supply pins
+     - netlist without and with supply pins, without fill, decap and taps
    * - ``apricot_tnr_ss_100C_1v60.spef``, ``apricot_tnr_ff_n40C_1v95.spef``
      - parasitics of the kit's maximum and minimum extraction rules
    * - ``apricot_tnr_func.sdc``, ``apricot_tnr_shift.sdc``
-     - constraints of each mode with propagated clocks
+     - constraints of the block in each mode, with propagated clocks
+   * - ``interface.rst``
+     - interface description of that revision, with its ring register map
 
-The SRAM macros have typical timing views only, so every path through them
-in these models is an estimate, taken with twice the block's derate (10%).
+The abstract's size is 2998.62 x 2006.48 um, not the die's 2998.5 x
+2005.6 um, because the die's lower-left corner lies at (0.12, 0.88) um in the
+block's coordinates and the LEF counts from the origin. The GDS uses the
+same coordinates, so the two line up as they are.
+
+The GDS is streamed without the time of writing in its headers, so the
+same layout always gives the same file and its SHA-256 in the file list can
+be compared between builds. Until run r15 the headers carried that time.
+The final DEFs are bit for bit those of run r12 (MD5 ``dfe95c0a...``,
+``e77a4af4...`` and ``0a32d90f...``).
+
+Revisions
+---------
+
+The abstract is the same file in all three revisions, and so are the pins,
+outline, power grid and clock tree. What differs is listed below (cells from
+the sign-off of run r12, chain lengths from the scan shift of run r12,
+netlist instances from the read-back of run r15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - interface description
+     - scan chains 0 to 6, chain 7
+     - cells added or moved (limit 300)
+     - netlist instances
+   * - frozen
+     - the released one
+     - 1954 flops each, 1511
+     - n/a
+     - 79,036
+   * - eco1
+     - clean records and output pixels go in bursts of 8 beats, at
+       ``CLEAN_BASE`` or ``OUT_BASE`` + 512 t + 128 h (h = 0 to 3), and the
+       register map is unchanged
+     - chain 4 1955, chain 5 1961, the others 1954; 1511
+     - 241
+     - 79,197
+   * - eco2
+     - ``GRAIN`` bits 13:8 are ``GRAIN_LIMIT`` (reserved before), in steps
+       of 8, 0 for none
+     - chain 4 1960, the others 1954; 1523
+     - 297
+     - 79,253
+
+The chip's scan patterns must be generated for the revision that is placed,
+since the chains of the ECOs are longer.
+
+Timing models and constraints
+-----------------------------
+
+The block's SDC counts each port budget from the clock arrival at one
+register near the mean of the tree (``-reference_pin``). That register is
+inside the block, so the block's SDC reads with the netlist and SPEF but
+stops at its first budget on the model. Each model therefore comes with its
+own SDC for each mode, in which that register's arrival at the model's
+corner is added to every port delay and whatever names an object inside the
+block is left out. With these, the models reproduced the netlist's worst
+port slacks to within 0.006 ns in run r15 (frozen design at ss_100C_1v60,
+setup +0.612 ns on the model against +0.606 ns on the netlist, hold +0.616
+against +0.612 ns), the model being the more optimistic. Output budgets on
+the model are pessimistic by the block's common clock path credit, which
+came to up to 0.16 ns at ss_100C_1v60 on the frozen design's netlist.
+
+The models are of the functional mode, where ``scan_en`` and ``test_mode``
+are held by case analysis. They have no arcs on ``scan_en``, so the worst
+shift-mode path at the pins, from ``scan_en`` into the scan enables at
++4.52 ns at ss_100C_1v60 (run r15, netlist and SPEF), does not appear on the
+model. The chip's shift-mode timing of ``scan_en`` must keep to the block's
+budget of 20 ns at 25 MHz.
+
+No timing arc of the models passes through an SRAM (the cones of all 408
+signal pins were traced in run r15), so none rests on the SRAMs'
+typical-only views. The exception is the slow model's latest ``core_clk``
+clock tree path, which ends at the clock pin of u_dwin's SRAM, whose load
+comes from the typical view, so that figure is an estimate.
 
 Pins and supplies
 -----------------
@@ -42,34 +150,120 @@ Pins and supplies
 The AXI4 pins are on the north edge (read channels west of write channels),
 the handshake, ring input, ``ring_clk`` and ``ring_rst_n`` on the west,
 the ring output on the east, and ``core_clk``, ``core_rst_n``, the scan pins
-and ``test_mode`` on the south. Signal pins are on met2 (north and south)
-and met3 (east and west). The supply pins are the met4 and met5 straps of
-``VPWR`` and ``VGND``: the chip grid connects on met5, 73 straps of each
-rail, 27.2 um apart. The block's own static drop is 0.04% with the supply
-ideal at every met5 strap, so nearly all of the 3% budget is left to the
-chip grid.
+and ``test_mode`` on the south. Signal pins are on met2 (north and south,
+388 pins) and met3 (east and west, 22 pins). The supply pins are the met5
+straps of ``VPWR`` and ``VGND``, 73 of each rail, 27.2 um apart, and the chip
+grid connects there.
 
-Clocks and budgets
-------------------
+Sign-off measures the static IR drop with the supply ideal at those met5
+pins, at the workload's power (153 mW at tt_025C_1v80) with each SRAM taken
+at 4 mW. The specification allows 3% per rail, so the chip's grid may lose
+the rest up to the block's met5 pins:
 
-.. list-table:: Clock insertion delay of the final layout
+.. list-table:: Static IR drop inside the block, run r12
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - of 1.80 V
+     - left to the chip's grid
+   * - ``VPWR``
+     - 0.72 mV
+     - 0.04%
+     - 53.3 mV (2.96%)
+   * - ``VGND``
+     - 0.76 mV
+     - 0.04%
+     - 53.2 mV (2.96%)
+
+The three revisions read the same worst drops. The SRAMs' power is an
+estimate, so these drops are estimates too.
+
+Clocks
+------
+
+Each revision's clock trees were measured again on its final layout in run
+r15 (latest arrival at every register and SRAM clock pin, one corner at a
+time, with the block's 5% derate and the ``buf_2`` driver of its SDC).
+Arrivals are in ns, earliest to latest, with the spread in parentheses.
+
+.. list-table:: Clock insertion delay, run r15
    :header-rows: 1
 
    * - clock
-     - ss_100C_1v60
-     - ff_n40C_1v95
+     - corner
+     - frozen
+     - eco1
+     - eco2
    * - core_clk
-     - 4.66 to 5.15 ns
-     - 1.71 to 1.89 ns
+     - ss_100C_1v60
+     - 4.663 to 5.147 (0.484)
+     - 4.663 to 5.147 (0.484)
+     - 4.663 to 5.147 (0.484)
+   * - core_clk
+     - ff_n40C_1v95
+     - 1.710 to 1.894 (0.184)
+     - 1.710 to 1.894 (0.183)
+     - 1.711 to 1.894 (0.183)
    * - ring_clk
-     - 2.90 to 2.95 ns
-     - 1.05 to 1.07 ns
+     - ss_100C_1v60
+     - 2.899 to 2.951 (0.052)
+     - 2.903 to 2.951 (0.048)
+     - 2.903 to 3.004 (0.101)
+   * - ring_clk
+     - ff_n40C_1v95
+     - 1.051 to 1.074 (0.024)
+     - 1.051 to 1.075 (0.024)
+     - 1.051 to 1.104 (0.053)
+
+The latest ``core_clk`` arrival at ss_100C_1v60 is at the clock pin of
+u_dwin's SRAM, whose load comes from the SRAM's typical view, so that
+figure is an estimate.
 
 The port budgets of the specification (AXI4 7.7 ns outside, handshake
-5.4 ns, ring 20 ns) count from the mean clock arrival at the block's
-registers, not from the clock pin. The chip's tree must therefore deliver
-``core_clk`` to the fabric's registers as late as the block's mean insertion
-delay, or the chip's timing must take the difference from those budgets.
+5.4 ns, ring 20 ns) count from the clock arrival at the reference register,
+which the models' SDC carry:
+
+.. list-table:: Arrival at the reference register in ns, midway between early and late, run r15
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - frozen
+     - eco1
+     - eco2
+   * - core_clk
+     - ss_100C_1v60
+     - 4.836
+     - 4.836
+     - 4.836
+   * - core_clk
+     - ff_n40C_1v95
+     - 1.795
+     - 1.795
+     - 1.795
+   * - ring_clk
+     - ss_100C_1v60
+     - 2.778
+     - 2.782
+     - 2.801
+   * - ring_clk
+     - ff_n40C_1v95
+     - 1.014
+     - 1.015
+     - 1.022
+
+The chip's tree must balance each clock pin of the block as a sink with
+that insertion delay, so it delivers ``core_clk`` to the pin earlier than to
+the fabric's registers by 4.84 ns at ss_100C_1v60 and 1.80 ns at
+ff_n40C_1v95, and ``ring_clk`` earlier by 2.78 to 2.80 ns and 1.01 to
+1.02 ns. The spread of the block's own tree, up to 0.484 ns, is inside the
+block's timing and needs nothing from the chip. Where the chip's tree
+cannot deliver the pin that early, the difference comes out of the port
+budgets. The models carry the trees as clock tree path arcs (``core_clk``
+at ss_100C_1v60 from 4.33 to 4.80 ns for a sharp edge at the pin), which
+come out lower than the figures above because they leave out the derate and
+the driver's slope.
 
 Resets, test and scan
 ---------------------
@@ -77,32 +271,7 @@ Resets, test and scan
 Both resets are asynchronous and active low, and each must stay low for at
 least four cycles of its own clock. ``test_mode`` is 0 in operation. In
 test, ``test_mode`` at 1 holds the resets and SRAM selects inactive, and
-``scan_en`` shifts eight chains at up to 25 MHz:
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - flops each, frozen design
-   * - 0 to 6
-     - core_clk
-     - 1954
-   * - 7
-     - ring_clk
-     - 1511
-
-The second revision lengthens chain 4 to 1960 and chain 7 to 1523 flops.
-No chain ends on a synchronizer's first stage, and no lockup latch is
-needed, since each chain stays on one clock.
-
-Revisions
----------
-
-The frozen design (RTL freeze at commit 33a203e) and both revisions are
-signed off on the same macros, pins, power grid and clock tree, all three
-by one ``make signoff`` from a clean checkout (run r12). The first revision
-has write bursts of eight beats and adds 241 cells (``eco/README.rst``).
-The second has the grain limit in ``GRAIN`` bits 13:8 and adds 297.
-``make eco1-views`` and ``make eco2-views`` write each revision's hand-off
-views with its register map.
+``scan_en`` shifts eight chains at up to 25 MHz, seven on ``core_clk`` and
+chain 7 on ``ring_clk`` (lengths under Revisions). No chain ends on a
+synchronizer's first stage, and no lockup latch is needed, since each chain
+stays on one clock.

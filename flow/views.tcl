@@ -2,8 +2,9 @@
 #
 # With VIEW_CORNER set, writes the Liberty model of that corner alone, since
 # with several corners loaded the fast model takes the slow corner's
-# clock-to-output delays. Without it, writes the SDC of the mode that
-# SDC_FILE names, and in the functional mode the LEF abstract and netlist.
+# clock-to-output delays, and the model's SDC of each mode at that corner.
+# Without it, writes the SDC of the mode that SDC_FILE names, and in the
+# functional mode the LEF abstract and netlist.
 
 source [file dirname [info script]]/settings.tcl
 
@@ -29,6 +30,44 @@ proc read_constraints {sdc_file copy_file} {
     read_sdc $copy_file
 }
 
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# An output budget takes the reference register's early arrival for setup
+# and its late one for hold. The model has no clock path in common with that
+# register to credit, so its output checks come out pessimistic by the
+# block's common-path credit.
+proc write_model_sdc {block_sdc model_sdc} {
+    set out [open $model_sdc w]
+    puts $out "# [file tail $block_sdc] for the timing model at $::corner, budgets from the reference registers' clock arrival"
+    foreach command [split [string map [list "\\\n" " "] [read_text $block_sdc]] "\n"] {
+        if {[regexp {^\s*(#|$)} $command] || [regexp {^current_design\s} $command]} continue
+        if {[regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $command \
+                -> direction delay options pin ports]} {
+            set side [expr {[regexp {(^| )-min( |$)} $options] ? "min" : "max"}]
+            if {$direction eq "output"} { set side [expr {$side eq "min" ? "max" : "min"}] }
+            set arrival [get_property [get_pins $pin] arrival_${side}_rise]
+            if {$arrival eq "" || ![string is double $arrival]} { error "no clock arrival at $pin" }
+            if {$direction eq "input"} {
+                set delay [expr {$delay + $arrival}]
+            } else {
+                set delay [expr {$delay - $arrival}]
+            }
+            puts $out [format "set_%s_delay %.4f %s %s" $direction $delay $options $ports]
+            continue
+        }
+        # The model's arcs are derated already.
+        if {[regexp {get_(pins|cells|nets|lib_cells)\s} $command] || [regexp {^set_timing_derate\s} $command]} continue
+        regsub { -library \S+} $command {} command
+        puts $out $command
+    }
+    close $out
+}
+
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     read_liberty $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -40,8 +79,27 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_spef $build_dir/$stage.$corner.spef
     write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
     file delete $view_dir/model_$corner.sdc
+
+    # constraints of each mode for the model
+    # The block's SDC counts the port budgets from a register's clock
+    # arrival (-reference_pin), which the model does not contain. The model's
+    # SDC adds that arrival at this corner to each delay instead, and leaves
+    # out what names objects inside the block. The arrivals are taken with
+    # the ports' drivers that the block's SDC sets.
+    foreach line [split [read_text constraints/func.sdc] "\n"] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} { eval $line }
+    }
+    foreach mode {func shift} {
+        write_model_sdc $view_dir/${design}_$mode.sdc $view_dir/${design}_${corner}_$mode.sdc
+    }
     exit
 }
+
+# setup.tcl asks for the flow's thread count. No view depends on it, so the
+# count of the command line is kept.
+set command_threads [thread_count]
+rename set_thread_count flow_set_thread_count
+proc set_thread_count {count} { flow_set_thread_count $::command_threads }
 
 set start_db $stage.odb
 source [file dirname [info script]]/setup.tcl
