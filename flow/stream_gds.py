@@ -70,5 +70,7 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+# no time of writing in the headers, so a GDS of the same layout is the same file
+save_options.gds2_write_timestamps = False
 layout.write(out, save_options)
 print(f"stream_gds: wrote {out}, {top.child_instances()} instances, {copied} pin shapes copied to drawing")
