@@ -140,3 +140,24 @@ taps, fill, decap and macros.
      - 0
      - 57,924 synthesized; 241 and 297 added or moved
      - 46.2% final (block)
+   * - `r13 full-width workload <r13_full_width_workload.rst>`_
+     - 7173373
+     - RTL bench, 128x4 tiles: 256.00 cycles a tile at read latency 48
+       (49 gives 256.28), 26.15 frames/s for 128x98
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r15 hand-off views <r15_handoff_views.rst>`_
+     - 43fb60c
+     - views of all three revisions written and read back
+     - +0.152, +0.150, +0.198 (flow extraction)
+     - 0
+     - +0.132 (flow extraction)
+     - n/a
+     - n/a
+     - 79,036, 79,197, 79,253 netlist instances
+     - n/a
