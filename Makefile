@@ -346,3 +346,28 @@ handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/r
 		$(call clock_check,$(call revision_dir,$(revision)),$(call revision_stage,$(revision)));)
 	python3 scripts/release_files.py --run $(HANDOFF_RUN) --readback $(HANDOFF_DIR) --out $(HANDOFF_DIR)/release_files.rst \
 		$(foreach revision,$(HANDOFF_REVISIONS),$(notdir $(call revision_dir,$(revision)))=$(call revision_dir,$(revision)))
+
+# Cells by kind and clock trees of the routed design (run r14)
+# report-cells traces every cell of the final DEF to synthesis or to the
+# layout step that made it, with the stage logs' own counts beside, and
+# counts registers by unit. report-clocks writes the account of each clock
+# tree at both corners and the layers of the clock nets. Both only read the
+# layout, which is built here only when missing.
+SIZE_DIR ?= build/size_report
+.PHONY: report-cells report-clocks
+
+report-cells: $(call if_missing,$(BUILD_DIR)/6_final.odb) scripts/cell_kinds.py
+	@mkdir -p $(SIZE_DIR)
+	python3 scripts/cell_kinds.py --build $(BUILD_DIR) --out $(SIZE_DIR)/cell_kinds.rpt
+
+report-clocks: $(call if_missing,$(BUILD_DIR)/6_final.odb) scripts/clock_account.tcl scripts/clock_wires.py
+	@mkdir -p $(SIZE_DIR)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		account=$(SIZE_DIR)/clock_account_$$corner.rpt; rm -f $$account; \
+		( CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_ACCOUNT=$$account \
+			$(call layout_in,$(BUILD_DIR),scripts/clock_account.tcl,$(SIZE_DIR)/clock_account_$$corner.log) ) || status=1; \
+		cat $$account 2>/dev/null || { echo "clock account: no report at $$corner"; status=1; }; \
+	done; \
+	{ python3 scripts/clock_wires.py $(BUILD_DIR)/6_final.def > $(SIZE_DIR)/clock_wires.rpt && cat $(SIZE_DIR)/clock_wires.rpt; } || status=1; \
+	exit $$status

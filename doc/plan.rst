@@ -439,6 +439,62 @@ the met1 rails, with a ring around each macro, and the supply pins are the
 met5 straps. Static IR drop must stay within 3% per rail with each macro at
 4 mW.
 
+Size
+~~~~
+
+The plan estimated about 37,000 placed cells, or 0.45 mm2 of standard
+cells, from which the outline above started. That estimate stands here as
+the plan's. The design came out larger at each step. Cells count
+everything placed except taps, fill, decap and the macros, and run r14
+traces every cell of the final layout to synthesis or to the layout step
+that made it (``make report-cells``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - registers
+     - cause
+   * - plan
+     - about 37,000
+     -
+     -
+   * - first synthesis (r01)
+     - 50,301
+     - 14,092
+     - the register file's three copies of the settings and grain table,
+       the u_ctile landing buffers, the coarse search's 81 sums and the 25
+       lanes
+   * - synthesis at RTL freeze (r07)
+     - 57,924
+     - 15,189, and 4 clock gates
+     - RTL changes up to the freeze, and synthesis for timing, where r01
+       ran without it; r14 lists registers by unit but does not split this
+       growth
+   * - placed (r07)
+     - 72,564
+     - 15,189
+     - timing-driven placement and repair (below)
+   * - routed, final (r14)
+     - 79,029 (878,000 um2)
+     - 15,189
+     - clock trees, hold and antenna repair (below)
+
+Layout adds 22,441 cells and removes 1,336 synthesized ones, most of them
+buffers and inverters. Every flop becomes its scan twin, which adds no
+cell. The added cells are:
+
+* 10,995 buffers that timing-driven global placement inserts and keeps.
+  1,040 of them form the scan_en tree to the 15,193 scan-enable pins, and
+  the rest buffer flop and logic outputs with long or heavy loads.
+* 4,025 gates of logic that setup repair rebuilt, and 1,670 setup buffers.
+* 1,561 hold buffers, 72 of them for the shift mode.
+* 1,152 clock-tree buffers.
+* 1,993 antenna cells: 944 diodes, 154 repeaters and 895 load gates.
+* 636 buffers for slew, load and wire length, 377 port buffers and 32 tie
+  cells.
+
 Port budgets
 ~~~~~~~~~~~~
 

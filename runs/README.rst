@@ -161,3 +161,13 @@ taps, fill, decap and macros.
      - n/a
      - 79,036, 79,197, 79,253 netlist instances
      - n/a
+   * - `r14 placed size and clock trees <r14_placed_size.rst>`_
+     - 7173373
+     - cells of the final layout by kind; clock-tree trials to global route
+     - +0.152 (flow), +0.189 with ``-max_slew 0.2`` trial
+     - 0
+     - +0.132 (flow), +0.128 trial
+     - n/a
+     - 0 routing violations
+     - 79,029 (56,588 from synthesis, 22,441 added)
+     - n/a
