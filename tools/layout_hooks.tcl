@@ -1,0 +1,52 @@
+# Steps that take the layout tool's own commands or options
+#
+# The flow's scripts call these procs where OpenROAD has no command or
+# option for the step, so that another layout tool needs a new copy of this
+# file only. setup.tcl sources it from LAYOUT_HOOKS, which tools.mk sets.
+
+# outline of whole rows and sites
+proc floorplan_rows {site rows sites core_space} {
+    initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_space
+}
+
+proc snap_tracks {} {
+    align_tracks
+}
+
+proc extraction_rules {rules_file} {
+    set_extraction_rules_file $rules_file
+}
+
+# extra options of a step
+proc tool_options {step} {
+    switch -- $step {
+        global_placement { return [list -random_seed $::seed] }
+        clock_tree_synthesis { return [list -max_skew $::clock_max_skew] }
+        repair_design { return [list -case_ports] }
+        eco_repair_timing { return [list -skip_cell_moves] }
+    }
+    error "tool_options: no options for $step"
+}
+
+proc write_failing_paths {tsv_file count} {
+    report_failing_paths -format tsv -max_count $count -file $tsv_file
+}
+
+# Repair of an ECO on the routed design, extracted again after each round.
+# In the functional mode it repairs setup, hold and limits, and in the
+# shift mode only hold, without buffering or pin swaps.
+proc repair_routed_eco {mode rules_file} {
+    global route_setup_margin slew_margin cap_margin max_wire_length
+    global min_routing_layer max_routing_layer seed
+    set extract "-ext_model_file $rules_file"
+    set route "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -or_seed $seed"
+    if {$mode eq "func"} {
+        repair_routed_timing -rounds 4 -setup_margin $route_setup_margin -hold_margin -0.001 \
+            -design_args "-slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length" \
+            -extract_args $extract -route_args $route
+    } else {
+        repair_routed_timing -rounds 2 -hold_margin -0.001 -repair_args "-skip_buffering -skip_pin_swap" \
+            -design_args "-slew_margin $slew_margin -cap_margin $cap_margin" \
+            -extract_args $extract -route_args $route
+    }
+}
