@@ -7,7 +7,7 @@ include tools/tools.mk
 STAND_INS ?=
 
 RTL := $(wildcard rtl/*.v) $(wildcard design.json)
-LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl $(FUNC_SDC)
+LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl tools/layout_hooks.tcl $(FUNC_SDC)
 
 .PHONY: synth floorplan place cts route finish gds final check-antennas ci-flow check-floorplan check-clock picture picture-routed
 

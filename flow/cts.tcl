@@ -5,7 +5,7 @@ source [file dirname [info script]]/setup.tcl
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew
+    {*}[tool_options clock_tree_synthesis]
 
 # The port budgets count from the mean clock arrival at the registers, so
 # the SDC is read again once the tree stands.
@@ -14,7 +14,7 @@ read_sdc $sdc_file
 
 estimate_parasitics -placement
 repair_clock_nets
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

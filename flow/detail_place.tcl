@@ -23,4 +23,4 @@ report_tns -max >> $report_dir/place_summary.rpt
 report_worst_slack -min >> $report_dir/place_summary.rpt
 report_design_area >> $report_dir/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/place_failing.tsv
+write_failing_paths $report_dir/place_failing.tsv 200

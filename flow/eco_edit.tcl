@@ -376,7 +376,7 @@ foreach inst [$block getInsts] {
 set touched_names [lsort -unique [lmap net $::eco_touched { $net getName }]]
 set_dont_touch [get_cells $kept]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffering
+repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options eco_repair_timing] -skip_buffering
 unset_dont_touch [get_cells $kept]
 set ::eco_new {}
 foreach inst [$block getInsts] {

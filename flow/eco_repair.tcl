@@ -25,19 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set extract "-ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre"
-set route "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -or_seed $seed"
 # Hold is repaired only where the ECO's paths miss it: the repair's own
 # padding of narrow hold ends would touch the whole design.
-if {$mode eq "func"} {
-    repair_routed_timing -rounds 4 -setup_margin $route_setup_margin -hold_margin -0.001 \
-        -design_args "-slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length" \
-        -extract_args $extract -route_args $route
-} else {
-    repair_routed_timing -rounds 2 -hold_margin -0.001 -repair_args "-skip_buffering -skip_pin_swap" \
-        -design_args "-slew_margin $slew_margin -cap_margin $cap_margin" \
-        -extract_args $extract -route_args $route
-}
+repair_routed_eco $mode $rules_dir/rules.openrcx.sky130A.max.calibre
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose

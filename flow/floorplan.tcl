@@ -5,7 +5,7 @@ source [file dirname [info script]]/setup.tcl
 # outline
 if {[info exists ::env(CORE_ROWS)]} { set core_rows $::env(CORE_ROWS) }
 if {[info exists ::env(CORE_SITES)]} { set core_sites $::env(CORE_SITES) }
-initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+floorplan_rows $site $core_rows $core_sites $core_margin
 
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
 make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
@@ -13,7 +13,7 @@ make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
 make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
 make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
-align_tracks
+snap_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 
 set block [ord::get_db_block]

@@ -27,7 +27,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
 
 # SRAM address drivers
 # Repair can leave a strong driver of an SRAM address pin behind a weak
@@ -54,7 +54,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Setup repair can leave a strong driver on a long new wire.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
 
 # legalization
 # Cells that stay are locked, so only new and resized cells move.

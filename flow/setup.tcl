@@ -1,6 +1,7 @@
 # Libraries, design and constraints for every layout stage
 
 source [file dirname [info script]]/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 set build_dir $::env(BUILD_DIR)
 set pdk $::env(PDK_ROOT)/sky130A
@@ -99,7 +100,7 @@ set_max_transition $max_slew [current_design]
 # Estimates follow the kit's slow extraction rules, which set the setup
 # paths. Hold at the fast corner is then read on slower wires, so repair
 # keeps a hold margin.
-set_extraction_rules_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+extraction_rules $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 if {[info exists start_db]} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 }

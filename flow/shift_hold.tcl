@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 repair_timing -hold -hold_margin $route_hold_margin
 
 # The hold buffers load the scan_en tree, so its slew is repaired after them.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -case_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
 
 # legalization
 # Cells that stay are locked, so only new and resized cells move.

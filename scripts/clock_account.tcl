@@ -10,6 +10,7 @@
 # Run by `make report-clocks`.
 
 source [file dirname [info script]]/../flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 set build_dir $::env(BUILD_DIR)
 set stage $::env(CLOCK_STAGE)
@@ -29,7 +30,7 @@ if {[file exists $spef]} {
     read_spef $spef
     set parasitics "extracted ([file tail $spef])"
 } else {
-    set_extraction_rules_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+    extraction_rules $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
     estimate_parasitics -placement
     set parasitics "placement estimates"
