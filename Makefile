@@ -356,9 +356,9 @@ handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/r
 SIZE_DIR ?= build/size_report
 .PHONY: report-cells report-clocks
 
-report-cells: $(call if_missing,$(BUILD_DIR)/6_final.odb) scripts/cell_kinds.py
+report-cells: $(call if_missing,$(BUILD_DIR)/6_final.odb) tools/cell_kinds.py
 	@mkdir -p $(SIZE_DIR)
-	python3 scripts/cell_kinds.py --build $(BUILD_DIR) --out $(SIZE_DIR)/cell_kinds.rpt
+	python3 tools/cell_kinds.py --build $(BUILD_DIR) --out $(SIZE_DIR)/cell_kinds.rpt
 
 report-clocks: $(call if_missing,$(BUILD_DIR)/6_final.odb) scripts/clock_account.tcl scripts/clock_wires.py
 	@mkdir -p $(SIZE_DIR)

@@ -164,7 +164,7 @@ taps, fill, decap and macros.
    * - `r14 placed size and clock trees <r14_placed_size.rst>`_
      - 7173373
      - cells of the final layout by kind; clock-tree trials to global route
-     - +0.152 (flow), +0.189 with ``-max_slew 0.2`` trial
+     - +0.152 (flow), +0.189 in the trial with leaves at 0.2 ns slew
      - 0
      - +0.132 (flow), +0.128 trial
      - n/a

@@ -13,7 +13,7 @@ The layout is that of runs r07, r08 and r12. After the refresh of
 final DEF has the same checksum (``dfe95c0a...``). Two new make targets
 give the figures, and both only read the build folder:
 
-* ``make report-cells`` runs ``scripts/cell_kinds.py``. It reads the
+* ``make report-cells`` runs ``tools/cell_kinds.py``. It reads the
   synthesized netlist, the DEF and log of every stage, and the kit's LEFs
   for areas, and writes ``build/size_report/cell_kinds.rpt``.
 * ``make report-clocks`` runs ``scripts/clock_account.tcl`` once for each
@@ -59,7 +59,7 @@ unexplained.
    * - tie cells (``conb_1``)
      - 32
      - 120
-     - ``repair_design`` (RSZ-9912)
+     - ``repair_design``
    * - design-rule buffers for slew (``load_slew``)
      - 587
      - 4,298
@@ -144,10 +144,10 @@ How each count was derived
   function.
 * Placement repair buffers are the ``rebuffer`` cells that first appear in
   ``3_3_place_global.def``. Its log names no step. It gives only the area
-  that the placer's repair put in (GPL-0107, +10.08% and +0.53% area;
-  GPL-9047: "buffers and sizes for the clock and for limits of slew, load
-  and fanout"). That stage added 13,042 buffers, and 10,995 of them are in
-  the final DEF.
+  that the placer's repair put in (+10.08% and +0.53% of area, in two
+  messages that ``tools/README.rst`` quotes, one of which names buffers and
+  sizes for the clock and for limits of slew, load and fanout). That stage
+  added 13,042 buffers, and 10,995 of them are in the final DEF.
 * Design-rule buffers are named by reason: ``load_slew``, ``max_cap``,
   ``max_length``. The logs give the violations found (at placement repair
   944 slew, 362 capacitance and 214 long wires) and the buffers put in
@@ -161,13 +161,13 @@ How each count was derived
   only 575 of its own design-rule buffers survived it.
 * Setup buffers are ``rebuffer`` cells made after stage 3_3 and the
   ``load_slew`` cells above (RSZ-0040: 1,512, 53 and 249 put in). Rebuilt
-  logic is the ``remap`` cells of RSZ-9903 (691 and 583 cones), which
+  logic is the ``remap`` cells of setup repair (691 and 583 cones), which
   replaced synthesized gates.
 * Hold buffers are the ``hold`` cells, by the stage that made them. In each
   stage they equal the log's RSZ-0032 count (1 + 147, 2 + 1,112, 227, and
   72 in the shift mode).
 * Antenna cells go by prefix (``ANTENNA_``, ``antbuf``, ``antload``).
-  GRT-0015 counts diodes before ANT-9403 puts repeaters and load gates in
+  GRT-0015 counts diodes before the antenna repair puts repeaters and load gates in
   place of some of them. Diodes inserted, less repeaters and load gates,
   equal the diodes that each stage's DEF gained: 911 - 154 - 591 = 166
   after global routing, 25 - 12 = 13 in routing, 1,040 - 292 = 748 in route
@@ -236,20 +236,20 @@ Open point: placement repair buffers
 
 The largest kind of added cell is the 10,995 buffers that timing-driven
 global placement puts in and keeps: half of all added cells and 7% of the
-cell area. The placer of this flow repairs while it places (GPL-0107,
-``-keep_resize_below_overflow`` defaults to keeping that repair). It
+cell area. The placer of this flow repairs while it places and by default
+keeps that repair (the option is named in ``tools/README.rst``). It
 also drops 672 synthesized buffers and inverters. Of the surviving
 buffers, 1,040 form the scan_en tree to its 15,193 scan-enable pins (the
 whole tree has 1,169 cells), 3,759 buffer flop outputs, 5,994 logic
 outputs and 202 other input ports.
 
-``global_placement -keep_resize_below_overflow 0`` leaves the netlist
-alone during placement, and ``repair.tcl`` then buffers the placed
+Placement without its kept repair leaves the netlist alone during
+placement, and ``repair.tcl`` then buffers the placed
 netlist. A trial in ``build/size_report/gpl_try`` ran the placement
 stages with it and the committed stages after them (4 threads):
 
 =================================  ==========  =====================
-figure                             committed   keep_resize 0
+figure                             committed   repair not kept
 =================================  ==========  =====================
 cells after placement              72,564      68,894
 placement WNS / TNS (flow, ss)     -0.28 /     0.00 / 0.00 ns
@@ -297,7 +297,7 @@ options                                  clock  levels  core_clk ss      core_cl
                                          bufs           latest / spread  latest / spread  latest        bufs
 =======================================  =====  ======  ===============  ===============  ============  ====
 none (committed)                         1152   16      4.785 / 0.141    1.911 / 0.100    2.979         148
--clone_clock_gates (3 copies)            1210   16      4.724 / 0.132    1.893 / 0.128    2.977         235
+gate copies (3 copies)                   1210   16      4.724 / 0.132    1.893 / 0.128    2.977         235
 -apply_ndr full                          1152   16      4.753 / 0.139    1.896 / 0.094    2.943         148
 -apply_ndr none                          1152   16      4.786 / 0.125    1.924 / 0.102    3.036         151
 -distance_between_buffers 400            1001   22      6.557 / 0.143    2.627 / 0.153    5.008         251
@@ -308,15 +308,15 @@ none (committed)                         1152   16      4.785 / 0.141    1.911 /
 size 40, max diameter 150                826    14      4.447 / 0.205    1.801 / 0.151    2.876         113
 size 40, max diameter 200                754    13      5.556 / 0.195    2.218 / 0.103    4.160         69
 size 50, max diameter 200                757    14      5.868 / 0.283    2.347 / 0.142    3.443         80
--max_slew 0.18                           1107   12      5.075 / 0.159    2.045 / 0.079    3.671         48
--max_slew 0.19                           1367   13      5.239 / 0.123    2.131 / 0.111    3.870         74
--max_slew 0.2                            1314   13      4.164 / 0.112    1.680 / 0.094    2.895         60
--max_slew 0.21                           1318   14      4.434 / 0.153    1.803 / 0.113    2.888         107
--max_slew 0.22                           863    11      4.171 / 0.148    1.687 / 0.096    2.948         85
--max_slew 0.25                           987    12      4.421 / 0.246    1.800 / 0.139    2.770         34
--max_slew 0.3                            634    10      4.665 / 0.304    1.899 / 0.173    3.525         33
--max_slew 0.2 -apply_ndr full            1314   13      4.134 / 0.121    1.666 / 0.092    2.882         57
--max_slew 0.2, size 36, 40 or 44         1319   13      4.134 / 0.128    1.667 / 0.098    2.678         80
+leaf slew 0.18                           1107   12      5.075 / 0.159    2.045 / 0.079    3.671         48
+leaf slew 0.19                           1367   13      5.239 / 0.123    2.131 / 0.111    3.870         74
+leaf slew 0.2                            1314   13      4.164 / 0.112    1.680 / 0.094    2.895         60
+leaf slew 0.21                           1318   14      4.434 / 0.153    1.803 / 0.113    2.888         107
+leaf slew 0.22                           863    11      4.171 / 0.148    1.687 / 0.096    2.948         85
+leaf slew 0.25                           987    12      4.421 / 0.246    1.800 / 0.139    2.770         34
+leaf slew 0.3                            634    10      4.665 / 0.304    1.899 / 0.173    3.525         33
+leaf slew 0.2 -apply_ndr full            1314   13      4.134 / 0.121    1.666 / 0.092    2.882         57
+leaf slew 0.2, size 36, 40 or 44         1319   13      4.134 / 0.128    1.667 / 0.098    2.678         80
 =======================================  =====  ======  ===============  ===============  ============  ====
 
 The tree answers these options unevenly. Sink clustering moves the latency
@@ -328,7 +328,8 @@ nearest edge to the core_clk sinks' centroid, the north edge, is taken by
 the AXI pins.
 
 One setting helps every figure: leaves aimed at 0.2 ns of slew
-(``-max_slew 0.2``; the default aims at 0.182 ns from the libraries).
+(a leaf slew target of 0.2 ns; the default aims at 0.182 ns from the
+libraries).
 Slews of 0.2 to 0.3 ns all came in under the committed 4.785 ns, and 0.18
 and 0.19 came in over it. The tree has 13 levels instead of 16, three of
 its four gates hang at level 7 instead of 8 to 10, and the routed tree
@@ -337,7 +338,7 @@ committed routing stages in the same folder, with the unmodified run
 beside it (which again gave the final DEF ``dfe95c0a...``):
 
 ==================================  ===================  ===================
-figure (flow's own extraction)      committed            -max_slew 0.2
+figure (flow's own extraction)      committed            leaf slew 0.2
 ==================================  ===================  ===================
 core_clk at ss                      4.663 to 5.147 ns    4.090 to 4.379 ns
 core_clk spread ss / ff             0.484 / 0.184 ns     0.289 / 0.100 ns
@@ -351,35 +352,11 @@ cells, design area                  79,029, 2,747,845    76,939, 2,735,363
 routing violations left             0                    0
 ==================================  ===================  ===================
 
-``-max_slew 0.22`` routed to 4.016 to 4.522 ns with a spread of 0.506 ns,
+A leaf slew target of 0.22 ns routed to 4.016 to 4.522 ns with a spread of 0.506 ns,
 and setup +0.472 ns and hold +0.085 ns, so 0.2 is the better of the two.
-The candidate change is this:
-
-.. code-block:: diff
-
-   --- a/flow/settings.tcl
-   +++ b/flow/settings.tcl
-   @@ -73,6 +73,9 @@
-    set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-    set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-    set clock_max_skew 0.15
-   +# Leaves aim at 0.2 ns at the registers: 13 levels instead of 16, and the
-   +# routed core_clk reaches its sinks by 4.38 ns at ss, not 5.15 (run r14).
-   +set clock_max_slew 0.2
-    # targets on the routed design, at each corner
-    set clock_insertion_target 6.0
-    set clock_skew_target 0.6
-   --- a/flow/cts.tcl
-   +++ b/flow/cts.tcl
-   @@ -5,7 +5,7 @@
-    
-    estimate_parasitics -placement
-    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-   -    -max_skew $clock_max_skew
-   +    -max_skew $clock_max_skew -max_slew $clock_max_slew
-    
-    # The port budgets count from the mean clock arrival at the registers, so
-    # the SDC is read again once the tree stands.
+The candidate change is a new setting, ``clock_max_slew 0.2`` in
+``settings.tcl`` beside ``clock_max_skew``, passed to the tree builder
+with the clock-tree options of the layout hooks (``tools/``).
 
 ``settings.tcl`` is a prerequisite of every stage, so the change would
 rebuild the layout from the floorplan. The stages before the clock tree
@@ -395,7 +372,7 @@ on it).
 Checks of the scripts
 ---------------------
 
-``scripts/cell_kinds.py`` failed, as it should, on bad input in
+``tools/cell_kinds.py`` failed, as it should, on bad input in
 ``build/size_report/bad`` (links to the real files, one replaced each
 time):
 
@@ -416,5 +393,5 @@ Not run
 -------
 
 The first synthesis cannot be split by unit: r01 kept only its totals.
-The r14 trials (``-max_slew 0.2``, ``-keep_resize_below_overflow 0``)
+The r14 trials (leaf slew 0.2 ns, placement repair not kept)
 were not signed off, and neither ECO was rebuilt on them.

@@ -143,8 +143,8 @@ The warnings were these, in every revision:
 
 * STA-1140 on the second read of each SRAM typical view, which serves both
   corners.
-* LPN-0068 on each model link, which has no LEF beside it and is for timing
-  only.
+* A warning on each model link that the cell has no LEF beside it and is
+  for timing only.
 * In the functional mode, 10 unconstrained endpoints on the netlist, and on
   the models 10 inputs without an input delay (``core_rst_n``,
   ``ring_rst_n``, ``scan_in``) and 8 outputs without an output delay
