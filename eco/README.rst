@@ -123,3 +123,12 @@ includes the block's limits and adds a ``[frozen]`` table against the
 frozen DEF (pins, pin order, outline, clock tree) and a goal on
 ``cells_added + cells_moved``. New registers are listed there as the clock
 tree's only new sinks.
+
+The cone builder holds ``scan_en`` and ``test_mode`` at 0, as the
+equivalence check does, so two nets that differ only in test mode look
+equal to it. A trial of a different clock tree (run r14) showed the risk:
+there it tied the new flops' reset pins to the core reset synchronizer's
+output ahead of the test-mode gate, and the ECOs' own scan shift failed in
+chain 4. On the frozen layout it picked the gated net, and the scan shift
+of both ECOs passes, but the builder does not yet bar the ungated net. The
+scan shift is the check that catches such a choice.

@@ -365,9 +365,38 @@ repeat bit for bit (the placement trial above gave the committed
 
 It is not committed. The frozen layout meets its clock targets with
 0.85 ns and 0.12 ns to spare, and a change to it needs a whole sign-off and
-both ECOs again, which is decided separately. The trial was not signed off
-(timing at sign-off, DRC, LVS and OpenROAD's antenna check were not run
-on it).
+both ECOs again. A later trial carried the change through a clone of commit
+3a580a8: the frozen flow, both ECOs on it, their own checks and sign-off
+runs of slack, electrical, antenna, routing, placement and clocks (frozen)
+and of frozen, slack, electrical, antenna and routing (ECOs). DRC, LVS, the
+bench and whole sign-off runs were not run on it.
+
+=====================================  ===========  ==================
+figure (sign-off)                      committed    leaf slew 0.2
+=====================================  ===========  ==================
+setup at ss, hold at ff                +0.201,      +0.257, +0.118 ns
+                                       +0.064 ns
+clock slew at tt_025C_1v80, worst      140.6 ps     158.7 ps (limit 150,
+                                                    3 pins over)
+eco1 cells added or moved              241          255
+eco2 cells added or moved (limit 300)  297          308
+core_clk at ss, spread                 4.66 to      4.09 to 4.38 ns,
+                                       5.15 ns,     0.29 ns
+                                       0.48 ns
+=====================================  ===========  ==================
+
+The tree fails sign-off's clock slew at the typical corner, and the second
+ECO's setup repair on it needs 62 buffers where 38 served before, which
+takes the ECO over its cell limit. The frozen tree is kept.
+
+The trial also showed a weakness of the ECO cone builder. In both ECOs the
+new flops' reset pins were tied to the core reset synchronizer's output
+ahead of the gate that holds reset off in test mode, because the builder
+holds ``scan_en`` and ``test_mode`` at 0 and sees the two nets as equal.
+The ECOs' own scan shift then failed in chain 4 (102 errors), since the
+reset follows the data of the chain during shift. On the committed layout
+the builder picked the gated net and the scan shift passes, but nothing in
+the builder prevents the choice.
 
 Checks of the scripts
 ---------------------
