@@ -20,9 +20,10 @@ size and SHA-256:
 
    make handoff LAYOUT_THREADS=4
 
-Its prerequisites build any layout that is missing first. In run r15 it
-took 1 minute 38 seconds on layouts that were already built. The file list
-of that run is the run record "Hand-off files, run r15".
+Its prerequisites build any layout that is missing first. In the release
+run r16 it took 59 s after ``make signoff`` had built the layouts, and its
+file list is the run record "Hand-off files, run r16", which gives every
+file of release 1.0 with its size and SHA-256.
 
 .. list-table::
    :header-rows: 1

@@ -171,3 +171,14 @@ taps, fill, decap and macros.
      - 0 routing violations
      - 79,029 (56,588 from synthesis, 22,441 added)
      - n/a
+   * - `r16 release run <r16_release.rst>`_
+     - b601bf6
+     - make signoff with the lock compared and make handoff, SIGNOFF PASS
+       at all three levels
+     - +0.201, +0.197, +0.295
+     - 0
+     - +0.064, +0.064, +0.063
+     - 0
+     - 0
+     - 57,924 synthesized, 79,029 placed; 241 and 297 added or moved
+     - 46.5% final (floorplan check)
