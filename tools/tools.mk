@@ -3,6 +3,7 @@
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 LAYOUT_THREADS ?= 8
+export LAYOUT_THREADS
 
 # $(call synthesize,OUT_DIR,STAND_INS)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
