@@ -8,6 +8,9 @@ set pdk $::env(PDK_ROOT)/sky130A
 set cell_dir $pdk/libs.ref/sky130_fd_sc_hd
 set sram_dir $pdk/libs.ref/sky130_sram_macros
 set sram_names {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+# LAYOUT_THREADS of the make call sets the thread count, the settings' own
+# count otherwise. Results repeat only at the same count.
+if {[info exists ::env(LAYOUT_THREADS)]} { set threads $::env(LAYOUT_THREADS) }
 set_thread_count $threads
 
 # SRAM timing views
