@@ -126,9 +126,13 @@ tree's only new sinks.
 
 The cone builder holds ``scan_en`` and ``test_mode`` at 0, as the
 equivalence check does, so two nets that differ only in test mode look
-equal to it. A trial of a different clock tree (run r14) showed the risk:
-there it tied the new flops' reset pins to the core reset synchronizer's
-output ahead of the test-mode gate, and the ECOs' own scan shift failed in
-chain 4. On the frozen layout it picked the gated net, and the scan shift
-of both ECOs passes, but the builder does not yet bar the ungated net. The
-scan shift is the check that catches such a choice.
+equal there. A trial of a different clock tree (run r14) showed the risk:
+the builder tied the new flops' reset pins to the core reset
+synchronizer's output ahead of the test-mode gate, and the ECOs' own scan
+shift failed in chain 4. The builder therefore simulates the changed and
+the routed netlist a second time with both mode inputs free, and refuses a
+routed net that matches a net of the cone only with them at 0. The nets
+that it reuses are proved equal with the mode inputs free, and so is the
+whole edit with ``--resubstitute``. On the trial's layout it now refuses
+the ungated reset and takes the gated one (run r17). On the frozen layout
+the edits of both ECOs are the same as before, byte for byte.

@@ -8,8 +8,8 @@ values at their leaves, which are register and macro outputs, clock gate
 outputs, ports and constants, with scan_en and test_mode at 0. An end point
 whose values differ between the frozen and the changed netlist takes the
 changed netlist's cone. Where a net of the routed design carries the same
-values as a net of that cone, the routed net is used and the cone stops
-there. The edit is written as a Tcl script for the layout tool and proved
+values as a net of that cone, with the two mode inputs at 0 and also with
+them free, the routed net is used and the cone stops there. The edit is written as a Tcl script for the layout tool and proved
 afterwards by the equivalence check.
 
 With --resubstitute, wide AND terms and single gate inputs are taken from
@@ -170,8 +170,9 @@ class Netlist:
 class Simulation:
     """Values of every net for random values at the leaves."""
 
-    def __init__(self, netlist, lef_pins, functions, seed, biased=False, forced=None):
+    def __init__(self, netlist, lef_pins, functions, seed, biased=False, forced=None, hold_modes=True):
         self.netlist = netlist
+        self.hold_modes = hold_modes
         self.lef_pins = lef_pins
         self.functions = functions
         self.seed = seed
@@ -221,7 +222,7 @@ class Simulation:
         leaf = self.leaf(net)
         if leaf is not None:
             kind = leaf[0]
-            if kind == "port" and net in HELD_LOW:
+            if kind == "port" and net in HELD_LOW and self.hold_modes:
                 value = 0
             elif kind == "undriven":
                 value = 0
@@ -273,7 +274,7 @@ def write_blif(simulation, roots, path):
         kind = leaf[0]
         if kind == "register_n":
             return blif_name("inv:" + leaf[1])
-        if kind in ("undriven", "tie") or (kind == "port" and net in HELD_LOW):
+        if kind in ("undriven", "tie") or (kind == "port" and net in HELD_LOW and simulation.hold_modes):
             return blif_name("const:" + net)
         return blif_name("leaf:" + repr(leaf))
 
@@ -291,7 +292,8 @@ def write_blif(simulation, roots, path):
                     source = blif_name("leaf:" + repr(("register", leaf[1], "Q")))
                     inputs.add(source)
                     lines.append(f".names {source} {name_of(current)}\n0 1")
-                elif kind in ("undriven", "tie") or (kind == "port" and current in HELD_LOW):
+                elif kind in ("undriven", "tie") or (kind == "port" and current in HELD_LOW
+                                                      and simulation.hold_modes):
                     value = simulation.of(current)
                     lines.append(f".names {name_of(current)}" + ("\n1" if value else ""))
                 else:
@@ -454,10 +456,27 @@ def main():
         elif source[0] == "port":
             by_value[routed.of(net)].append((net, None))
 
+    # Nets match with scan_en and test_mode at 0, as in the equivalence
+    # check. A routed net that matches only so, such as the core reset ahead
+    # of its test-mode gate, would change the test mode, so it is refused.
+    new_free = Simulation(changed, lef_pins, functions, args.seed, args.resubstitute, hold_modes=False)
+    routed_free = Simulation(layout, lef_pins, functions, args.seed, args.resubstitute, hold_modes=False)
+    refused = {}
+    alike_free = {}
+
+    def candidates_of(net, value):
+        if net not in alike_free:
+            found = by_value.get(value, [])
+            wanted = new_free.of(net) if found else None
+            alike_free[net] = [entry for entry in found if routed_free.of(entry[0]) == wanted]
+            if len(alike_free[net]) < len(found):
+                refused[net] = sorted(entry[0] for entry in found if routed_free.of(entry[0]) != wanted)
+        return alike_free[net]
+
     def nearest(net, value, target):
         if net in banned:
             return None
-        candidates = by_value.get(value, [])
+        candidates = candidates_of(net, value)
         if not candidates:
             return None
         if target is None:
@@ -772,9 +791,9 @@ def main():
             key = "/".join(point[1:])
             roots[key] = f"eco:{net}" if mapped[net][0] == "new" else boundary_net(net)
             changed_roots[key] = net
-        simulation = Simulation(edited, lef_pins, functions, args.seed, args.resubstitute)
-        failing = {key for key in roots if simulation.of(roots[key]) != new.of(changed_roots[key])}
-        failing |= prove(new, {k: v for k, v in changed_roots.items() if k not in failing},
+        simulation = Simulation(edited, lef_pins, functions, args.seed, args.resubstitute, hold_modes=False)
+        failing = {key for key in roots if simulation.of(roots[key]) != new_free.of(changed_roots[key])}
+        failing |= prove(new_free, {k: v for k, v in changed_roots.items() if k not in failing},
                          simulation, {k: v for k, v in roots.items() if k not in failing}, args.work, "edit")
         return failing, roots, edited
 
@@ -805,8 +824,8 @@ def main():
             source_of(new_points[point], target_of(point))
         pairs = {f"m{index}": (net, kind[1]) for index, (net, kind)
                  in enumerate(sorted(mapped.items())) if kind[0] == "net" and new.leaf(net) is None}
-        wrong = prove(new, {key: pair[0] for key, pair in pairs.items()},
-                      routed, {key: pair[1] for key, pair in pairs.items()}, args.work, "reuse")
+        wrong = prove(new_free, {key: pair[0] for key, pair in pairs.items()},
+                      routed_free, {key: pair[1] for key, pair in pairs.items()}, args.work, "reuse")
         if wrong:
             banned |= {pairs[key][0] for key in wrong}
             continue
@@ -918,6 +937,11 @@ def main():
             report.write(f"gate inputs taken from routed nets: {counters['inputs']}\n")
             report.write("edit proved equal to the changed netlist at every end point it drives\n")
         report.write(f"nets of the routed design that looked alike but were proved different: {len(banned)}\n")
+        taken = [net for net in refused if net in mapped]
+        report.write(f"nets whose routed matches were refused as alike only with scan_en and test_mode at 0: "
+                     f"{len(taken)}\n")
+        for net in sorted(taken)[:40]:
+            report.write(f"  {net}: {', '.join(refused[net][:4])}" + (" ..." if len(refused[net]) > 4 else "") + "\n")
     for line in open(args.report):
         if not line.startswith("  "):
             print(line.rstrip())
