@@ -219,11 +219,12 @@ signoff: final
 	for name in $(ECO_NAMES); do $(MAKE) $$name-signoff || status=1; done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAIL"; exit 1; fi
 
-# Functional ECOs on the frozen routed design
+# Functional ECOs on a routed design
 # Each patch in eco/ applies to a copy of the sources. The copy is
 # synthesized, eco/cones.py writes the edit of the logic that changed, and
-# the edit is placed, routed and repaired on the frozen database.
-ECO_NAMES := eco1 eco2
+# the edit is placed, routed and repaired on the routed database that the
+# revision starts from.
+ECO_NAMES := eco1 eco2 eco1_eco2
 ECO_SOURCES := rtl tb tests model constraints doc scripts design.json
 ECO_LEFS := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(name).lef)
 ECO_STAGES := flow/eco_edit.tcl flow/eco_repair.tcl flow/eco_final.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
@@ -231,14 +232,34 @@ ECO_STAGES := flow/eco_edit.tcl flow/eco_repair.tcl flow/eco_final.tcl $(LAYOUT_
 # built from the routed design's own terms and nets.
 CONES_OPTIONS_eco1 := --resubstitute
 
+# Each revision starts from a routed base: the frozen design by default.
+# ECO_BASE is its build folder, ECO_BASE_STAGE its final stage there and
+# ECO_PATCHES the patches that make its RTL, applied in order.
+ECO_BASE = $(BUILD_DIR)
+ECO_BASE_STAGE = 6_final
+ECO_START = 6_frozen
+ECO_PATCHES = eco/$(1).patch
+# The fourth revision carries both changes: the second on the first
+# revision's routed database, its RTL both patches in order and the patch
+# that joins their cases and documents.
+ECO_BASE_eco1_eco2 := build/$(DESIGN)_eco1
+ECO_BASE_STAGE_eco1_eco2 := 7_4_eco_final
+ECO_START_eco1_eco2 := 7_0_base
+ECO_PATCHES_eco1_eco2 := eco/eco1.patch eco/eco2.patch eco/eco1_eco2.patch
+eco_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$(call $(1),$(2)),$($(1)_$(2)))
+
 define eco_rules
 $(1)_DIR := build/$(DESIGN)_$(1)
+$(1)_BASE := $(call eco_setting,ECO_BASE,$(1))
+$(1)_BASE_STAGE := $(call eco_setting,ECO_BASE_STAGE,$(1))
+$(1)_START := $(call eco_setting,ECO_START,$(1))
+$(1)_PATCHES := $(call eco_setting,ECO_PATCHES,$(1))
 
-$$($(1)_DIR)/src/design.json: eco/$(1).patch $(RTL) $(wildcard tb/* tests/* tests/cases/* model/* doc/*) eco/design_json.py
+$$($(1)_DIR)/src/design.json: $$($(1)_PATCHES) $(RTL) $(wildcard tb/* tests/* tests/cases/* model/* doc/*) eco/design_json.py
 	rm -rf $$($(1)_DIR)/src
 	mkdir -p $$($(1)_DIR)/src
 	cp -r $(ECO_SOURCES) $$($(1)_DIR)/src/
-	patch -s -d $$($(1)_DIR)/src -p1 < eco/$(1).patch
+	for patch in $$($(1)_PATCHES); do patch -s -d $$($(1)_DIR)/src -p1 < $$$$patch || exit 1; done
 	cd $$($(1)_DIR)/src && python3 model/gen_cases.py --out tests/cases > /dev/null
 	python3 eco/design_json.py $$($(1)_DIR)/src/design.json $$($(1)_DIR)/src $$($(1)_DIR)/design.json
 
@@ -246,14 +267,14 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/src/design.json tools/synth.tcl
 	mkdir -p $$(@D)
 	$$(call synthesize_copy,$$($(1)_DIR)/src,$$(@D))
 
-$$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $(BUILD_DIR)/6_final.odb eco/cones.py eco/resubstitute.py $(ECO_STAGES)
+$$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $$($(1)_BASE)/$$($(1)_BASE_STAGE).odb eco/cones.py eco/resubstitute.py $(ECO_STAGES)
 	mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/cones
-	cp $(BUILD_DIR)/6_final.odb $$($(1)_DIR)/6_frozen.odb
-	python3 eco/cones.py --frozen $(BUILD_DIR)/synth/synth.v --changed $$< --work $$($(1)_DIR)/cones --prove-end-points $(CONES_OPTIONS_$(1)) \
-		--layout $(BUILD_DIR)/6_final.v --def $(BUILD_DIR)/6_final.def \
+	cp $$($(1)_BASE)/$$($(1)_BASE_STAGE).odb $$($(1)_DIR)/$$($(1)_START).odb
+	python3 eco/cones.py --frozen $$($(1)_BASE)/synth/synth.v --changed $$< --work $$($(1)_DIR)/cones --prove-end-points $(CONES_OPTIONS_$(1)) \
+		--layout $$($(1)_BASE)/$$($(1)_BASE_STAGE).v --def $$($(1)_BASE)/$$($(1)_BASE_STAGE).def \
 		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
 		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt
-	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=6_frozen ECO_TO=7_1_eco_edit \
+	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=$$($(1)_START) ECO_TO=7_1_eco_edit \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_edit.tcl,$$($(1)_DIR)/7_1_eco_edit.log)
 
 $$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb
@@ -281,7 +302,8 @@ $$($(1)_DIR)/final/$(DESIGN).gds: $$($(1)_DIR)/7_4_eco_final.odb flow/stream_gds
 $(1): $$($(1)_DIR)/final/$(DESIGN).gds
 
 # own checks of the ECO's netlist and layout: equivalence with the patched
-# RTL, a shift through the chains, the floorplan and the clock trees
+# RTL, a shift through the chains, the four-state reset run of the patched
+# RTL and the routed netlist, the floorplan and the clock trees
 $(1)-checks: $(1)
 	@mkdir -p $$($(1)_DIR)/checks/equiv $$($(1)_DIR)/checks/scan
 	@NETLIST_DB=$$($(1)_DIR)/7_4_eco_final.odb NETLIST_OUT=$$($(1)_DIR)/checks/eco.v \
@@ -289,6 +311,9 @@ $(1)-checks: $(1)
 	@status=0; \
 	( cd $$($(1)_DIR)/src && $(CURDIR)/tools/equiv.sh $(CURDIR)/$$($(1)_DIR)/checks/eco.v $(CURDIR)/$$($(1)_DIR)/checks/equiv ) || status=1; \
 	$$(call scan_check,$$($(1)_DIR)/checks/eco.v,$$($(1)_DIR)/7_1_eco_edit.log,$$($(1)_DIR)/checks/scan) || status=1; \
+	mkdir -p $$($(1)_DIR)/checks/xcheck_rtl $$($(1)_DIR)/checks/xcheck_netlist; \
+	$$(call xcheck,$$($(1)_DIR)/checks/xcheck_rtl,$$(addprefix $$($(1)_DIR)/src/rtl/,$$(notdir $$(XCHECK_RTL)))) || status=1; \
+	$$(call xcheck,$$($(1)_DIR)/checks/xcheck_netlist,$$($(1)_DIR)/checks/eco.v) || status=1; \
 	python3 scripts/check_floorplan.py --def $$($(1)_DIR)/7_4_eco_final.def --settings flow/settings.tcl || status=1; \
 	( $$(call clock_check,$$($(1)_DIR),7_4_eco_final) ) || status=1; \
 	if [ $$$$status -eq 0 ]; then echo "$(1) checks: PASS"; else echo "$(1) checks: FAIL"; exit 1; fi
