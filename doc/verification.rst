@@ -1,0 +1,121 @@
+Verification
+============
+
+The self-checking testbench (``tb/``) drives the ring, the frame handshake
+and an AXI memory model, and compares every written image with the
+bit-exact reference model (``model/``) in twelve runs. Sign-off runs the
+bench with its coverage and its drawn mutants.
+
+Own checks
+----------
+
+``make signoff`` runs the project's own checks on the final layout, ahead of
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+   * - equivalence of the routed and the synthesized netlist with the RTL
+     - ``equiv``
+   * - a shift through all eight scan chains
+     - ``scan-check``
+   * - a four-state run, with no unknown control output after reset
+     - ``xcheck``
+   * - the floorplan targets (``scripts/check_floorplan.py``)
+     - ``check-floorplan``
+   * - the clock-tree targets (``scripts/clock_tree.tcl``)
+     - ``check-clock``
+
+Planted bugs
+------------
+
+Each of these checks, and the landing checks of ``make ci``, has been seen
+to fail on a planted bug. Sign-off's ``faults`` check applies each patch
+under ``tests/faults/`` to a copy of the project and runs the check's make
+target there. It passes only when the target passes on a clean copy and
+fails with the patch, printing the expected line. The clock-tree check
+failed as it should with its spread target set to 0.1 ns
+(``flow/README.rst``).
+
+.. list-table:: Planted bugs (``signoff run --only faults``, 9 of 9 caught, 134 s)
+   :header-rows: 1
+
+   * - patch
+     - check, make target
+     - the check reports
+   * - ``scan_flops_swapped``: two scan flops trade their scan inputs in
+       the written netlist
+     - scan shift, ``scan-check``
+     - 1 of 8 chains failed
+   * - ``arvalid_without_reset``: the AR valid flop loses its reset
+     - four-state run, ``xcheck``
+     - ``m_axi_arvalid`` unknown after reset (RTL)
+   * - ``macro_in_keepout``: u_dwin 20 um from u_ctile
+     - floorplan, ``check-floorplan``
+     - macros closer than 60 um
+   * - ``pin_on_wrong_edge``: ``core_rst_n`` on the west edge
+     - floorplan, ``check-floorplan``
+     - pin on the wrong edge
+   * - ``utilization_off_target``: a core of 800 rows of 7096 sites
+     - floorplan, ``check-floorplan``
+     - utilization outside 45 +- 2%
+   * - ``sdc_pattern_typo``: ``m_axi_r_data*`` in the AXI input list
+     - landing checks, ``ci-flow``
+     - SDC query matches nothing
+   * - ``unconstrained_output``: no output delay on ``seq_done``
+     - landing checks, ``ci-flow``
+     - one unconstrained endpoint
+   * - ``open_supply_pin``: the n-well pins left off ``VPWR``
+     - landing checks, ``ci-flow``
+     - pins not on a supply net
+   * - ``gate_changed``: a NAND near the outputs becomes a NOR
+     - equivalence, ``equiv``
+     - the placed netlist differs from the RTL
+
+Before the SDC typo was planted, the landing check counted a query as
+unmatched only when the whole list matched nothing, so the typo showed only
+through the 128 endpoints it left open. It now looks up every pattern of a
+list alone, which also catches a typo that leaves no endpoint open (in an
+exception, say).
+
+The equivalence fault was first planted in the first NAND gate of the
+database, in the part counter of u_decim_in. The equivalence check found no
+answer there within 865 s (exit 2), which the check counts as a failure,
+not a pass, and with the resets named in the job it still had none after
+900 s. A change that shows only after a long sequence of inputs is so
+caught only as an undecided proof, and the planted gate was moved to the
+output cones, where the check reports the difference in 7 s.
+
+Surviving mutants
+-----------------
+
+Four of sign-off's drawn mutants survive every run, and no short test was
+found that shows them at the ports. Each was traced through the RTL and
+run against eight more stress runs (other backpressure seeds, read
+latencies of 10 to 200 cycles, address stalls and a core reset), which all
+passed with the mutant in place.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - mutant
+     - why no run shows it
+   * - ``u_window.ready_last`` stuck at 0
+     - It only raises ``m_axi_rready`` more often, which the interface
+       allows. The window queue peaked at 2 of 4 beats and landings at the
+       documented 4 cycles, since bank reads never come closer than 4
+       cycles apart.
+   * - ``&mask[4*b +: 4]`` stuck at 1 in ``u_stage.beats``
+     - It raises one region's count for two cycles a tile, while the
+       frozen write engine only acts on a full count of 16 beats. Only a
+       look at the internal count would show it.
+   * - ``u_refine.t1_valid`` loses its reset
+     - It samples ``refine_rd_en``, whose sources are held in the same
+       reset, so it is 0 after the first clock edge of any reset. Its only
+       reader is held in reset until then.
+   * - the load condition of ``u_blend.tile_cap`` stuck at 1
+     - Its inputs change only at phase 11 of a tile period, and it is read
+       between that and phase 11 of the next period, so a reload in every
+       cycle gives the same value at each read.
