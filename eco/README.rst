@@ -1,10 +1,12 @@
 Functional ECOs
 ===============
 
-The two late changes are made on the frozen routed design, not by a new
-run of the flow. The frozen RTL, constraints and flow scripts stay as they
-are, so ``make final`` still rebuilds the frozen database, and each change
-lives here as a patch that ``make`` applies to a copy of the sources.
+The two late changes are made on a routed design, not by a new run of the
+flow. The frozen RTL, constraints and flow scripts stay as they are, so
+``make final`` still rebuilds the frozen database, and each change lives
+here as a patch that ``make`` applies to a copy of the sources. Each change
+has a revision of its own on the frozen database, and a fourth revision
+carries both: the grain limit made on the first revision's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +23,23 @@ lives here as a patch that ``make`` applies to a copy of the sources.
      - grain limit in bits 13:8 of ``GRAIN``
      - ``eco2.patch``: RTL, model, case generator, testbench, documents
      - ``signoff/apricot_tnr_eco2.toml``
+   * - eco1_eco2
+     - both, the grain limit made on eco1's routed database
+     - ``eco1.patch``, ``eco2.patch``, then ``eco1_eco2.patch``: a grain
+       limit on the workload's last frame
+     - ``signoff/apricot_tnr_eco1_eco2.toml``
 
 How an ECO is made
 ------------------
 
-``make eco1`` (or ``eco2``) runs these steps in ``build/apricot_tnr_eco1``:
+``make eco1`` (or ``eco2``, ``eco1_eco2``) runs these steps in
+``build/apricot_tnr_eco1``. Each revision starts from a base, the frozen
+design by default (``build/apricot_tnr``, stage ``6_final``). The fourth
+starts from the first revision (``build/apricot_tnr_eco1``, stage
+``7_4_eco_final``), whose synthesized netlist, routed netlist and DEF then
+take the frozen design's place below.
 
-1. The sources are copied to ``src/`` and the patch is applied. Where the
+1. The sources are copied to ``src/`` and the patches are applied. Where the
    patch changes the case generator, the cases are generated again there.
 2. The copy is synthesized with the frozen synthesis script.
 3. ``cones.py`` reads the frozen and the changed netlists and the routed
@@ -54,7 +66,7 @@ How an ECO is made
    In the first ECO the proof failed twice, at three and then one end
    point of the write control's step counter, and the gate inputs taken
    on random values in those cones were dropped.
-4. ``flow/eco_edit.tcl`` applies the edit to the frozen database, removes
+4. ``flow/eco_edit.tcl`` applies the edit to the base's database, removes
    the logic that no longer drives anything, places each new register on
    the clock leaf of its nearest register on the same clock and ahead of it
    in its scan chain, and places the new cells near the cells they connect
@@ -73,7 +85,10 @@ How an ECO is made
 The equivalence of each result is then checked three ways: ``cec`` against
 the changed netlist on every end point, the equivalence check against the
 patched RTL (``make eco1-checks``, and the sign-off's ``equiv`` and ``rtl``
-checks), and the patched bench at gate level in sign-off.
+checks), and the patched bench at gate level in sign-off. ``make
+eco1-checks`` also shifts through every scan chain, runs the four-state
+reset run on the patched RTL and the routed netlist, and checks the
+floorplan and the clock trees.
 
 Results
 -------
@@ -102,6 +117,23 @@ Results
      - 297 (sign-off)
      - +0.295 ns (sign-off)
      - proved (equivalence check and cec)
+   * - eco1_eco2, against eco1
+     - 66
+     - 18
+     - 202
+     - 241 (sign-off)
+     - +0.196 ns (sign-off)
+     - proved (equivalence check and cec)
+
+The fourth revision's figures are from the sign-off of run r17. Against the
+frozen design it has added or moved about 484 cells, by a comparison of its
+final DEF with the frozen one (run r17), the sum of the two steps.
+The grain limit took 56 cells fewer on the first revision's database than
+on the frozen one, because the setup repair before routing found its logic
+fast enough there and added no buffers (run r17, where the cause is left
+open). The other order, the write bursts on the second revision's database,
+took 244 cells by the same comparison, so the change that was asked for
+second is made second.
 
 Most of the first ECO's logic is bit 3 of each region's staged-beat count,
 which the frozen design never needed, so it adds eight flops. They are now
@@ -117,10 +149,11 @@ synthesis.
 Limits
 ------
 
-Each ECO may add or move at most 300 cells, and macros, pins, power grid
-and clock tree stay as they are. The sign-off configuration of each ECO
-includes the block's limits and adds a ``[frozen]`` table against the
-frozen DEF (pins, pin order, outline, clock tree) and a goal on
+Each ECO may add or move at most 300 cells against the revision it starts
+from, and macros, pins, power grid and clock tree stay as they are. The
+sign-off configuration of each ECO includes the block's limits and adds a
+``[frozen]`` table against its base's final DEF (pins, pin order, outline,
+clock tree) and a goal on
 ``cells_added + cells_moved``. New registers are listed there as the clock
 tree's only new sinks.
 

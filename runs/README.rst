@@ -182,3 +182,16 @@ taps, fill, decap and macros.
      - 0
      - 57,924 synthesized, 79,029 placed; 241 and 297 added or moved
      - 46.5% final (floorplan check)
+   * - `r17 fourth revision <r17_fourth_revision.rst>`_
+     - 31a68e6
+     - the grain limit as an ECO on the first revision, both orders to the
+       final stage; its own checks and sign-off (30 passed, record not yet
+       written); the cone builder refusing a test-mode-only match
+     - +0.196 (sign-off), +0.068 flow; other order +0.215 flow
+     - 0
+     - +0.064 (sign-off)
+     - n/a
+     - 0
+     - 58,003 synthesized, 79,338 placed; 241 added or moved against the
+       first revision
+     - 46.5% final (floorplan check)
