@@ -3,27 +3,32 @@ Integration notes
 
 Apricot-TNR is delivered as a hard block of 2998.5 x 2005.6 um (core
 2978.50 x 1985.60 um) that the chip places three times, once for each color
-plane. It comes in three revisions on the same macros, pins, power grid and
-clock tree: the frozen design and two functional ECOs made on its routed
-database. This note lists what the chip team needs beyond the interface
+plane. It comes in four revisions on the same macros, pins and power grid:
+the frozen design, two functional ECOs made on its routed database, and a
+fourth revision that carries both, its grain limit made on the first ECO's
+routed database. The clock tree is the frozen one in all four, with the
+ECOs' new registers on its existing leaves. This note lists what the chip team needs beyond the interface
 description (Apricot-TNR interface), which specifies ports, registers and
 protocols.
 
 Views
 -----
 
-One call writes the views of all three revisions, reads each back as the
+One call writes the views of all four revisions, reads each back as the
 chip will read it, measures the clock trees and lists every file with its
 size and SHA-256:
 
 .. code-block:: text
 
-   make handoff LAYOUT_THREADS=4
+   make handoff
 
-Its prerequisites build any layout that is missing first. In the release
-run r16 it took 59 s after ``make signoff`` had built the layouts, and its
-file list is the run record "Hand-off files, run r16", which gives every
-file of release 1.0 with its size and SHA-256.
+Its prerequisites build any layout that is missing first, on the thread
+count of ``LAYOUT_THREADS``. A layout repeats only at the same count, so the
+default of 8, that of the release runs, is kept. In the release
+run r18 it took 85 s after ``make signoff`` had built the layouts, and its
+file list is the run record "Hand-off files, run r18", which gives every
+file of release 1.1 with its size and SHA-256. The files of the first three
+revisions have the same SHA-256 as in release 1.0 (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +45,9 @@ file of release 1.0 with its size and SHA-256.
    * - second revision, eco2
      - grain limit in ``GRAIN`` bits 13:8
      - ``build/apricot_tnr_eco2/views``
+   * - fourth revision, eco1_eco2
+     - both
+     - ``build/apricot_tnr_eco1_eco2/views``
 
 Each folder holds the same 15 files:
 
@@ -75,16 +83,17 @@ same coordinates, so the two line up as they are.
 The GDS is streamed without the time of writing in its headers, so the
 same layout always gives the same file and its SHA-256 in the file list can
 be compared between builds. Until run r15 the headers carried that time.
-The final DEFs are bit for bit those of run r12 (MD5 ``dfe95c0a...``,
-``e77a4af4...`` and ``0a32d90f...``).
+The final DEFs of the first three revisions are bit for bit those of run
+r12 (MD5 ``dfe95c0a...``, ``e77a4af4...`` and ``0a32d90f...``), and the
+fourth's is ``2a7f1f56...`` in runs r17 and r18.
 
 Revisions
 ---------
 
-The abstract is the same file in all three revisions, and so are the pins,
+The abstract is the same file in all four revisions, and so are the pins,
 outline, power grid and clock tree. What differs is listed below (cells from
-the sign-off of run r12, chain lengths from the scan shift of run r12,
-netlist instances from the read-back of run r15).
+the sign-off and chain lengths from the scan shift of run r18, netlist
+instances from its read-back).
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +121,11 @@ netlist instances from the read-back of run r15).
      - chain 4 1960, the others 1954; 1523
      - 297
      - 79,253
+   * - eco1_eco2
+     - both of the above
+     - chain 4 1955, chain 5 1967, the others 1954; 1523
+     - 241 against eco1, 482 against the frozen design
+     - 79,345
 
 The chip's scan patterns must be generated for the revision that is placed,
 since the chains of the ECOs are longer.
@@ -177,18 +191,18 @@ the rest up to the block's met5 pins:
      - 0.04%
      - 53.2 mV (2.96%)
 
-The three revisions read the same worst drops. The SRAMs' power is an
+The four revisions read the same worst drops (run r18). The SRAMs' power is an
 estimate, so these drops are estimates too.
 
 Clocks
 ------
 
-Each revision's clock trees were measured again on its final layout in run
-r15 (latest arrival at every register and SRAM clock pin, one corner at a
-time, with the block's 5% derate and the ``buf_2`` driver of its SDC).
+Each revision's clock trees were measured again on its final layout in
+runs r15 and r18 (latest arrival at every register and SRAM clock pin, one
+corner at a time, with the block's 5% derate and the ``buf_2`` driver of its SDC).
 Arrivals are in ns, earliest to latest, with the spread in parentheses.
 
-.. list-table:: Clock insertion delay, run r15
+.. list-table:: Clock insertion delay, runs r15 and r18
    :header-rows: 1
 
    * - clock
@@ -196,8 +210,10 @@ Arrivals are in ns, earliest to latest, with the spread in parentheses.
      - frozen
      - eco1
      - eco2
+     - eco1_eco2
    * - core_clk
      - ss_100C_1v60
+     - 4.663 to 5.147 (0.484)
      - 4.663 to 5.147 (0.484)
      - 4.663 to 5.147 (0.484)
      - 4.663 to 5.147 (0.484)
@@ -206,16 +222,19 @@ Arrivals are in ns, earliest to latest, with the spread in parentheses.
      - 1.710 to 1.894 (0.184)
      - 1.710 to 1.894 (0.183)
      - 1.711 to 1.894 (0.183)
+     - 1.710 to 1.894 (0.183)
    * - ring_clk
      - ss_100C_1v60
      - 2.899 to 2.951 (0.052)
      - 2.903 to 2.951 (0.048)
      - 2.903 to 3.004 (0.101)
+     - 2.904 to 2.981 (0.078)
    * - ring_clk
      - ff_n40C_1v95
      - 1.051 to 1.074 (0.024)
      - 1.051 to 1.075 (0.024)
      - 1.051 to 1.104 (0.053)
+     - 1.051 to 1.091 (0.041)
 
 The latest ``core_clk`` arrival at ss_100C_1v60 is at the clock pin of
 u_dwin's SRAM, whose load comes from the SRAM's typical view, so that
@@ -225,7 +244,7 @@ The port budgets of the specification (AXI4 7.7 ns outside, handshake
 5.4 ns, ring 20 ns) count from the clock arrival at the reference register,
 which the models' SDC carry:
 
-.. list-table:: Arrival at the reference register in ns, midway between early and late, run r15
+.. list-table:: Arrival at the reference register in ns, midway between early and late, runs r15 and r18
    :header-rows: 1
 
    * - clock
@@ -233,13 +252,16 @@ which the models' SDC carry:
      - frozen
      - eco1
      - eco2
+     - eco1_eco2
    * - core_clk
      - ss_100C_1v60
      - 4.836
      - 4.836
      - 4.836
+     - 4.836
    * - core_clk
      - ff_n40C_1v95
+     - 1.795
      - 1.795
      - 1.795
      - 1.795
@@ -248,11 +270,13 @@ which the models' SDC carry:
      - 2.778
      - 2.782
      - 2.801
+     - 2.783
    * - ring_clk
      - ff_n40C_1v95
      - 1.014
      - 1.015
      - 1.022
+     - 1.016
 
 The chip's tree must balance each clock pin of the block as a sink with
 that insertion delay, so it delivers ``core_clk`` to the pin earlier than to

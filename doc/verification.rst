@@ -4,13 +4,25 @@ Verification
 The self-checking testbench (``tb/``) drives the ring, the frame handshake
 and an AXI memory model, and compares every written image with the
 bit-exact reference model (``model/``) in twelve runs. Sign-off runs the
-bench with its coverage and its drawn mutants.
+bench with its coverage and its drawn mutants on the RTL and the netlists
+of every level.
+
+Each ECO's patch changes the bench and the model with the RTL, so each
+revision runs the twelve runs with its own change in force. In the fourth
+revision both are in force together: its workload's last frame sets a
+grain limit of 8 steps below that frame's largest grain of 10 steps, so
+that the limit clips 25 pixels above and 45 below while every clean record
+and output pixel goes out in bursts of eight staged beats, and the bench
+checks each image against the model with both changes and holds
+``tile_cycles`` to 256 (run r17).
 
 Own checks
 ----------
 
-``make signoff`` runs the project's own checks on the final layout, ahead of
-sign-off:
+``make signoff`` runs the project's own checks on the final layout of each
+level, ahead of its sign-off. The ECO levels run them through
+``make eco1-checks`` and the like, where the four-state run takes the
+patched RTL and the routed netlist.
 
 .. list-table::
    :header-rows: 1

@@ -125,9 +125,10 @@ Results
      - +0.196 ns (sign-off)
      - proved (equivalence check and cec)
 
-The fourth revision's figures are from the sign-off of run r17. Against the
-frozen design it has added or moved about 484 cells, by a comparison of its
-final DEF with the frozen one (run r17), the sum of the two steps.
+The fourth revision's figures are from the sign-off of run r17, and equal
+in run r18. Against the frozen design it adds 469 cells and moves 13, 482
+in all, the sum of the two steps (sign-off's frozen check with the frozen
+DEF as its start, run r18).
 The grain limit took 56 cells fewer on the first revision's database than
 on the frozen one, because the setup repair before routing found its logic
 fast enough there and added no buffers (run r17, where the cause is left

@@ -195,3 +195,14 @@ taps, fill, decap and macros.
      - 58,003 synthesized, 79,338 placed; 241 added or moved against the
        first revision
      - 46.5% final (floorplan check)
+   * - `r18 release run <r18_release.rst>`_
+     - a7723f1
+     - make signoff with the lock compared and make handoff, SIGNOFF PASS
+       at all four levels
+     - +0.201, +0.197, +0.295, +0.196
+     - 0
+     - +0.064, +0.064, +0.063, +0.064
+     - 0
+     - 0
+     - 57,924 synthesized, 79,029 placed; 241, 297 and 241 added or moved
+     - 46.5% final (floorplan check)

@@ -28,6 +28,21 @@ apricot_tnr_eco1,setup_slack_ns,0.197446
 apricot_tnr_eco1,synth_cells,58006
 apricot_tnr_eco1,timed_endpoints,80062
 apricot_tnr_eco1,wire_length_um,4.8975e+06
+apricot_tnr_eco1_eco2,bench_tile_cycles,256
+apricot_tnr_eco1_eco2,cell_area_um2,880498
+apricot_tnr_eco1_eco2,core_area_um2,5.91411e+06
+apricot_tnr_eco1_eco2,die_area_um2,6.01379e+06
+apricot_tnr_eco1_eco2,eco_cells,241
+apricot_tnr_eco1_eco2,excepted_endpoints,2772
+apricot_tnr_eco1_eco2,exceptions,15
+apricot_tnr_eco1_eco2,hold_slack_ns,0.06399
+apricot_tnr_eco1_eco2,max_delays_ns,16.9
+apricot_tnr_eco1_eco2,period_ns,11.9
+apricot_tnr_eco1_eco2,power_mw,152.952
+apricot_tnr_eco1_eco2,setup_slack_ns,0.196399
+apricot_tnr_eco1_eco2,synth_cells,58003
+apricot_tnr_eco1_eco2,timed_endpoints,80164
+apricot_tnr_eco1_eco2,wire_length_um,4.912e+06
 apricot_tnr_eco2,bench_tile_cycles,256
 apricot_tnr_eco2,cell_area_um2,879737
 apricot_tnr_eco2,core_area_um2,5.91411e+06
