@@ -21,8 +21,19 @@ sram_libs=(
     $lib_dir/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
     $lib_dir/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 )
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+# EQUIV_REF_DIR names another RTL folder as the reference, such as a
+# release's, with the file names of design.json
+ref_dir=${EQUIV_REF_DIR:-}
+rtl=$(python3 -c '
+import json, os, sys
+files = json.load(open("design.json"))["files"]
+print(" ".join(os.path.join(sys.argv[1], os.path.basename(name)) if sys.argv[1] else name for name in files))' "$ref_dir") \
     || fail "design.json unreadable"
+for file in $rtl; do
+    [ -f "$file" ] || fail "no reference file $file"
+done
+gate_key=
+[ "${EQUIV_GATES_AS_ENABLES:-0}" = 1 ] && gate_key="clock_gates: as_enables"
 
 [ -f "$netlist" ] || fail "no netlist $netlist"
 rm -rf "$work_dir/in"
@@ -53,6 +64,7 @@ coarse_cells: true
 clock: [core_clk, ring_clk]
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+$gate_key
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
