@@ -190,6 +190,18 @@ equiv: placed-netlist $(call if_missing,$(SYNTH_NETLIST))
 	$(call equiv,$(SYNTH_NETLIST),$(CHECK_DIR)/equiv_synth) || status=1; \
 	if [ $$status -eq 0 ]; then echo "equiv: PASS"; else echo "equiv: FAIL"; exit 1; fi
 
+# The synthesized netlist against release 1.1's RTL, with every clock gate
+# read as the load enable of its flops
+REFERENCE_RELEASE ?= a7723f1
+REFERENCE_RTL_DIR := build/reference_rtl/$(REFERENCE_RELEASE)
+.PHONY: equiv-release
+
+equiv-release: $(call if_missing,$(SYNTH_NETLIST))
+	@rm -rf $(REFERENCE_RTL_DIR) && mkdir -p $(REFERENCE_RTL_DIR) $(CHECK_DIR)
+	@for file in $$(git show $(REFERENCE_RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+		git show $(REFERENCE_RELEASE):$$file > $(REFERENCE_RTL_DIR)/$$(basename $$file) || exit 1; done
+	@EQUIV_REF_DIR=$(REFERENCE_RTL_DIR) EQUIV_GATES_AS_ENABLES=1 $(call equiv,$(SYNTH_NETLIST),$(CHECK_DIR)/equiv_release)
+
 scan-check: placed-netlist
 	@mkdir -p $(SCAN_CHECK_DIR)
 	@$(call scan_check,$(SCAN_NETLIST),$(BUILD_DIR)/3_2_scan_stitch.log,$(SCAN_CHECK_DIR))
@@ -363,14 +375,43 @@ read_views = rm -rf $(2); mkdir -p $(2); \
 		READ_MODE=$(mode) READ_OUT=$(2) $(call layout_in,$(2),scripts/read_views.tcl,$(2)/read_$(corner)_$(mode).log);)) \
 	cat $(2)/read_views.txt
 
+# $(call check_gds,GDS,DEF,LOG): the GDS read back in KLayout against its DEF
+check_gds = klayout -zz -r scripts/check_gds.py -rd design=$(DESIGN) -rd gds=$(1) -rd def_file=$(2) \
+	-rd lyt=$(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt \
+	-rd tech_lef=$(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef > $(3) 2>&1 \
+	&& grep -h '^check_gds:' $(3) || { grep -h '^check_gds:' $(3) || tail -5 $(3); false; }
+
+# The frozen level's GDS alone, which is built here only when missing.
+.PHONY: check-gds
+check-gds: $(call if_missing,$(FINAL_DIR)/$(DESIGN).gds) scripts/check_gds.py
+	@$(call check_gds,$(FINAL_DIR)/$(DESIGN).gds,$(FINAL_DIR)/$(DESIGN).def,$(BUILD_DIR)/check_gds.log)
+
 .PHONY: handoff
-handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/release_files.py
+handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/release_files.py scripts/check_gds.py
 	@$(foreach revision,$(HANDOFF_REVISIONS),echo "read-back of $(call revision_dir,$(revision))/views"; \
 		$(call read_views,$(call revision_dir,$(revision))/views,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision))));)
+	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "GDS read-back of $(call revision_dir,$(revision))/views"; \
+		mkdir -p $(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision))); \
+		( $(call check_gds,$(call revision_dir,$(revision))/views/$(DESIGN).gds,$(call revision_dir,$(revision))/final/$(DESIGN).def,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision)))/check_gds.log) ) || status=1;) \
+	exit $$status
 	@$(foreach revision,$(HANDOFF_REVISIONS),echo "clock trees of $(call revision_dir,$(revision))"; \
 		$(call clock_check,$(call revision_dir,$(revision)),$(call revision_stage,$(revision)));)
 	python3 scripts/release_files.py --run $(HANDOFF_RUN) --readback $(HANDOFF_DIR) --out $(HANDOFF_DIR)/release_files.rst \
 		$(foreach revision,$(HANDOFF_REVISIONS),$(notdir $(call revision_dir,$(revision)))=$(call revision_dir,$(revision)))
+
+# Load-enable activity of the register groups on the workload, and power
+# by part and unit from a sign-off run's power check
+ACTIVITY_DIR ?= build/activity
+POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+.PHONY: measure-activity report-power
+
+measure-activity: scripts/enable_activity.py tools/activity.sh $(RTL)
+	python3 scripts/enable_activity.py prepare --out $(ACTIVITY_DIR)
+	tools/activity.sh $(ACTIVITY_DIR)
+	python3 scripts/enable_activity.py report --out $(ACTIVITY_DIR)
+
+report-power: scripts/power_report.py
+	python3 scripts/power_report.py $(POWER_SIGNOFF_DIR) --label $(notdir $(POWER_SIGNOFF_DIR))
 
 # Cells by kind and clock trees of the routed design (run r14)
 # report-cells traces every cell of the final DEF to synthesis or to the

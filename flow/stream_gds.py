@@ -33,7 +33,8 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"stream_gds: no cell {design} in {def_file}")
+    print(f"stream_gds: no cell {design} in {def_file}")
+    sys.exit(1)
 
 # cell layouts
 # The DEF reader makes each master from its LEF. Those are emptied, apart
@@ -47,7 +48,8 @@ for path in gds_files:
 missing = [cell.name for cell in layout.each_cell()
            if cell.is_empty() and not cell.name.startswith("VIA_") and cell.cell_index() != top.cell_index()]
 if missing:
-    sys.exit(f"stream_gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
+    print(f"stream_gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
+    sys.exit(1)
 
 # pin shapes
 # The top's pins come out on the pin datatype (16) alone, and the kit's
