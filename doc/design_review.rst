@@ -7,8 +7,10 @@ floorplan, the clock and power plans, and the block's own hazards. Each
 finding below was shown with a failing case and changed the plan. The last
 column names the bench run (``+test=NAME``), assertion or layout run that
 covers it. A second review of the revised plan gave the findings R2-1 to
-R2-6, and the first integration runs gave R3-1 to R3-3. Runs are named as
-in ``runs/README.rst``.
+R2-6, and the first integration runs gave R3-1 to R3-3. The plan of release
+1.2 (clock gating and a clock tree built around its gates) was reviewed in
+the same way and gave DR-12 to DR-16. Runs are named as in
+``runs/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +171,57 @@ in ``runs/README.rst``.
        equivalence checks saw a design that failed its own bench.
      - Those writes use indices fixed by the loop.
      - sign-off mutants: the bench passes on the RTL as Yosys reads it
+   * - DR-12
+     - high
+     - The plan counted 8,307 flops (55%) behind the four gates by taking
+       their units whole. The clock account gives 3,329 of 13,678, so
+       10,349 core_clk flops are clocked every cycle, 4,978 of them inside
+       the gated units, and the candidate groups left these out.
+     - The baseline is 3,329 flops. Every ungated group of either clock is
+       a candidate, judged by its measured enable activity.
+     - run r19: enable activity of every register group and power by unit
+       (``make measure-activity``, ``make report-power``)
+   * - DR-13
+     - high
+     - A gate whose enable is delayed a cycle to ease its timing shifts the
+       group and all that follows it, so the gated RTL no longer equals
+       release 1.1's, the ECO patches no longer fit, and the read side has
+       no cycle to give (256.28 cycles a tile at a read latency of 49).
+     - No added latency. A registered enable is the same enable computed a
+       cycle earlier, and the register's equality with the old enable is
+       asserted or proved. A group without one stays ungated.
+     - ``make equiv-release`` (gated netlist against release 1.1's RTL,
+       gates read as load enables); the locked bench bit for bit
+   * - DR-14
+     - medium
+     - A lower insertion delay moves the block's clock arrival at the
+       reference register (4.836 ns at ss, 1.795 ns at ff in release 1.1),
+       from which the port budgets count. In a chip balanced for release
+       1.1 the registers would clock about 1.4 ns early and the AXI inputs
+       would lose that time.
+     - Drop-in means the footprint only (outline, pins, macros, grid and
+       LEF pins). The timing views change, the integration notes give the
+       new arrivals, and the chip's tree must balance them.
+     - views read back by ``make handoff``; the arrival table of
+       ``doc/integration.rst`` from the release run
+   * - DR-15
+     - high
+     - eco2 already takes 297 of its 300 cells, and the r14 clock-tree trial
+       alone took it to 308. Remaking the ECOs only after the new freeze
+       could force a second freeze. The rule that hangs a new flop on the
+       leaf of its nearest register could put eco1's every-cycle flops
+       behind a new gate.
+     - Both ECOs are trial-built on the candidate base before the freeze.
+       A new flop joins a leaf of the gate whose enable covers it, or an
+       ungated leaf.
+     - both ECOs' cell counts and scan shift on the candidate base, in the
+       freeze's run record; the ECO edit's clock-leaf check
+   * - DR-16
+     - medium
+     - A power bound of 130 mW written as a sign-off goal would turn a
+       missed target into an open sign-off and replace a signed-off
+       release over a figure that the requirements do not set.
+     - Power and its parts are recorded as goals without bounds. The
+       130 mW and insertion targets are judged in the run record and the
+       README's targets table.
+     - the release run's record and the targets table

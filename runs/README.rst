@@ -206,3 +206,16 @@ taps, fill, decap and macros.
      - 0
      - 57,924 synthesized, 79,029 placed; 241, 297 and 241 added or moved
      - 46.5% final (floorplan check)
+   * - `r19 power and enable activity <r19_power_measure.rst>`_
+     - b54b67a
+     - sign-off power check on release 1.1's four final layouts; enable
+       activity of every register group on the workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 152.76, 152.88, 152.88 and 152.95 mW; 3,333 of 13,826 core_clk
+       flops of the RTL behind a gate, 10,017 ungated on enables high
+       9.0% of the time
+     - n/a

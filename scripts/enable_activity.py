@@ -226,6 +226,7 @@ def report(out):
     for key, family in families.items():
         units[key[0]].append((key, family))
     with open(f"{out}/groups_by_unit.txt", "w") as handle:
+        handle.write("written by scripts/enable_activity.py report (make measure-activity)\n")
         handle.write(f"register groups, workload run: core_clk {cycles['core_clk']} cycles, "
                      f"ring_clk {cycles['ring_clk']}\n\n")
         for unit in sorted(units, key=lambda name: -sum(family["bits"] for _, family in units[name])):
@@ -240,6 +241,27 @@ def report(out):
                     text = "constant enable"
                 handle.write(f"  {key[2]:36s} {family['bits']:5d} flops, clock {key[1]:28s} {text}\n")
             handle.write("\n")
+
+    # units
+    summary = collections.defaultdict(lambda: collections.Counter())
+    for row in groups["groups"]:
+        for register, bits in row["regs"].items():
+            unit = register.split(".")[0] if "." in register else "top"
+            line = summary[(unit, "ring_clk" if row["domain"] == "ring_clk" else "core_clk")]
+            line["flops"] += bits
+            if row["gated"]:
+                line["gated"] += bits
+            elif row["enable"] == "none":
+                line["every"] += bits
+            elif row["duty"] is not None:
+                line["enabled"] += bits
+                line["weighted"] += bits * row["duty"]
+    with open(f"{out}/units.txt", "w") as handle:
+        handle.write(f"{'unit':14s} {'clock':9s} {'flops':>6s} {'gated':>6s} {'enabled':>8s} {'duty':>6s} {'every':>6s}\n")
+        for (unit, clock), line in sorted(summary.items(), key=lambda item: -item[1]["flops"]):
+            duty = f"{line['weighted'] / line['enabled']:.3f}" if line["enabled"] else "-"
+            handle.write(f"{unit:14s} {clock:9s} {line['flops']:6d} {line['gated']:6d} {line['enabled']:8d} "
+                         f"{duty:>6s} {line['every']:6d}\n")
 
     # summary
     flops = groups["groups"]

@@ -85,3 +85,23 @@ reason = "the committed set is held while the ring side acknowledges, and the co
 scheme = "qualified"
 from = ["u_regs.status_held"]
 reason = "the status word is held from the frame end, and the ring side takes it after the synchronized toggle"
+
+# Power and its parts are recorded with every run, without bounds: the
+# release targets are judged in the run records.
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
+
+[[goal]]
+figure = "leakage_power_mw"
