@@ -70,7 +70,14 @@ take the frozen design's place below.
    the logic that no longer drives anything, places each new register on
    the clock leaf of its nearest register on the same clock and ahead of it
    in its scan chain, and places the new cells near the cells they connect
-   to. New cells on long nets are sized up, and the new logic is repaired
+   to. The same clock means the same source: each candidate leaf is traced
+   up through the tree's buffers to its gate or to the clock port, and the
+   edit stops with "refused" unless that source is the one that clocks the
+   new register in the patched netlist. A new register therefore joins a
+   leaf of the gate that clocks it in the patched RTL, or an ungated leaf,
+   and never a gate whose enable could hold it when it must load. Offered a
+   u_blend pipeline flop as the leaf of an ungated u_stage register, the
+   edit refused it. New cells on long nets are sized up, and the new logic is repaired
    for setup on placement estimates while every old cell is kept as it is.
    The new cells are then legalized with every old cell locked, and the
    nets that changed are routed.

@@ -899,7 +899,7 @@ def main():
         outputs = " ".join(f"{pin} {quote(net)}" for pin, net in sorted(connections.items())
                            if lef_pins[master].get(pin) == "OUTPUT")
         candidates = " ".join(quote(name) for name in neighbours)
-        lines.append(f"eco_register {quote(register)} {scan_master} [list {candidates}] [list {outputs}]")
+        lines.append(f"eco_register {quote(register)} {scan_master} {quote(clock)} [list {candidates}] [list {outputs}]")
     for index, (master, pins) in enumerate(gates):
         connections = " ".join(f"{pin} {signal_expression(value)}" for pin, value in sorted(pins.items()))
         lines.append(f"eco_cell {args.prefix}_c{index} {master} [list {connections}]")

@@ -80,7 +80,7 @@ proc eco_cell {name master pins} {
 
 # A new register takes the clock leaf and scan chain of the nearest old
 # register on its clock, once it is placed.
-proc eco_register {name master candidates outputs} {
+proc eco_register {name master clock candidates outputs} {
     set inst [odb::dbInst_create $::block [eco_master $master] [escaped $name]]
     foreach {pin net_name} $outputs {
         set net [$::block findNet $net_name]
@@ -89,7 +89,7 @@ proc eco_register {name master candidates outputs} {
         lappend ::eco_touched $net
     }
     lappend ::eco_new $inst
-    lappend ::eco_registers [list $inst $candidates]
+    lappend ::eco_registers [list $inst $clock $candidates]
 }
 
 proc eco_reconnect {inst_name pin net} {
@@ -285,8 +285,59 @@ proc chains {} {
     return $result
 }
 
+# clock source of a net: the clock port or the gate above its buffers
+proc clock_source {net} {
+    if {[dict exists $::clock_sources $net]} { return [dict get $::clock_sources $net] }
+    set start $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            set bterms [$net getBTerms]
+            if {![llength $bterms]} { error "ECO: clock net [$start getName] has no driver" }
+            set source "port [[lindex $bterms 0] getName]"
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__s?dlclkp_} $master]} {
+            set source "gate [$inst getName]"
+            break
+        }
+        if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s|dlygate4sd|dlymetal6s)} $master]} {
+            error "ECO: clock net [$start getName] reaches [$inst getName] ($master), which is neither buffer nor gate"
+        }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net eq ""} { error "ECO: [$inst getName] on the clock of [$start getName] has no input" }
+    }
+    dict set ::clock_sources $start $source
+    return $source
+}
+set ::clock_sources [dict create]
+
 foreach entry $::eco_registers {
-    lassign $entry inst candidates
+    lassign $entry inst clock candidates
+
+    # A new register must sit on a leaf of the clock it has in the changed
+    # netlist, a gate's or the port's. Under another gate it could miss a
+    # load while that gate's enable is low.
+    set clock_net [$block findNet [escaped $clock]]
+    if {$clock_net eq "NULL"} { error "ECO: no clock net $clock for [$inst getName]" }
+    set wanted [clock_source $clock_net]
+    foreach name $candidates {
+        set other [$block findInst $name]
+        if {$other eq "NULL"} continue
+        set source [clock_source [[$other findITerm CLK] getNet]]
+        if {$source ne $wanted} {
+            error "ECO: refused $name as the clock leaf of [$inst getName]: its clock comes from $source, the new register's from $wanted"
+        }
+    }
+    puts "ECO: [$inst getName] clocked from $wanted, [llength $candidates] candidate leaves agree"
     lassign [center $inst] x y
     set best ""
     set best_distance 0
