@@ -383,8 +383,11 @@ lie within 0.6 ns of each other, 5% of the core period. In
 the ``shift`` mode ``test_mode`` is 1 and ``scan_en`` is an input timed at
 25 MHz, so shift and capture are both timed. Every flop is a scan flop, on
 eight chains: seven on core_clk and one on ring_clk. The clock gates are
-``tnr_clock_gate`` (sky130 sdlclkp, test enable from ``scan_en``) on the
-lanes, the coarse search, the blend and the core copy of the grain table.
+``tnr_clock_gate`` (sky130 sdlclkp, test enable from ``scan_en``). Release
+1.0 and 1.1 gate the lanes, the coarse search, the blend and the core copy
+of the grain table. Release 1.2 gates every large register group whose
+load enable is quiet, 54 gates in all, listed in ``doc/units.rst``
+(section *Clock gating*).
 
 Register settings live in the ring domain. Ring writes go to a pending set,
 and a write to ``COMMIT`` copies the pending set into the committed set. At

@@ -203,3 +203,192 @@ u_seq then drops ``cfg_req`` and u_regs drops ``cfg_ack``. ``rd_err`` and
 ``wr_err`` are one-cycle pulses with the ID of the failing response; u_regs
 keeps the frame's flags and first ID from ``frame_begin`` and, at
 ``status_valid``, sends them with the frame count to the ring domain.
+
+Clock gating
+------------
+
+Every register group that holds its value on a shared load enable, and is
+large and quiet enough to pay for a gate, is clocked through a
+``tnr_clock_gate`` (sky130 sdlclkp, test enable ``scan_en``). The gate
+replaces the load enable: the group's flops sit in an always block on the
+gated clock without the enable's ``if``, and only the selects between the
+words that share a gate stay inside. As a rule a group gets a gate with at
+least 16 flops and an enable that is high in at most half of the cycles,
+because a gate and its share of the tree cost about as much clock power as
+six to eight flops. Each enable is the very condition that loaded the group
+in release 1.1, in the same cycle, and comes from flops through shallow
+logic. None comes from an input port or from SRAM read data, so no enable
+had to be moved a cycle earlier and no latency was added.
+
+Five gates (u_regs' copy and status gates and its pending set, u_seq's two
+gates) are also open while their domain's reset is asserted. The flops
+behind them have asynchronous resets, and a two-state simulator that starts
+with the reset already low sees no reset edge, so it loads the reset value
+only on a clock edge. Opening the gate during reset gives those flops the
+edges they had in release 1.1. Arrays that several gates write are split
+into one array per gate (u_rd's landing buffers, the decimator sums,
+u_wr's assembly words), so that no variable is written on two clocks.
+
+The table lists the gates with the share of workload cycles in which each
+is open (``make measure-activity``, run r20). u_blend's even and odd gates
+sit behind its pipeline gate.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - flops
+     - open
+     - registers
+   * - u_rd
+     - ``g_land[0..2].u_land_gate``
+     - 3 x 512
+     - 0.031 each
+     - ``land_data``, one landing buffer each
+   * - u_rd
+     - ``u_dland_gate``, ``u_job_gate``
+     - 256, 296
+     - 0.013, 0.010
+     - ``dland_data``; strip, window and tile bases
+   * - u_rd
+     - ``u_ctile_write_gate``, ``u_dwin_write_gate``
+     - 41, 40
+     - 0.368, 0.054
+     - u_ctile and u_dwin write data and address
+   * - u_window
+     - ``u_queue_gate``
+     - 568
+     - 0.174
+     - ``queue``
+   * - u_decim_in
+     - ``g_set[0..1].u_block_gate``, ``u_part_gate``
+     - 2 x 256, 34
+     - 0.046 each, 0.092
+     - ``block_sum`` of each set; partial sums
+   * - u_decim_out
+     - ``g_band[0..3].u_sums_gate``
+     - 4 x 128
+     - 0.186 each
+     - ``sums``, two block rows of a set each
+   * - u_coarse
+     - ``u_acc_gate`` (release 1.1), ``u_difference_gate``
+     - 1,296, 432
+     - 0.161, 0.161
+     - ``sum``; ``ad``
+   * - u_coarse
+     - ``u_row_gate``, ``u_stage_gate``, ``u_winner_gate``
+     - 192, 120, 52
+     - 0.202, 0.202, 0.274
+     - ``row_pixel`` and ``cur_column``; ``row_stage``; pick and best
+   * - u_refine
+     - ``u_lane_gate`` (release 1.1)
+     - 1,149
+     - 0.860
+     - lane datapath
+   * - u_refine
+     - ``u_leaf_gate``, ``u_shadow_gate``
+     - 500, 300
+     - 0.003, 0.014
+     - first level of the minimum tree (``leaf``); ``shadow``
+   * - u_refine
+     - ``u_vector_gate``, ``u_base_gate``, ``u_result_gate``
+     - 75, 27, 32
+     - 0.007, 0.003, 0.003
+     - scan and next vectors; ``scan_base``; best vector and SAD
+   * - u_blend
+     - ``u_pipe_gate`` (release 1.1)
+     - 280
+     - 0.860
+     - blend pipeline
+   * - u_blend
+     - ``u_even_gate``, ``u_odd_gate``
+     - 48, 48
+     - 0.218, 0.215
+     - ``cur_a`` and ``cur_c``; ``cur_b`` and ``cur_d``
+   * - u_blend
+     - ``u_prior_gate``, ``u_read_gate``
+     - 256, 94
+     - 0.130, 0.215
+     - ``prior``; read address and slot
+   * - u_blend
+     - ``u_plan_gate``, ``u_tile_gate``
+     - 40, 20
+     - 0.215, 0.003
+     - pair plan; tile vector and slot
+   * - u_wr
+     - ``u_hold_gate``, ``u_queue_gate``, ``u_w_skid_gate``
+     - 192, 258, 129
+     - 0.003, 0.000, 0.190
+     - decimated holding register; W queue; W skid
+   * - u_wr
+     - ``u_aw_skid_gate``, ``g_assembly[0..2].u_word_gate``
+     - 44, 3 x 32
+     - 0.014, 0.184 each
+     - AW skid; assembly words
+   * - u_seq
+     - ``u_tile_gate``, ``u_count_gate``
+     - 161, 111
+     - 0.005, 0.006
+     - tile offsets; frame size, generator and period
+   * - u_regs
+     - ``u_table_gate`` (release 1.1), ``u_copy_gate``, ``u_status_gate``
+     - 512, 148, 23
+     - 0.000, 0.001, 0.001
+     - core copy of the grain table; core copy of the settings; status
+   * - u_regs (ring_clk)
+     - ``u_pend_gate``, ``u_commit_gate``
+     - 660, 660
+     - 0.016, 0.000
+     - pending set; committed set
+   * - u_ring (ring_clk)
+     - ``u_receive_gate``
+     - 96
+     - 0.112
+     - received bytes and held hop
+   * - SRAM wrappers
+     - ``g_skid.u_skid_gate`` in six of the seven
+     - 6 x 32
+     - 0.000
+     - ``skid1`` (u_ostage's port 1 is never held, so it has no skid)
+
+The W skid gate opens on ``~w_skid_valid & wvalid`` and the AW skid gate on
+the same condition for AW, because the loads themselves also depend on the
+ready inputs, which arrive late. The ready terms stay inside as selects,
+so the flops load in exactly the cycles they did before.
+
+These large groups stay ungated:
+
+.. list-table:: Groups without a gate
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - reason
+   * - u_refine ``node`` levels 1 to 5, u_stage ``written``, pin registers
+       of u_rd, u_grain, SRAM ``rdata0``
+     - 783, 512, about 200, 94, 224
+     - load every cycle
+   * - u_refine ``window``, ``pb_addr``, ``qb_addr``; SRAM ``rdata1``
+     - 300, 36, 36, 224
+     - enables high in 86% or more of the cycles
+   * - u_rd skid and AR output registers
+     - 44, 45
+     - the load depends on ``m_axi_arready`` and no register holds it a
+       cycle earlier
+   * - u_wr AW and W output registers
+     - 45, 130
+     - enables high every cycle, with the ready inputs in them
+   * - u_stage output and even-record registers
+     - 32, 28
+     - high in 37% of the cycles, so a gate saves about a dozen flops'
+       worth
+   * - u_stage write address and data
+     - 41
+     - high in 74% of the cycles
+   * - u_coarse ``sum`` rows (behind ``u_acc_gate``)
+     - 1,296
+     - a gate for each row would take nine more gates for little gain
+   * - u_ring ``tx_rest``, u_regs ring ``status``
+     - 40, 16
+     - ring_clk at 25 MHz, a few flops' worth each

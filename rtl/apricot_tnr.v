@@ -222,6 +222,7 @@ module apricot_tnr (
     tnr_ring u_ring (
         .clk            (ring_clk),
         .rst_n          (ring_rst_sync_n),
+        .scan_en        (scan_en),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
         .ring_out_valid (ring_out_valid),
@@ -269,6 +270,7 @@ module apricot_tnr (
     tnr_seq u_seq (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),
+        .scan_en       (scan_en),
         .seq_start     (seq_start),
         .seq_done      (seq_done),
         .cfg_req       (cfg_req),
@@ -299,6 +301,7 @@ module apricot_tnr (
     tnr_axi_rd u_rd (
         .clk                (core_clk),
         .rst_n              (core_rst_sync_n),
+        .scan_en            (scan_en),
         .m_axi_arid         (m_axi_arid),
         .m_axi_araddr       (m_axi_araddr),
         .m_axi_arlen        (m_axi_arlen),
@@ -352,6 +355,7 @@ module apricot_tnr (
     tnr_window u_window (
         .clk             (core_clk),
         .rst_n           (core_rst_sync_n),
+        .scan_en         (scan_en),
         .period_next     (period_next),
         .frame_begin     (frame_begin),
         .tile_valid      (tile_valid),
@@ -379,6 +383,7 @@ module apricot_tnr (
     tnr_decim_in u_decim_in (
         .clk         (core_clk),
         .rst_n       (core_rst_sync_n),
+        .scan_en     (scan_en),
         .period_next (period_next),
         .frame_begin (frame_begin),
         .tile_valid  (tile_valid),
@@ -515,6 +520,7 @@ module apricot_tnr (
     tnr_decim_out u_decim_out (
         .clk            (core_clk),
         .rst_n          (core_rst_sync_n),
+        .scan_en        (scan_en),
         .frame_begin    (frame_begin),
         .out_valid      (out_valid),
         .out_x          (out_x),
@@ -550,6 +556,7 @@ module apricot_tnr (
     tnr_axi_wr u_wr (
         .clk             (core_clk),
         .rst_n           (core_rst_sync_n),
+        .scan_en         (scan_en),
         .m_axi_awid      (m_axi_awid),
         .m_axi_awaddr    (m_axi_awaddr),
         .m_axi_awlen     (m_axi_awlen),
@@ -590,6 +597,7 @@ module apricot_tnr (
     ) u_bank0 (
         .clk       (core_clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .p0_en     (bank_p0_en[0]),
         .p0_we     (bank_p0_we[0]),
         .p0_wmask  (4'hf),
@@ -608,6 +616,7 @@ module apricot_tnr (
     ) u_bank1 (
         .clk       (core_clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .p0_en     (bank_p0_en[1]),
         .p0_we     (bank_p0_we[1]),
         .p0_wmask  (4'hf),
@@ -626,6 +635,7 @@ module apricot_tnr (
     ) u_bank2 (
         .clk       (core_clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .p0_en     (bank_p0_en[2]),
         .p0_we     (bank_p0_we[2]),
         .p0_wmask  (4'hf),
@@ -644,6 +654,7 @@ module apricot_tnr (
     ) u_bank3 (
         .clk       (core_clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .p0_en     (bank_p0_en[3]),
         .p0_we     (bank_p0_we[3]),
         .p0_wmask  (4'hf),
@@ -666,6 +677,7 @@ module apricot_tnr (
     ) u_ctile (
         .clk       (core_clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .p0_en     (ctile_we),
         .p0_we     (ctile_we),
         .p0_wmask  (4'hf),
@@ -685,6 +697,7 @@ module apricot_tnr (
     ) u_dwin (
         .clk       (core_clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .p0_en     (dwin_we),
         .p0_we     (dwin_we),
         .p0_wmask  (4'hf),
@@ -700,10 +713,12 @@ module apricot_tnr (
     // output staging, drained while the pipeline stalls
     tnr_sram_1rw1r #(
         .WORDS     (512),
-        .ADDR_BITS (9)
+        .ADDR_BITS (9),
+        .HOLD      (0)
     ) u_ostage (
         .clk       (core_clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .p0_en     (ostage_we),
         .p0_we     (ostage_we),
         .p0_wmask  (4'hf),

@@ -8,10 +8,13 @@
 // for u_ctile and u_dwin are issued only with a landing buffer reserved, and
 // a u_ctile burst only once its pair is free. Returned beats are registered
 // at the pins and routed by rid, with one return counter per stream because
-// bursts of one ID come back in order.
+// bursts of one ID come back in order. The landing buffers, the job
+// registers and the u_ctile and u_dwin write registers sit behind clock
+// gates on their own load conditions.
 module tnr_axi_rd (
     input              clk,
     input              rst_n,
+    input              scan_en,
 
     output     [3:0]   m_axi_arid,
     output     [31:0]  m_axi_araddr,
@@ -177,7 +180,6 @@ module tnr_axi_rd (
     reg  [4:0]   ret_early_beat;
 
     // u_ctile landing buffers
-    reg  [127:0] land_data [0:11];
     reg  [2:0]   land_busy;
     reg  [2:0]   land_beats [0:2];
     reg  [2:0]   land_pair [0:2];
@@ -276,7 +278,20 @@ module tnr_axi_rd (
         end
     end
 
-    always @(posedge clk) begin
+    // One gate for all job registers. Its enable is the OR of their loads,
+    // which stay as selects below.
+    wire dstrip_switch = issue_dstrip && dstrip_issue_row == dstrip_issue_last && dstrip_next_valid;
+    wire ctile_start = !ctile_active && ctile_wait_valid;
+    wire job_clk;
+
+    tnr_clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (job_start || job_load || dstrip_switch || ctile_start),
+        .test_enable (scan_en),
+        .gated_clk   (job_clk)
+    );
+
+    always @(posedge job_clk) begin
         if (job_start) begin
             strip_num[0] <= tile_num[69:56] - {6'd0, cfg_tiles_x};
             strip_num[1] <= tile_num[69:56];
@@ -375,7 +390,7 @@ module tnr_axi_rd (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge job_clk) begin
         if (job_load) begin
             for (i = 0; i < 3; i = i + 1) begin
                 win_base[i] <= {cfg_prior_base + {9'd0, strip_num[i][13:3]}, strip_num[i][2:0]};
@@ -385,7 +400,7 @@ module tnr_axi_rd (
             dstrip_next_base <= cfg_dprior_base + {13'd0, dstrip_x[1]};
         end
 
-        if (issue_dstrip && dstrip_issue_row == dstrip_issue_last && dstrip_next_valid) begin
+        if (dstrip_switch) begin
             dstrip_base <= dstrip_next_base;
         end
     end
@@ -448,7 +463,7 @@ module tnr_axi_rd (
             ctile_active <= 1'b0;
             ctile_wait_valid <= 1'b0;
         end else begin
-            if (!ctile_active && ctile_wait_valid) begin
+            if (ctile_start) begin
                 ctile_active <= 1'b1;
                 ctile_half <= ctile_wait_half;
                 ctile_pair <= 3'd0;
@@ -469,8 +484,8 @@ module tnr_axi_rd (
         end
     end
 
-    always @(posedge clk) begin
-        if (!ctile_active && ctile_wait_valid) begin
+    always @(posedge job_clk) begin
+        if (ctile_start) begin
             ctile_base <= ctile_wait_base;
         end
 
@@ -510,6 +525,8 @@ module tnr_axi_rd (
 
     // AR output and skid. The ready input only selects what these two
     // registers load, and a burst is chosen only while the skid is empty.
+    // Both loads wait on arready, which arrives too late for a clock gate,
+    // so these registers stay on the free-running clock.
     assign ar_free = !ar_valid || m_axi_arready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -603,9 +620,9 @@ module tnr_axi_rd (
     assign drain_flag[2:0] = land_drain[1] ? land_pair[2] : land_drain[0] ? land_pair[1] : land_pair[0];
     assign drain_beat = land_drain[1] ? land_beats[2] : land_drain[0] ? land_beats[1] : land_beats[0];
     assign drain_data = land_drain[1] ? land_data_2 : land_drain[0] ? land_data_1 : land_data_0;
-    assign land_data_0 = land_data[{2'd0, land_word[3:2]}];
-    assign land_data_1 = land_data[{2'd1, land_word[3:2]}];
-    assign land_data_2 = land_data[{2'd2, land_word[3:2]}];
+    assign land_data_0 = g_land[0].drain_word;
+    assign land_data_1 = g_land[1].drain_word;
+    assign land_data_2 = g_land[2].drain_word;
     assign drain_ctile = drain_busy && drain_beat > {1'b0, land_word[3:2]} && !ctile_full[drain_flag];
 
     always @(posedge clk or negedge rst_n) begin
@@ -655,31 +672,68 @@ module tnr_axi_rd (
         end
     end
 
-    always @(posedge clk) begin
-        if (beat_ctile) begin
-            land_data[{land_fill, fill_beat[1:0]}] <= r_data_q;
+    // one gate per landing buffer
+    genvar gl;
+    genvar gw;
+    generate
+        for (gl = 0; gl < 3; gl = gl + 1) begin : g_land
+            localparam [1:0] BUFFER = gl;
+            wire land_clk;
+
+            tnr_clock_gate u_land_gate (
+                .clk         (clk),
+                .enable      (beat_ctile && land_fill == BUFFER),
+                .test_enable (scan_en),
+                .gated_clk   (land_clk)
+            );
+
+            // Each buffer is an array of its own, because the three are
+            // written on three gated clocks.
+            reg [127:0] land_data [0:3];
+            wire [127:0] drain_word = land_data[land_word[3:2]];
+
+            for (gw = 0; gw < 4; gw = gw + 1) begin : g_word
+                localparam [1:0] WORD = gw;
+
+                always @(posedge land_clk) begin
+                    if (fill_beat[1:0] == WORD) begin
+                        land_data[gw] <= r_data_q;
+                    end
+                end
+            end
         end
-    end
+    endgenerate
 
     // u_ctile writes, one word a cycle
+    wire ctile_write_clk;
+
+    tnr_clock_gate u_ctile_write_gate (
+        .clk         (clk),
+        .enable      (drain_ctile),
+        .test_enable (scan_en),
+        .gated_clk   (ctile_write_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ctile_we <= 1'b0;
-            ctile_waddr <= 8'd0;
-            ctile_wlast <= 1'b0;
         end else begin
             ctile_we <= drain_ctile;
-            if (drain_ctile) begin
-                ctile_waddr <= {drain_flag, land_word};
-                ctile_wlast <= land_word == 4'd15;
-            end
         end
     end
 
-    always @(posedge clk) begin
-        if (drain_ctile) begin
-            ctile_wdata <= drain_data[32*land_word[1:0] +: 32];
+    always @(posedge ctile_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctile_waddr <= 8'd0;
+            ctile_wlast <= 1'b0;
+        end else begin
+            ctile_waddr <= {drain_flag, land_word};
+            ctile_wlast <= land_word == 4'd15;
         end
+    end
+
+    always @(posedge ctile_write_clk) begin
+        ctile_wdata <= drain_data[32*land_word[1:0] +: 32];
     end
 
     // pair flags, a write after the last word wins over a release
@@ -739,31 +793,49 @@ module tnr_axi_rd (
         end
     end
 
-    always @(posedge clk) begin
-        if (beat_dstrip) begin
-            dland_data[dland_fill] <= r_data_q;
-        end
+    wire dland_clk;
+
+    tnr_clock_gate u_dland_gate (
+        .clk         (clk),
+        .enable      (beat_dstrip),
+        .test_enable (scan_en),
+        .gated_clk   (dland_clk)
+    );
+
+    always @(posedge dland_clk) begin
+        dland_data[dland_fill] <= r_data_q;
     end
 
     // u_dwin writes
+    wire dwin_write_clk;
+
+    tnr_clock_gate u_dwin_write_gate (
+        .clk         (clk),
+        .enable      (drain_dwin),
+        .test_enable (scan_en),
+        .gated_clk   (dwin_write_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dwin_we <= 1'b0;
-            dwin_waddr <= 8'd0;
-            dwin_wlast <= 1'b0;
         end else begin
             dwin_we <= drain_dwin;
-            if (drain_dwin) begin
-                dwin_waddr <= {1'b0, dland_slot, dland_row, dland_word};
-                dwin_wlast <= dland_last && dland_word == 3'd7;
-            end
         end
     end
 
-    always @(posedge clk) begin
-        if (drain_dwin) begin
-            dwin_wdata <= dland_data[dland_word[2]][32*dland_word[1:0] +: 32];
+    always @(posedge dwin_write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dwin_waddr <= 8'd0;
+            dwin_wlast <= 1'b0;
+        end else begin
+            dwin_waddr <= {1'b0, dland_slot, dland_row, dland_word};
+            dwin_wlast <= dland_last && dland_word == 3'd7;
         end
+    end
+
+    always @(posedge dwin_write_clk) begin
+        dwin_wdata <= dland_data[dland_word[2]][32*dland_word[1:0] +: 32];
     end
 
     // decimated strip done

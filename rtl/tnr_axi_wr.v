@@ -16,6 +16,7 @@
 module tnr_axi_wr (
     input              clk,
     input              rst_n,
+    input              scan_en,
 
     output     [3:0]   m_axi_awid,
     output     [31:0]  m_axi_awaddr,
@@ -100,6 +101,7 @@ module tnr_axi_wr (
     reg  [3:0]   aw_skid_id;
     reg  [31:0]  aw_skid_addr;
     reg  [7:0]   aw_skid_len;
+    wire         aw_skid_clk;
 
     // data sequencer
     reg          w_open;
@@ -134,7 +136,7 @@ module tnr_axi_wr (
     reg  [3:0]   tag0;
     reg  [3:0]   tag1;
     reg  [3:0]   tag2;
-    reg  [95:0]  assembly;
+    wire [95:0]  assembly;
     reg  [4:0]   dclean_delay;
 
     wire         data_push;
@@ -153,6 +155,7 @@ module tnr_axi_wr (
 
     wire         take;
     wire         hold_done;
+    wire         hold_clk;
 
     // W queue
     reg  [1:0]   queue_count;
@@ -170,6 +173,7 @@ module tnr_axi_wr (
     wire         feed;
     wire [127:0] feed_data;
     wire         feed_last;
+    wire         queue_clk;
 
     // W output and skid
     reg          wvalid;
@@ -178,6 +182,7 @@ module tnr_axi_wr (
     reg          w_skid_valid;
     reg  [127:0] w_skid_data;
     reg          w_skid_last;
+    wire         w_skid_clk;
 
     // tile completion
     reg  [14:0]  drained;
@@ -200,6 +205,7 @@ module tnr_axi_wr (
     wire         idle_next;
 
     integer n;
+    genvar  g;
 
     // only bit 1 of a response tells an error
     assign unused = m_axi_bresp[0];
@@ -302,7 +308,19 @@ module tnr_axi_wr (
                 aw_out_len <= in_aw_len;
             end
         end
-        if (!aw_skid_valid && awvalid && !m_axi_awready) begin
+    end
+
+    // The skid gate opens on the flops alone and awready stays a sub-enable
+    // inside, because a late port input must not reach a gate enable.
+    tnr_clock_gate u_aw_skid_gate (
+        .clk         (clk),
+        .enable      (~aw_skid_valid & awvalid),
+        .test_enable (scan_en),
+        .gated_clk   (aw_skid_clk)
+    );
+
+    always @(posedge aw_skid_clk) begin
+        if (!m_axi_awready) begin
             aw_skid_id <= in_aw_id;
             aw_skid_addr <= in_aw_addr;
             aw_skid_len <= in_aw_len;
@@ -428,19 +446,26 @@ module tnr_axi_wr (
         tag2 <= tag1;
     end
 
-    always @(posedge clk) begin
-        if (tag_valid[2]) begin
-            if (tag2[1:0] == 2'd0) begin
-                assembly[31:0] <= ostage_rdata;
+    // beat assembly, one gate per word
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_assembly
+            reg  [31:0] word;
+            wire        word_clk;
+
+            tnr_clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (tag_valid[2] && tag2[1:0] == g),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= ostage_rdata;
             end
-            if (tag2[1:0] == 2'd1) begin
-                assembly[63:32] <= ostage_rdata;
-            end
-            if (tag2[1:0] == 2'd2) begin
-                assembly[95:64] <= ostage_rdata;
-            end
+
+            assign assembly[32*g +: 32] = word;
         end
-    end
+    endgenerate
 
     // Sets are taken in tile order. The holding register holds tile t-1
     // or tile t when the address sequencer asks for tile t, so the set
@@ -472,10 +497,15 @@ module tnr_axi_wr (
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            hold_data <= take_parity ? dclean_pixels[383:192] : dclean_pixels[191:0];
-        end
+    tnr_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_data <= take_parity ? dclean_pixels[383:192] : dclean_pixels[191:0];
     end
 
     assign dclean_release = release_set;
@@ -494,7 +524,6 @@ module tnr_axi_wr (
     // decimated beat: two rows of four pixels, 16-bit slots
     assign dclean_rows = dclean_delay[4] ? hold_data[191:96] : hold_data[95:0];
 
-    genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_dclean
             assign dclean_beat[16*g +: 16] = {4'd0, dclean_rows[12*g +: 12]};
@@ -532,12 +561,18 @@ module tnr_axi_wr (
         end
     end
 
-    always @(posedge clk) begin
-        if (queue_write && !queue_write_slot) begin
+    tnr_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_write),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always @(posedge queue_clk) begin
+        if (!queue_write_slot) begin
             queue_data0 <= push_data;
             queue_last0 <= push_last;
-        end
-        if (queue_write && queue_write_slot) begin
+        end else begin
             queue_data1 <= push_data;
             queue_last1 <= push_last;
         end
@@ -572,7 +607,18 @@ module tnr_axi_wr (
                 w_out_last <= feed_last;
             end
         end
-        if (!w_skid_valid && wvalid && !m_axi_wready) begin
+    end
+
+    // wready stays a sub-enable, as awready does for the AW skid
+    tnr_clock_gate u_w_skid_gate (
+        .clk         (clk),
+        .enable      (~w_skid_valid & wvalid),
+        .test_enable (scan_en),
+        .gated_clk   (w_skid_clk)
+    );
+
+    always @(posedge w_skid_clk) begin
+        if (!m_axi_wready) begin
             w_skid_data <= feed_data;
             w_skid_last <= feed_last;
         end

@@ -60,6 +60,18 @@ module tnr_blend (
     localparam TILE_PHASE = 8'd13;
 
     wire         pipe_clk;
+    wire         tile_clk;
+    wire         plan_clk;
+    wire         read_clk;
+    wire         prior_clk;
+    wire         even_clk;
+    wire         odd_clk;
+
+    wire         tile_load;
+    wire         plan_enable;
+    wire         read_enable;
+    wire         even_load;
+    wire         odd_load;
 
     wire [2:0]   step;
     wire [2:0]   step_next;
@@ -319,14 +331,21 @@ module tnr_blend (
         end
     end
 
-    always @(posedge clk) begin
-        if (run && phase == TILE_PHASE) begin
-            tile_half <= tile_num[14];
-            tile_slot <= tile_mod5[5:3];
-            tile_vx <= best_x;
-            tile_vy <= best_y;
-            tile_cap <= 4'hf >> match_level;
-        end
+    assign tile_load = run && phase == TILE_PHASE;
+
+    tnr_clock_gate u_tile_gate (
+        .clk         (clk),
+        .enable      (tile_load),
+        .test_enable (scan_en),
+        .gated_clk   (tile_clk)
+    );
+
+    always @(posedge tile_clk) begin
+        tile_half <= tile_num[14];
+        tile_slot <= tile_mod5[5:3];
+        tile_vx <= best_x;
+        tile_vy <= best_y;
+        tile_cap <= 4'hf >> match_level;
     end
 
     // block plan: position, strips and bank rotation
@@ -346,8 +365,18 @@ module tnr_blend (
         end
     end
 
-    always @(posedge clk) begin
-        if (run && step == STEP_PLAN) begin
+    // plan and pixel block registers, steps 6 and 5
+    assign plan_enable = run && (step == STEP_PLAN || step == STEP_PIXELS);
+
+    tnr_clock_gate u_plan_gate (
+        .clk         (clk),
+        .enable      (plan_enable),
+        .test_enable (scan_en),
+        .gated_clk   (plan_clk)
+    );
+
+    always @(posedge plan_clk) begin
+        if (step == STEP_PLAN) begin
             plan_half <= tile_half;
             plan_cap <= tile_cap;
             plan_odd <= pos_x[0];
@@ -366,6 +395,16 @@ module tnr_blend (
     assign addr0 = bank_addresses(plan_slot0, plan_upper0, plan_yy, plan_rot0);
     assign addr1 = bank_addresses(plan_slot1, plan_upper1, plan_yy, plan_rot1);
 
+    // block, read slot and release registers, steps 7 and 0
+    assign read_enable = run && (step == STEP_ADDRESS || step == STEP_SLOT0);
+
+    tnr_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
     // running block
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -377,8 +416,8 @@ module tnr_blend (
         end
     end
 
-    always @(posedge clk) begin
-        if (run && step == STEP_SLOT0) begin
+    always @(posedge read_clk) begin
+        if (step == STEP_SLOT0) begin
             blk_half <= plan_half;
             blk_cap <= plan_cap;
             blk_odd <= plan_odd;
@@ -404,8 +443,8 @@ module tnr_blend (
         end
     end
 
-    always @(posedge clk) begin
-        if (run && step == STEP_ADDRESS) begin
+    always @(posedge read_clk) begin
+        if (step == STEP_ADDRESS) begin
             rd_addr <= addr0;
             rd_slot <= 1'b0;
             rd_rot <= plan_rot0;
@@ -413,7 +452,7 @@ module tnr_blend (
             rd_odd <= plan_odd;
             slot1_addr <= addr1;
             slot1_rot <= plan_rot1;
-        end else if (run && step == STEP_SLOT0) begin
+        end else begin
             rd_addr <= slot1_addr;
             rd_slot <= 1'b1;
             rd_rot <= slot1_rot;
@@ -462,10 +501,17 @@ module tnr_blend (
         arrive_tag1 <= arrive_tag0;
     end
 
+    tnr_clock_gate u_prior_gate (
+        .clk         (clk),
+        .enable      (arrive1),
+        .test_enable (scan_en),
+        .gated_clk   (prior_clk)
+    );
+
     // Each record is written with a part select fixed by the loop, because
     // Yosys keeps only the last of several writes with a computed index into
     // one vector, and the mutation and equivalence checks read the RTL there.
-    always @(posedge clk) begin : capture
+    always @(posedge prior_clk) begin : capture
         reg [31:0] bank_word;
         reg [1:0]  bank;
         integer    set;
@@ -474,7 +520,7 @@ module tnr_blend (
             for (i = 0; i < 4; i = i + 1) begin
                 bank = arrive_tag1[1:0] + i[1:0];
                 bank_word = bank_p0_rdata[32*bank +: 32];
-                if (arrive1 && arrive_tag1[3] == set[0]) begin
+                if (arrive_tag1[3] == set[0]) begin
                     if (!arrive_tag1[2]) begin
                         if (arrive_tag1[4]) begin
                             prior[128*set + 32*i +: 16] <= bank_word[31:16];
@@ -517,15 +563,36 @@ module tnr_blend (
 
     assign ct_pixels = {ctile_rdata[27:16], ctile_rdata[11:0]};
 
-    always @(posedge pipe_clk) begin
+    // even and odd column words, gated again below pipe_clk
+    assign even_load = (step == 3'd3) || (step == 3'd7);
+    assign odd_load = (step == 3'd5) || (step == 3'd1);
+
+    tnr_clock_gate u_even_gate (
+        .clk         (pipe_clk),
+        .enable      (even_load),
+        .test_enable (scan_en),
+        .gated_clk   (even_clk)
+    );
+
+    tnr_clock_gate u_odd_gate (
+        .clk         (pipe_clk),
+        .enable      (odd_load),
+        .test_enable (scan_en),
+        .gated_clk   (odd_clk)
+    );
+
+    always @(posedge even_clk) begin
         if (step == 3'd3) begin
             cur_a <= ct_pixels;
         end
-        if (step == 3'd5) begin
-            cur_b <= ct_pixels;
-        end
         if (step == 3'd7) begin
             cur_c <= ct_pixels;
+        end
+    end
+
+    always @(posedge odd_clk) begin
+        if (step == 3'd5) begin
+            cur_b <= ct_pixels;
         end
         if (step == 3'd1) begin
             cur_d <= ct_pixels;
@@ -541,8 +608,8 @@ module tnr_blend (
         end
     end
 
-    always @(posedge clk) begin
-        if (run && step == 3'd7) begin
+    always @(posedge read_clk) begin
+        if (step == 3'd7) begin
             release_half <= blk_half;
             release_pair <= blk_pair;
         end
@@ -585,8 +652,8 @@ module tnr_blend (
         end
     end
 
-    always @(posedge clk) begin
-        if (run && step == STEP_PIXELS) begin
+    always @(posedge plan_clk) begin
+        if (step == STEP_PIXELS) begin
             px_half <= blk_half;
             px_cap <= blk_cap;
             px_pair <= blk_pair;

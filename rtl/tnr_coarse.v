@@ -105,14 +105,33 @@ module tnr_coarse (
     reg [3:0]  comp_row;
 
     wire row_load = run && tag2_valid && (tag2_word == 3'd5);
+    wire column_step = run && comp_valid;
+    wire stage_load = run && tag2_valid && (tag2_word < 3'd5);
+    wire row_enable = row_load || column_step;
+    wire stage_clk;
+    wire row_clk;
+
+    tnr_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_load),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    tnr_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (row_enable),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
 
     genvar gw;
     generate
         for (gw = 0; gw < 5; gw = gw + 1) begin : g_stage
             localparam [2:0] WORD = gw;
 
-            always @(posedge clk) begin
-                if (run && tag2_valid && (tag2_word == WORD)) begin
+            always @(posedge stage_clk) begin
+                if (tag2_word == WORD) begin
                     row_stage[2 * gw] <= dwin_rdata[11:0];
                     row_stage[2 * gw + 1] <= dwin_rdata[27:16];
                 end
@@ -122,14 +141,14 @@ module tnr_coarse (
 
     integer k;
 
-    always @(posedge clk) begin
+    always @(posedge row_clk) begin
         if (row_load) begin
             for (k = 0; k < 10; k = k + 1) begin
                 row_pixel[k] <= row_stage[k];
             end
             row_pixel[10] <= dwin_rdata[11:0];
             row_pixel[11] <= dwin_rdata[27:16];
-        end else if (run && comp_valid) begin
+        end else begin
             for (k = 0; k < 11; k = k + 1) begin
                 row_pixel[k] <= row_pixel[k + 1];
             end
@@ -147,10 +166,8 @@ module tnr_coarse (
                               : ((next_i == 2'd1) ? tile_row[23:12]
                               : ((next_i == 2'd2) ? tile_row[35:24] : tile_row[47:36]));
 
-            always @(posedge clk) begin
-                if (row_load || (run && comp_valid)) begin
-                    cur_column[gc] <= pixel;
-                end
+            always @(posedge row_clk) begin
+                cur_column[gc] <= pixel;
             end
         end
     endgenerate
@@ -177,6 +194,14 @@ module tnr_coarse (
     reg        ad_valid;
     reg        ad_first;
     reg [3:0]  ad_row;
+    wire       difference_clk;
+
+    tnr_clock_gate u_difference_gate (
+        .clk         (clk),
+        .enable      (column_step),
+        .test_enable (scan_en),
+        .gated_clk   (difference_clk)
+    );
 
     genvar gu;
     genvar gj;
@@ -186,10 +211,8 @@ module tnr_coarse (
                 wire [12:0] forward = {1'b0, cur_column[gj]} - {1'b0, row_pixel[gu]};
                 wire [11:0] backward = row_pixel[gu] - cur_column[gj];
 
-                always @(posedge clk) begin
-                    if (run && comp_valid) begin
-                        ad[4 * gu + gj] <= forward[12] ? backward : forward[11:0];
-                    end
+                always @(posedge difference_clk) begin
+                    ad[4 * gu + gj] <= forward[12] ? backward : forward[11:0];
                 end
             end
         end
@@ -322,8 +345,20 @@ module tnr_coarse (
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (run && scan_active) begin
+    // Pick and best registers share one gate. pick_better stays inside as a
+    // load condition to keep the 16-bit sum compare off the gate enable.
+    wire winner_enable = run && (scan_active || (pick_valid && !pick_masked));
+    wire winner_clk;
+
+    tnr_clock_gate u_winner_gate (
+        .clk         (clk),
+        .enable      (winner_enable),
+        .test_enable (scan_en),
+        .gated_clk   (winner_clk)
+    );
+
+    always @(posedge winner_clk) begin
+        if (scan_active) begin
             pick_sum <= pick_term[81];
             pick_u <= scan_u;
             pick_v <= scan_v;
@@ -352,8 +387,8 @@ module tnr_coarse (
         end
     end
 
-    always @(posedge clk) begin
-        if (run && pick_valid && !pick_masked && pick_better) begin
+    always @(posedge winner_clk) begin
+        if (pick_valid && !pick_masked && pick_better) begin
             best_sum <= pick_sum;
             best_dist <= pick_dist;
             best_u <= pick_u;

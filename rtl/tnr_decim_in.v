@@ -5,6 +5,7 @@
 module tnr_decim_in (
     input          clk,
     input          rst_n,
+    input          scan_en,
     input          period_next,
     input          frame_begin,
     input  [5:0]   tile_valid,
@@ -26,7 +27,7 @@ module tnr_decim_in (
     reg [13:0] part_top;
     reg [13:0] part_bottom;
 
-    reg [15:0] block_sum [0:31];
+    wire [15:0] block_sum [0:31];
     reg        done_flag;
 
     // Only the set bits of tiles b+2 and b+3 matter here, and bits 15:12 of
@@ -53,44 +54,62 @@ module tnr_decim_in (
         end
     end
 
-    always @(posedge clk) begin
-        if (early_valid) begin
-            part_set <= write_set;
-            part_last <= (early_beat == 5'd31);
-            part_first <= (early_beat[2:1] == 2'b00);
-            part_i <= early_beat[4:3];
-            part_j_high <= early_beat[0];
-            part_top <= top_sum;
-            part_bottom <= bottom_sum;
-        end
+    wire part_clk;
+
+    tnr_clock_gate u_part_gate (
+        .clk         (clk),
+        .enable      (early_valid),
+        .test_enable (scan_en),
+        .gated_clk   (part_clk)
+    );
+
+    always @(posedge part_clk) begin
+        part_set <= write_set;
+        part_last <= (early_beat == 5'd31);
+        part_first <= (early_beat[2:1] == 2'b00);
+        part_i <= early_beat[4:3];
+        part_j_high <= early_beat[0];
+        part_top <= top_sum;
+        part_bottom <= bottom_sum;
     end
 
-    // block accumulation, index {set, j, i}
+    // block accumulation, index {set, j, i}, one gate per set
     genvar gs;
     genvar gj;
     genvar gi;
     generate
         for (gs = 0; gs < 2; gs = gs + 1) begin : g_set
+            localparam [0:0] SET = gs;
+            wire block_clk;
+
+            tnr_clock_gate u_block_gate (
+                .clk         (clk),
+                .enable      (part_valid && part_set == SET),
+                .test_enable (scan_en),
+                .gated_clk   (block_clk)
+            );
+
             for (gj = 0; gj < 4; gj = gj + 1) begin : g_row
                 for (gi = 0; gi < 4; gi = gi + 1) begin : g_col
                     localparam IDX = 16 * gs + 4 * gj + gi;
-                    localparam [0:0] SET = gs;
                     localparam [1:0] COL = gi;
                     localparam [0:0] HIGH = (gj >= 2) ? 1'b1 : 1'b0;
                     localparam ODD = gj % 2;
-                    wire hit = part_valid && (part_set == SET) && (part_i == COL)
-                            && (part_j_high == HIGH);
+                    wire hit = (part_i == COL) && (part_j_high == HIGH);
                     wire [13:0] part = (ODD == 1) ? part_bottom : part_top;
+                    reg [15:0] sum;
 
-                    always @(posedge clk) begin
+                    always @(posedge block_clk) begin
                         if (hit) begin
                             if (part_first) begin
-                                block_sum[IDX] <= {2'b00, part};
+                                sum <= {2'b00, part};
                             end else begin
-                                block_sum[IDX] <= block_sum[IDX] + {2'b00, part};
+                                sum <= sum + {2'b00, part};
                             end
                         end
                     end
+
+                    assign block_sum[IDX] = sum;
                 end
             end
         end

@@ -8,6 +8,7 @@
 module tnr_decim_out (
     input              clk,
     input              rst_n,
+    input              scan_en,
     input              frame_begin,
 
     input              out_valid,
@@ -21,36 +22,54 @@ module tnr_decim_out (
     input      [1:0]   dclean_release
 );
 
-    reg  [15:0]  sums [0:31];
+    wire [15:0]  sums [0:31];
     reg  [1:0]   ready;
 
     wire [4:0]   index;
     wire [15:0]  updated;
     wire         last;
 
-    integer n;
-
     assign index = {out_half, out_y[3:2], out_x[3:2]};
     assign updated = sums[index] + {4'd0, out_q};
 
     assign last = out_valid & (out_x == 4'd15) & (out_y == 4'd15);
 
-    // block sums
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (n = 0; n < 32; n = n + 1) begin
-                sums[n] <= 16'd8;
-            end
-        end else begin
-            for (n = 0; n < 32; n = n + 1) begin
-                if (frame_begin || dclean_release[n / 16]) begin
-                    sums[n] <= 16'd8;
-                end else if (out_valid && index == n[4:0]) begin
-                    sums[n] <= updated;
+    // Block sums, one gate for each band of two block rows in a set. The
+    // clear of a set opens both of its gates.
+    genvar gb;
+    genvar gw;
+    generate
+        for (gb = 0; gb < 4; gb = gb + 1) begin : g_band
+            localparam [1:0] BAND = gb;
+            wire clear = frame_begin || dclean_release[gb / 2];
+            wire sums_clk;
+
+            tnr_clock_gate u_sums_gate (
+                .clk         (clk),
+                .enable      (clear || (out_valid && index[4:3] == BAND)),
+                .test_enable (scan_en),
+                .gated_clk   (sums_clk)
+            );
+
+            for (gw = 0; gw < 8; gw = gw + 1) begin : g_word
+                localparam [2:0] WORD = gw;
+
+                reg [15:0] sum;
+
+                always @(posedge sums_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        sum <= 16'd8;
+                    end else if (clear) begin
+                        sum <= 16'd8;
+                    end else if (index[2:0] == WORD) begin
+                        sum <= updated;
+                    end
                 end
+
+                assign sums[8 * gb + gw] = sum;
             end
         end
-    end
+    endgenerate
 
     // ready flags
     always @(posedge clk or negedge rst_n) begin

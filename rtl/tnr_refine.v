@@ -89,7 +89,17 @@ module tnr_refine #(
     wire [5:0] coarse_x_in = coarse_valid ? coarse_x : 6'd0;
     wire [5:0] coarse_y_in = coarse_valid ? coarse_y : 6'd0;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire vector_load = run && !frame_begin && ((phase == 8'd240) || (phase == 8'd253));
+    wire vector_clk;
+
+    tnr_clock_gate u_vector_gate (
+        .clk         (clk),
+        .enable      (vector_load),
+        .test_enable (scan_en),
+        .gated_clk   (vector_clk)
+    );
+
+    always @(posedge vector_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_cx <= 6'd0;
             next_cy <= 6'd0;
@@ -103,10 +113,7 @@ module tnr_refine #(
             scan_cy <= 6'd0;
             tree_cx <= 6'd0;
             tree_cy <= 6'd0;
-            scan_half <= 1'b0;
-        end else if (frame_begin) begin
-            scan_half <= 1'b0;
-        end else if (run) begin
+        end else begin
             if (phase == 8'd240) begin
                 next_cx <= coarse_x_in;
                 next_cy <= coarse_y_in;
@@ -123,9 +130,16 @@ module tnr_refine #(
                 tree_cx <= scan_cx;
                 tree_cy <= scan_cy;
             end
-            if (period_next) begin
-                scan_half <= !scan_half;
-            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_half <= 1'b0;
+        end else if (frame_begin) begin
+            scan_half <= 1'b0;
+        end else if (run && period_next) begin
+            scan_half <= !scan_half;
         end
     end
 
@@ -137,23 +151,37 @@ module tnr_refine #(
     wire [2:0] next_slot_left = (next_mod5 == 3'd0) ? 3'd4 : next_mod5 - 3'd1;
     wire [2:0] next_slot_right = (next_mod5 == 3'd4) ? 3'd0 : next_mod5 + 3'd1;
 
+    wire base_load = run && period_next;
+    wire base_clk;
+
+    tnr_clock_gate u_base_gate (
+        .clk         (clk),
+        .enable      (base_load),
+        .test_enable (scan_en),
+        .gated_clk   (base_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_base[0] <= 9'd0;
             next_base[1] <= 9'd0;
             next_base[2] <= 9'd0;
-            scan_base[0] <= 9'd0;
-            scan_base[1] <= 9'd0;
-            scan_base[2] <= 9'd0;
         end else begin
             next_base[0] <= {next_slot_left, 6'd0} + {1'b0, next_slot_left, 5'd0};
             next_base[1] <= {next_mod5, 6'd0} + {1'b0, next_mod5, 5'd0};
             next_base[2] <= {next_slot_right, 6'd0} + {1'b0, next_slot_right, 5'd0};
-            if (run && period_next) begin
-                scan_base[0] <= next_base[0];
-                scan_base[1] <= next_base[1];
-                scan_base[2] <= next_base[2];
-            end
+        end
+    end
+
+    always @(posedge base_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_base[0] <= 9'd0;
+            scan_base[1] <= 9'd0;
+            scan_base[2] <= 9'd0;
+        end else begin
+            scan_base[0] <= next_base[0];
+            scan_base[1] <= next_base[1];
+            scan_base[2] <= next_base[2];
         end
     end
 
@@ -560,16 +588,24 @@ module tnr_refine #(
         end
     endgenerate
 
-    // shadow window
+    // shadow window, one gate for all rows
+    wire        shadow_clk;
     reg  [11:0] shadow [0:LANES-1];
+
+    tnr_clock_gate u_shadow_gate (
+        .clk         (clk),
+        .enable      (t2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (shadow_clk)
+    );
 
     generate
         for (gr = 0; gr < ROWS; gr = gr + 1) begin : g_shadow_row
             localparam [2:0] ROW = gr;
 
             for (gc = 0; gc < 5; gc = gc + 1) begin : g_shadow_col
-                always @(posedge clk) begin
-                    if (t2_valid && (t2_row == ROW)) begin
+                always @(posedge shadow_clk) begin
+                    if (t2_row == ROW) begin
                         shadow[5 * gr + gc] <= p0_row[gc];
                     end
                 end
@@ -697,7 +733,17 @@ module tnr_refine #(
     endgenerate
 
     // minimum tree; the left input has the lower scan index, so it wins ties
-    reg  [NODE-1:0] node [0:LEVELS][0:LANES-1];
+    wire leaf_load = run && (phase == 8'd4);
+    wire leaf_clk;
+    reg  [NODE-1:0] leaf [0:LANES-1];
+    reg  [NODE-1:0] node [1:LEVELS][0:LANES-1];
+
+    tnr_clock_gate u_leaf_gate (
+        .clk         (clk),
+        .enable      (leaf_load),
+        .test_enable (scan_en),
+        .gated_clk   (leaf_clk)
+    );
 
     generate
         for (gr = 0; gr < ROWS; gr = gr + 1) begin : g_leaf_row
@@ -712,26 +758,35 @@ module tnr_refine #(
                 localparam [2:0] DIST = DIST_A + DIST_B;
                 wire [19:0] total = {lane_high[N] + {7'd0, lane_carry[N]}, lane_low[N]};
 
-                always @(posedge clk) begin
-                    if (run && (phase == 8'd4)) begin
-                        node[0][N] <= {(lane_mask[N] ? 20'hfffff : total), DIST, ROW, COLUMN};
-                    end
+                always @(posedge leaf_clk) begin
+                    leaf[N] <= {(lane_mask[N] ? 20'hfffff : total), DIST, ROW, COLUMN};
                 end
             end
         end
     endgenerate
 
+    // The leaves get their own array on leaf_clk, so that no array is
+    // written on two clocks.
     genvar gl;
     genvar gn;
     generate
         for (gl = 1; gl <= LEVELS; gl = gl + 1) begin : g_level
             localparam PREVIOUS = (LANES + (1 << (gl - 1)) - 1) >> (gl - 1);
             localparam COUNT = (LANES + (1 << gl) - 1) >> gl;
+            wire [NODE-1:0] below [0:PREVIOUS-1];
+
+            for (gn = 0; gn < PREVIOUS; gn = gn + 1) begin : g_below
+                if (gl == 1) begin : g_from_leaf
+                    assign below[gn] = leaf[gn];
+                end else begin : g_from_node
+                    assign below[gn] = node[gl - 1][gn];
+                end
+            end
 
             for (gn = 0; gn < COUNT; gn = gn + 1) begin : g_node
                 if (2 * gn + 1 < PREVIOUS) begin : g_pair
-                    wire [NODE-1:0] left = node[gl - 1][2 * gn];
-                    wire [NODE-1:0] right = node[gl - 1][2 * gn + 1];
+                    wire [NODE-1:0] left = below[2 * gn];
+                    wire [NODE-1:0] right = below[2 * gn + 1];
                     wire right_wins = right[28:6] < left[28:6];
 
                     always @(posedge clk) begin
@@ -739,7 +794,7 @@ module tnr_refine #(
                     end
                 end else begin : g_pass
                     always @(posedge clk) begin
-                        node[gl][gn] <= node[gl - 1][2 * gn];
+                        node[gl][gn] <= below[2 * gn];
                     end
                 end
             end
@@ -757,16 +812,32 @@ module tnr_refine #(
     reg [5:0]  out_y;
     reg [19:0] out_sad;
 
+    wire result_load = run && !frame_begin && (phase == 8'd11);
+    wire result_clk;
+
+    tnr_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_x <= 6'd0;
-            out_y <= 6'd0;
-            out_sad <= 20'd0;
         end else if (frame_begin) begin
             out_valid <= 1'b0;
         end else if (run && (phase == 8'd11)) begin
             out_valid <= tile_valid[1];
+        end
+    end
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_x <= 6'd0;
+            out_y <= 6'd0;
+            out_sad <= 20'd0;
+        end else begin
             out_x <= tree_cx + winner_a;
             out_y <= tree_cy + winner_b;
             out_sad <= winner[28:9];

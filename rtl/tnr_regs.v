@@ -79,6 +79,8 @@ module tnr_regs (
     wire        commit_write;
     wire        commit_hold;
     wire        commit_now;
+    wire        pend_clk;
+    wire        commit_clk;
 
     // copy crossing
     wire        req_ring;
@@ -86,6 +88,7 @@ module tnr_regs (
     wire        ack_core;
     reg         ack_low_seen;
     reg         load;
+    wire        copy_clk;
     wire        table_clk;
 
     // status crossing
@@ -95,6 +98,7 @@ module tnr_regs (
     reg  [7:0]  frame_count;
     reg  [15:0] status_held;
     reg         status_toggle;
+    wire        status_clk;
     wire        toggle_ring;
     reg         toggle_last;
     reg  [1:0]  toggle_settle;
@@ -102,8 +106,18 @@ module tnr_regs (
 
     integer i;
 
-    // pending set, ring writes
-    always @(posedge ring_clk or negedge ring_rst_n) begin
+    // Pending set, ring writes. A gate in front of flops with an asynchronous
+    // reset also opens while the reset is low. A two-state simulation that
+    // starts with the synchronizer output already low sees no reset edge,
+    // and resets those flops only on clock edges.
+    tnr_clock_gate u_pend_gate (
+        .clk         (ring_clk),
+        .enable      (reg_wr | ~ring_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pend_clk)
+    );
+
+    always @(posedge pend_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             pend_no_prior <= 1'b1;
             pend_match_shift <= 3'd2;
@@ -116,7 +130,7 @@ module tnr_regs (
             for (i = 0; i < 64; i = i + 1) begin
                 pend_table[i] <= 8'd8;
             end
-        end else if (reg_wr) begin
+        end else begin
             if (reg_addr == ADDR_CONTROL) begin
                 pend_no_prior <= reg_wdata[0];
                 pend_match_shift <= reg_wdata[6:4];
@@ -188,7 +202,16 @@ module tnr_regs (
         end
     end
 
-    always @(posedge ring_clk) begin
+    // The gate does commit_now, but the sub-enable stays so that the
+    // grain-limit ECO patch applies to this block as it is.
+    tnr_clock_gate u_commit_gate (
+        .clk         (ring_clk),
+        .enable      (commit_now),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clk)
+    );
+
+    always @(posedge commit_clk) begin
         if (commit_now) begin
             comm_no_prior <= pend_no_prior;
             comm_match_shift <= pend_match_shift;
@@ -252,8 +275,16 @@ module tnr_regs (
         end
     end
 
-    // core copy, taken from the committed set held by the ring side
-    always @(posedge clk or negedge rst_n) begin
+    // Core copy, taken from the committed set held by the ring side. load
+    // stays as a sub-enable for the same reason as in the committed set.
+    tnr_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    always @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_no_prior <= 1'b1;
             cfg_match_shift <= 3'd2;
@@ -323,12 +354,19 @@ module tnr_regs (
     end
 
     // status hand-over, held until the next frame ends
-    always @(posedge clk or negedge rst_n) begin
+    tnr_clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (status_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
+    always @(posedge status_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_count <= 8'd0;
             status_held <= 16'd0;
             status_toggle <= 1'b0;
-        end else if (status_valid) begin
+        end else begin
             frame_count <= frame_count + 8'd1;
             status_held <= {frame_count + 8'd1, frame_err_id, 2'd0, frame_wr_err, frame_rd_err};
             status_toggle <= ~status_toggle;

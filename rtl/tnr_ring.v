@@ -10,6 +10,7 @@
 module tnr_ring (
     input             clk,
     input             rst_n,
+    input             scan_en,
 
     input             ring_in_valid,
     input      [7:0]  ring_in_data,
@@ -31,8 +32,10 @@ module tnr_ring (
     // receive buffer
     reg  [7:0]  rx_byte [0:5];
     reg  [2:0]  rx_count;
+    wire        rx_write;
     wire        rx_end;
     wire        rx_good;
+    wire        receive_clk;
 
     // held frame
     reg         hold_valid;
@@ -69,6 +72,7 @@ module tnr_ring (
     end
 
     // receive, the count stops at 7 for a frame that is too long
+    assign rx_write = in_armed && in_valid && rx_count < 3'd6;
     assign rx_end = !in_valid && rx_count != 3'd0;
     assign rx_good = rx_end && rx_count == 3'd6;
 
@@ -86,8 +90,16 @@ module tnr_ring (
         end
     end
 
-    always @(posedge clk) begin
-        if (in_armed && in_valid && rx_count < 3'd6) begin
+    // receive buffer and held frame behind one gate
+    tnr_clock_gate u_receive_gate (
+        .clk         (clk),
+        .enable      (rx_write | rx_good),
+        .test_enable (scan_en),
+        .gated_clk   (receive_clk)
+    );
+
+    always @(posedge receive_clk) begin
+        if (rx_write) begin
             rx_byte[rx_count] <= in_data;
         end
     end
@@ -109,7 +121,7 @@ module tnr_ring (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge receive_clk) begin
         if (rx_good) begin
             for (i = 0; i < 6; i = i + 1) begin
                 hold_byte[i] <= rx_byte[i];

@@ -9,6 +9,7 @@
 module tnr_seq (
     input             clk,
     input             rst_n,
+    input             scan_en,
 
     input             seq_start,
     output reg        seq_done,
@@ -59,6 +60,8 @@ module tnr_seq (
     reg  [15:0] tile_count;
     reg  [6:0]  last_x;
     reg  [7:0]  rows;
+    wire        count_load;
+    wire        count_clk;
 
     // period counter and its flags
     reg  [16:0] period;
@@ -80,6 +83,7 @@ module tnr_seq (
     reg  [13:0] off_num  [0:5];
     reg  [2:0]  off_mod5 [0:5];
     wire        tile_shift;
+    wire        tile_clk;
 
     // stall decision
     wire        ahead_255;
@@ -176,9 +180,22 @@ module tnr_seq (
         end
     end
 
+    // The frame size, the tile generator and the period counter share one
+    // gate, open in the request and setup states and at each tile shift.
+    // Both gates of the sequencer also open while the reset is low, which a
+    // two-state simulation needs to reset the flops behind them.
+    assign count_load = (state == REQ) || (state == SETUP && setup_step != 4'd9) || period_next || frame_begin;
+
+    tnr_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
     // Frame size by shift and add, one bit of TILES_Y a step. The copy is in
     // place once cfg_ack has been seen, so the sizes are taken then.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             setup_step <= 4'd0;
             mult_addend <= 16'd0;
@@ -216,7 +233,7 @@ module tnr_seq (
     assign tile_shift = (state == SETUP && setup_step >= 4'd2 && setup_step < 4'd8) || period_next;
     assign gen_valid = gen_before == 3'd0 && gen_y < rows;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             gen_before <= 3'd0;
             gen_x <= 7'd0;
@@ -251,7 +268,15 @@ module tnr_seq (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // offset pipeline, clocked only at a tile shift
+    tnr_clock_gate u_tile_gate (
+        .clk         (clk),
+        .enable      (tile_shift | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tile_clk)
+    );
+
+    always @(posedge tile_clk or negedge rst_n) begin
         if (!rst_n) begin
             off_valid <= 6'd0;
             for (i = 0; i < 6; i = i + 1) begin
@@ -260,7 +285,7 @@ module tnr_seq (
                 off_num[i] <= 14'd0;
                 off_mod5[i] <= 3'd0;
             end
-        end else if (tile_shift) begin
+        end else begin
             off_valid <= {gen_valid, off_valid[5:1]};
             for (i = 0; i < 5; i = i + 1) begin
                 off_x[i] <= off_x[i+1];
@@ -287,20 +312,24 @@ module tnr_seq (
         end
     endgenerate
 
+    // period counter
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            period <= 17'd0;
+        end else if (frame_begin) begin
+            period <= 17'h1fffd;
+        end else if (period_next) begin
+            period <= period + 17'd1;
+        end
+    end
+
     // Period flags are registered a cycle after the counter moves. They are
     // used only at phase 255, long after the period boundary.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            period <= 17'd0;
             period_last <= 1'b0;
             drained_ok <= 1'b0;
         end else begin
-            if (frame_begin) begin
-                period <= 17'h1fffd;
-            end else if (period_next) begin
-                period <= period + 17'd1;
-            end
-
             period_last <= period == {1'b0, tile_count};
             drained_ok <= period[16] || {1'b0, tiles_drained} >= period[15:0];
         end

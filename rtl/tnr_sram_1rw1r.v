@@ -1,10 +1,12 @@
 // SRAM wrapper: one sky130 1RW+1R macro with registered read data
 module tnr_sram_1rw1r #(
     parameter WORDS = 512,
-    parameter ADDR_BITS = 9
+    parameter ADDR_BITS = 9,
+    parameter HOLD = 1
 ) (
     input                  clk,
     input                  test_mode,
+    input                  scan_en,
 
     // port 0: read or write, data two cycles after the address
     input                  p0_en,
@@ -29,8 +31,9 @@ module tnr_sram_1rw1r #(
 
     reg  [31:0] rdata0;
     reg  [31:0] rdata1;
-    reg  [31:0] skid1;
+    wire [31:0] skid_word;
     reg         hold1_last;
+    wire        skid_load;
 
     // selects inactive in test mode
     assign csb0 = ~p0_en | test_mode;
@@ -77,14 +80,38 @@ module tnr_sram_1rw1r #(
     // The macro keeps reading the held address during a hold, one read
     // beyond the frozen pipeline. The skid keeps the word that arrives in
     // the first held cycle, and hands it on in the first cycle after.
+    // hold1 drives the skid's gate enable, so it must come from a flop.
+    assign skid_load = hold1 & ~hold1_last;
+
+    // A wrapper whose port 1 is never held has no skid, since its gate
+    // would never open and its flops would stand without a clock.
+    generate
+        if (HOLD) begin : g_skid
+            wire skid_clk;
+            reg  [31:0] skid1;
+
+            tnr_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (skid_load),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
+
+            always @(posedge skid_clk) begin
+                skid1 <= dout1;
+            end
+
+            assign skid_word = skid1;
+        end else begin : g_no_skid
+            assign skid_word = dout1;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         hold1_last <= hold1;
-        if (hold1 && !hold1_last) begin
-            skid1 <= dout1;
-        end
         if (!hold1) begin
             if (hold1_last) begin
-                rdata1 <= skid1;
+                rdata1 <= skid_word;
             end else begin
                 rdata1 <= dout1;
             end

@@ -6,6 +6,7 @@
 module tnr_window (
     input          clk,
     input          rst_n,
+    input          scan_en,
     input          period_next,
     input          frame_begin,
     input  [5:0]   tile_valid,
@@ -57,11 +58,18 @@ module tnr_window (
     wire         head_half = head[137];
     wire         head_last = head[138];
 
-    // queue
-    always @(posedge clk) begin
-        if (push) begin
-            queue[queue_tail] <= incoming;
-        end
+    // queue, clocked on a push
+    wire queue_clk;
+
+    tnr_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always @(posedge queue_clk) begin
+        queue[queue_tail] <= incoming;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -156,10 +164,8 @@ module tnr_window (
         end
     end
 
-    always @(posedge clk) begin
-        if (push) begin
-            arrival[queue_tail] <= landing_cycle;
-        end
+    always @(posedge queue_clk) begin
+        arrival[queue_tail] <= landing_cycle;
     end
 
     always @(posedge clk) begin

@@ -113,6 +113,16 @@ def prepare(out, rtl_dir):
                       "bits": group["bits"], "types": dict(group["types"]), "regs": dict(group["regs"])})
 
     # gate enables and SRAM selects
+    def clock_source(bit):
+        for _ in range(8):
+            if bit in ports:
+                return ports[bit]
+            driver = module["cells"].get(drivers.get(bit))
+            if driver is None or driver["type"] not in GATE_CELLS:
+                return None
+            bit = driver["connections"]["CLK"][0]
+        return None
+
     pins = []
     for cell_name, cell in sorted(module["cells"].items()):
         if cell["type"] in GATE_CELLS:
@@ -121,10 +131,14 @@ def prepare(out, rtl_dir):
             checks = [("csb0", 0), ("web0", 0), ("csb1", 0)]
         else:
             continue
+        clock_pin = "CLK" if cell["type"] in GATE_CELLS else "clk0"
+        source = clock_source(cell["connections"][clock_pin][0])
+        if source not in ("core_clk", "ring_clk"):
+            sys.exit(f"enable activity: {cell_name} is not clocked straight from a clock port")
         for pin, polarity in checks:
             bit = cell["connections"][pin][0]
             pins.append({"pin": f"{cell_name}.{pin}", "polarity": polarity, "probe": probe(bit),
-                         "domain": "core_clk", "constant": bit if isinstance(bit, str) else None})
+                         "domain": source, "constant": bit if isinstance(bit, str) else None})
     clocks = {pin["pin"].rsplit(".", 1)[0] for pin in pins if pin["pin"].endswith(".GATE")}
     for row in table:
         if row["domain"] not in ("core_clk", "ring_clk") and row["domain"] not in clocks:
@@ -139,7 +153,7 @@ def prepare(out, rtl_dir):
 
     # monitor
     bench = design["bench"]["top"]
-    gate_domain = {pin["pin"].rsplit(".", 1)[0]: "core_clk" for pin in pins}
+    gate_domain = {pin["pin"].rsplit(".", 1)[0]: pin["domain"] for pin in pins}
     lines = ["module activity_top;", "  parameter int IMAGE_DEPTH = 16384;",
              f"  {bench} #(.IMAGE_DEPTH(IMAGE_DEPTH)) bench();",
              "  longint core_cycles = 0;", "  longint ring_cycles = 0;",
@@ -155,7 +169,7 @@ def prepare(out, rtl_dir):
             watched[clock].append((row["reset_probe"], 1))
     for pin in pins:
         if pin["probe"] is not None:
-            watched["core_clk"].append((pin["probe"], pin["polarity"]))
+            watched[pin["domain"]].append((pin["probe"], pin["polarity"]))
     for clock, counter in (("core_clk", "core_cycles"), ("ring_clk", "ring_cycles")):
         lines.append(f"  always @(posedge bench.{clock}) begin")
         lines.append(f"    {counter} <= {counter} + 1;")
@@ -191,7 +205,10 @@ def report(out):
         sys.exit("enable activity: the simulation printed no cycle counts")
     if not re.search(r"^BENCH PASS", open(log).read(), re.M):
         sys.exit("enable activity: the testbench did not pass on the probed netlist")
-    gates = {pin["pin"].rsplit(".", 1)[0] for pin in groups["pins"] if pin["pin"].endswith(".GATE")}
+    gates = {pin["pin"].rsplit(".", 1)[0]: pin["domain"] for pin in groups["pins"] if pin["pin"].endswith(".GATE")}
+
+    def clock_of(row):
+        return gates.get(row["domain"], row["domain"])
 
     def duty(number, clock):
         if number is None:
@@ -201,12 +218,12 @@ def report(out):
         return high[number] / cycles[clock]
 
     for row in groups["groups"]:
-        clock = "ring_clk" if row["domain"] == "ring_clk" else "core_clk"
+        clock = clock_of(row)
         row["duty"] = duty(row["probe"], clock)
         row["reset_duty"] = duty(row["reset_probe"], clock)
         row["gated"] = row["domain"] in gates
     for pin in groups["pins"]:
-        pin["duty"] = duty(pin["probe"], "core_clk")
+        pin["duty"] = duty(pin["probe"], pin["domain"])
     json.dump({"cycles": cycles, **groups}, open(f"{out}/groups_duty.json", "w"), indent=1)
 
     # by unit and register
@@ -247,7 +264,7 @@ def report(out):
     for row in groups["groups"]:
         for register, bits in row["regs"].items():
             unit = register.split(".")[0] if "." in register else "top"
-            line = summary[(unit, "ring_clk" if row["domain"] == "ring_clk" else "core_clk")]
+            line = summary[(unit, clock_of(row))]
             line["flops"] += bits
             if row["gated"]:
                 line["gated"] += bits
@@ -265,8 +282,7 @@ def report(out):
 
     # summary
     flops = groups["groups"]
-    total = {clock: sum(row["bits"] for row in flops if (row["domain"] == "ring_clk") == (clock == "ring_clk"))
-             for clock in ("core_clk", "ring_clk")}
+    total = {clock: sum(row["bits"] for row in flops if clock_of(row) == clock) for clock in ("core_clk", "ring_clk")}
     behind = sum(row["bits"] for row in flops if row["gated"])
     enabled = [row for row in flops if not row["gated"] and row["duty"] is not None]
     every = sum(row["bits"] for row in flops if not row["gated"] and row["enable"] == "none")
