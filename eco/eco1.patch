@@ -21,7 +21,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 diff -ru a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -508,7 +508,8 @@
+@@ -567,7 +567,8 @@
       - 166 of 256 cycles (65%)
  
  The write channel carries 66 beats a tile (32 clean, 32 output and 2
@@ -34,7 +34,7 @@ diff -ru a/doc/plan.rst b/doc/plan.rst
 diff -ru a/rtl/tnr_axi_wr.v b/rtl/tnr_axi_wr.v
 --- a/rtl/tnr_axi_wr.v
 +++ b/rtl/tnr_axi_wr.v
-@@ -58,7 +58,7 @@
+@@ -59,7 +59,7 @@
  
      // Burst length and issue threshold in beats, a divisor of the 16 beats
      // of a region.

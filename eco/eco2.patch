@@ -109,7 +109,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  def check_first_frame(case, index):
      settings, result = case.frames[index], case.results[index]
      cur = tnr.load_column_frame(case.memory, settings.cur_base, settings.tiles_x, settings.tiles_y)
-@@ -324,7 +352,7 @@
+@@ -345,7 +373,7 @@
          {"vector": (0, 2)},
          {"vector": (0, 6), "match_shift": 5},
          {"vector": (0, -6), "match_shift": 1},
@@ -118,7 +118,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      ])
      report.append(("motion", found))
      for hits, total in found:
-@@ -348,7 +376,9 @@
+@@ -369,7 +397,9 @@
          report.append((f"edges {tiles_x}x{tiles_y}", found))
      for index in range(0, len(edges.frames), 2):
          check_first_frame(edges, index)
@@ -129,7 +129,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      cases.append(edges)
  
      small = Case("small", 0x2000_0000)
-@@ -357,8 +387,8 @@
+@@ -378,8 +408,8 @@
          {"vector": (-2, 6), "grain_scale": 72},
          {"vector": (1, -4), "match_shift": 4},
      ])
@@ -140,7 +140,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      report.append(("small", found))
      cases.append(small)
  
-@@ -369,10 +399,16 @@
+@@ -390,10 +420,16 @@
      report.append(("tiny", found))
      cases.append(tiny)
  
@@ -158,7 +158,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  
  def main(argv=None):
-@@ -381,9 +417,12 @@
+@@ -407,9 +443,12 @@
      args = parser.parse_args(argv)
      global COMMAND
      COMMAND = f"python3 model/gen_cases.py --out {args.out}"
@@ -221,7 +221,7 @@ diff -ru a/rtl/apricot_tnr.v b/rtl/apricot_tnr.v
      wire [511:0] cfg_grain_table;
      wire         status_valid;
      wire         rd_err;
-@@ -256,6 +257,7 @@
+@@ -257,6 +258,7 @@
          .cfg_dprior_base (cfg_dprior_base),
          .cfg_dclean_base (cfg_dclean_base),
          .cfg_grain_scale (cfg_grain_scale),
@@ -229,7 +229,7 @@ diff -ru a/rtl/apricot_tnr.v b/rtl/apricot_tnr.v
          .cfg_grain_table (cfg_grain_table),
          .frame_begin     (frame_begin),
          .status_valid    (status_valid),
-@@ -495,6 +497,7 @@
+@@ -500,6 +502,7 @@
          .clk             (core_clk),
          .rst_n           (core_rst_sync_n),
          .cfg_grain_scale (cfg_grain_scale),
@@ -303,7 +303,7 @@ diff -ru a/rtl/tnr_regs.v b/rtl/tnr_regs.v
      reg  [511:0] comm_table;
      reg         committed;
      reg         commit_wait;
-@@ -113,6 +116,7 @@
+@@ -127,6 +130,7 @@
                  pend_base[i] <= 20'd0;
              end
              pend_grain_scale <= 8'd64;
@@ -311,7 +311,7 @@ diff -ru a/rtl/tnr_regs.v b/rtl/tnr_regs.v
              for (i = 0; i < 64; i = i + 1) begin
                  pend_table[i] <= 8'd8;
              end
-@@ -135,6 +139,7 @@
+@@ -149,6 +153,7 @@
  
              if (reg_addr == ADDR_GRAIN) begin
                  pend_grain_scale <= reg_wdata[7:0];
@@ -319,7 +319,7 @@ diff -ru a/rtl/tnr_regs.v b/rtl/tnr_regs.v
              end
  
              if (reg_addr[6]) begin
-@@ -156,7 +161,7 @@
+@@ -170,7 +175,7 @@
              ADDR_OUT: reg_rdata = {pend_base[3], 12'd0};
              ADDR_DPRIOR: reg_rdata = {pend_base[4], 12'd0};
              ADDR_DCLEAN: reg_rdata = {pend_base[5], 12'd0};
@@ -328,7 +328,7 @@ diff -ru a/rtl/tnr_regs.v b/rtl/tnr_regs.v
              ADDR_COMMIT: reg_rdata = {31'd0, committed};
              ADDR_STATUS: reg_rdata = {16'd0, status};
              default: begin
-@@ -198,6 +203,7 @@
+@@ -221,6 +226,7 @@
                  comm_base[i] <= pend_base[i];
              end
              comm_grain_scale <= pend_grain_scale;
@@ -336,7 +336,7 @@ diff -ru a/rtl/tnr_regs.v b/rtl/tnr_regs.v
              for (i = 0; i < 64; i = i + 1) begin
                  comm_table[8*i +: 8] <= pend_table[i];
              end
-@@ -266,6 +272,7 @@
+@@ -297,6 +303,7 @@
              cfg_dprior_base <= 20'd0;
              cfg_dclean_base <= 20'd0;
              cfg_grain_scale <= 8'd64;
@@ -344,7 +344,7 @@ diff -ru a/rtl/tnr_regs.v b/rtl/tnr_regs.v
          end else if (load) begin
              cfg_no_prior <= comm_no_prior;
              cfg_match_shift <= comm_match_shift;
-@@ -278,6 +285,7 @@
+@@ -309,6 +316,7 @@
              cfg_dprior_base <= comm_base[4];
              cfg_dclean_base <= comm_base[5];
              cfg_grain_scale <= comm_grain_scale;
@@ -393,7 +393,7 @@ diff -ru a/tb/apricot_tnr_tb.sv b/tb/apricot_tnr_tb.sv
      if (address >= REG_GRAIN_TABLE) return 32'h0000_00FF;
      return 32'h0;
    endfunction
-@@ -1075,6 +1077,15 @@
+@@ -1078,6 +1080,15 @@
      ring_read(REG_FRAME);
      ring_wait_idle();
  
@@ -409,7 +409,7 @@ diff -ru a/tb/apricot_tnr_tb.sv b/tb/apricot_tnr_tb.sv
      // a mix of executed and passed frames with no gap beyond the idle cycle
      for (int i = 0; i < 24; i++) begin
        address = 7'(REG_GRAIN_TABLE + random_below(64));
-@@ -1162,7 +1173,7 @@
+@@ -1165,7 +1176,7 @@
        ring_rst_n = 1'b0;
        reset_pending();
        repeat (5) @(posedge ring_clk);
@@ -418,7 +418,7 @@ diff -ru a/tb/apricot_tnr_tb.sv b/tb/apricot_tnr_tb.sv
        // release half a ring cycle after byte k goes out
        do @(negedge ring_clk); while (ring_shown != k);
        ring_rst_n = 1'b1;
-@@ -1249,7 +1260,7 @@
+@@ -1252,7 +1263,7 @@
    endtask
  
    // A COMMIT swept across the settings copy of a frame start. The two frames differ in
@@ -427,7 +427,7 @@ diff -ru a/tb/apricot_tnr_tb.sv b/tb/apricot_tnr_tb.sv
    task automatic test_commit_meets_copy(input int old_frame, input int new_frame);
      bit took_new, first_new, last_new;
      int switched;
-@@ -1309,6 +1320,7 @@
+@@ -1314,6 +1325,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("latency=%d", read_latency));
