@@ -219,3 +219,14 @@ taps, fill, decap and macros.
        flops of the RTL behind a gate, 10,017 ungated on enables high
        9.0% of the time
      - n/a
+   * - `r20 clock gating <r20_clock_gating.rst>`_
+     - 23ffd28
+     - gated RTL to routed layouts with both tree builders; sign-off
+       power, gatesim, equiv, rtl, crossings and timing checks
+     - +0.184 (stock tree), +0.098 (gated tree)
+     - 0
+     - +0.129, +0.119
+     - 0
+     - n/a
+     - 57,516 synthesized; 77,127 and 79,683 placed; 114.31 and 114.61 mW
+     - 46%
