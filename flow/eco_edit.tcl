@@ -117,8 +117,44 @@ proc eco_drive_port {port net} {
     error "ECO: port $port has no driver"
 }
 
+# A removed scan flop leaves its chain: the flops that its output fed,
+# straight or through the shift mode's hold buffers, take its scan input.
+proc scan_followers {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[regexp {__sdf} $master]} {
+                    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} { lappend found $iterm }
+                } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} $master]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return $found
+}
+
 proc eco_remove {inst_name} {
     set inst [eco_find_inst $inst_name]
+    if {[regexp {__sdf} [[$inst getMaster] getName]]} {
+        set chain_in [[$inst findITerm SCD] getNet]
+        foreach follower [scan_followers [[$inst findITerm Q] getNet]] {
+            if {[$follower getInst] eq $inst} continue
+            lappend ::eco_touched [$follower getNet]
+            $follower disconnect
+            $follower connect $chain_in
+            puts "ECO: [[$follower getInst] getName] takes the scan input of removed [$inst getName]"
+        }
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} { lappend ::eco_touched [$iterm getNet] }
     }
