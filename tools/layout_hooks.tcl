@@ -20,8 +20,12 @@ proc extraction_rules {rules_file} {
 # extra options of a step
 proc tool_options {step} {
     switch -- $step {
-        global_placement { return [list -random_seed $::seed] }
-        clock_tree_synthesis { return [list -max_skew $::clock_max_skew] }
+        global_placement {
+            set options [list -random_seed $::seed]
+            if {!$::place_keep_repair} { lappend options -keep_resize_below_overflow 0 }
+            return $options
+        }
+        clock_tree_synthesis { return [list -max_skew $::clock_max_skew -max_sink_slew $::clock_sink_slew] }
         repair_design { return [list -case_ports] }
         eco_repair_timing { return [list -skip_cell_moves] }
     }
