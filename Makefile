@@ -7,9 +7,11 @@ include tools/tools.mk
 STAND_INS ?=
 
 RTL := $(wildcard rtl/*.v) $(wildcard design.json)
+# a read-only report builds what it reads only when it is missing
+if_missing = $(if $(wildcard $(1)),,$(1))
 LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl tools/layout_hooks.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route finish gds final check-antennas ci-flow check-floorplan check-clock picture picture-routed
+.PHONY: synth floorplan place cts route finish gds final check-antennas ci-flow check-floorplan check-clock picture picture-routed picture-clock
 
 synth: $(BUILD_DIR)/synth/synth.v
 floorplan: $(BUILD_DIR)/2_3_scan_swap.odb
@@ -162,6 +164,12 @@ picture-routed: $(BUILD_DIR)/6_final.odb flow/picture.py
 		-rd title="$(DESIGN) routed" -rd out=$(ROUTED_PICTURE) > $(BUILD_DIR)/picture_routed.log 2>&1 \
 		|| { tail -20 $(BUILD_DIR)/picture_routed.log; exit 1; }
 
+# picture of the clock trees after the clock-tree stage
+picture-clock: $(call if_missing,$(BUILD_DIR)/4_1_cts.odb) scripts/clock_picture.py
+	klayout -zz -r scripts/clock_picture.py -rd def_file=$(BUILD_DIR)/4_1_cts.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd clocks="core_clk ring_clk" -rd title="$(DESIGN) clock trees" -rd out=$(BUILD_DIR)/clock_tree.png \
+		> $(BUILD_DIR)/clock_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/clock_picture.log; exit 1; }
+
 # checks of the placed design
 # Stages are built here only when missing, because another run may own
 # the layout in the same folder.
@@ -173,7 +181,6 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHECK_DIR ?= $(CHECK_DIR)/scan
 XCHECK_RTL_DIR ?= rtl
 XCHECK_RTL = $(addprefix $(XCHECK_RTL_DIR)/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
-if_missing = $(if $(wildcard $(1)),,$(1))
 
 .PHONY: placed-netlist equiv scan-check xcheck
 

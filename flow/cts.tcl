@@ -4,8 +4,14 @@ set start_db 3_5_place_detail.odb
 source [file dirname [info script]]/setup.tcl
 
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    {*}[tool_options clock_tree_synthesis]
+# CLOCK_TREE_BUILDER of the make call picks the builder for a trial
+if {[info exists ::env(CLOCK_TREE_BUILDER)]} { set clock_tree_builder $::env(CLOCK_TREE_BUILDER) }
+if {$clock_tree_builder eq "gated"} {
+    source [file dirname [info script]]/clock_tree.tcl
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        {*}[tool_options clock_tree_synthesis]
+}
 
 # The port budgets count from the mean clock arrival at the registers, so
 # the SDC is read again once the tree stands.

@@ -56,6 +56,10 @@ set macro_ring_offset 2.0
 
 # placement
 set place_density 0.55
+# Timing-driven placement keeps the buffers of its own repair passes, about
+# 11,000 of them in release 1.1 (run r14). With 0 the placed netlist is left
+# alone and the repair stage buffers it instead.
+set place_keep_repair 1
 set tap_distance 14.0
 
 # repair
@@ -72,7 +76,24 @@ set max_wire_length 1000
 # clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_max_skew 0.15
+# stock: one call of the tree builder. gated: the trees behind the gates
+# first, then the trunks (flow/README.rst, Clock trees).
+set clock_tree_builder gated
+# The builder leaves 0.3 to 0.4 ns of skew on estimates whatever this limit,
+# but with 0.15 the routed core_clk spread came to 0.71 ns, with 0.05 to 0.42.
+set clock_max_skew 0.05
+# The limit is 0.15 ns at every corner and binds at tt, where the same tree
+# shows about 1/1.55 of its slew at ss. Sinks aim at 0.21 ns at ss.
+set clock_sink_slew 0.21
+# drivers beside each gate and each SRAM clock pin
+set clock_gate_driver sky130_fd_sc_hd__clkbuf_8
+set clock_macro_driver sky130_fd_sc_hd__clkbuf_16
+# A leaf whose earliest sink comes more than clock_trim_margin before the
+# mean of its clock gets a clock_trim_cell in front, about clock_trim_delay
+# at ss.
+set clock_trim_cell sky130_fd_sc_hd__clkbuf_4
+set clock_trim_delay 0.21
+set clock_trim_margin 0.10
 # targets on the routed design, at each corner
 set clock_insertion_target 6.0
 set clock_skew_target 0.6

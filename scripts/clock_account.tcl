@@ -1,5 +1,6 @@
 # Account of each clock tree at one corner: where the clock pin stands
-# against its sinks, the cells of each level, the latest and earliest path
+# against its sinks, the cells of each level, delay cells, the worst clock
+# slews, each gate's level and arrival, the latest and earliest path
 # stage by stage, and the SRAM clock pins against the flops that capture
 # their read data.
 #
@@ -56,8 +57,14 @@ proc arrival {pin_name} {
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] == 0} { error "no pin $pin_name" }
     set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || ![string is double $value]} { error "no arrival at $pin_name" }
+    if {![string is double -strict $value] || abs($value) > 1e9} { error "no arrival at $pin_name" }
     return $value
+}
+# A pin that the clock does not reach (behind a gate held off by case
+# analysis, say) reads as -inf, and a cell delay from two of them is NaN.
+proc timed {pin_name} {
+    set value [get_property [get_pins $pin_name] arrival_max_rise]
+    expr {[string is double -strict $value] && abs($value) < 1e9}
 }
 proc short {master} { regsub {^sky130_fd_sc_hd__} $master {} }
 # routed length of a net, or the half perimeter of its pins before routing
@@ -99,6 +106,7 @@ foreach clock {core_clk ring_clk} {
     set cells {}
     set sinks {}
     set others {}
+    set untimed {}
     array unset level
     array unset parent
     array unset out_net
@@ -113,6 +121,11 @@ foreach clock {core_clk ring_clk} {
                 set master [$inst getMaster]
                 set pin [[$iterm getMTerm] getName]
                 set output [output_iterm $inst]
+                if {![timed [$inst getName]/$pin] || ($output ne "" && [$output getNet] ne "NULL"
+                        && ![timed [$inst getName]/[[$output getMTerm] getName]])} {
+                    lappend untimed "[$inst getName]/$pin"
+                    continue
+                }
                 if {[$master isBlock] || ([$master isSequential] && $pin eq "CLK"
                         && ($output eq "" || [[$output getMTerm] getName] ne "GCLK"))} {
                     lappend sinks [list $iterm $driver [expr {$depth}]]
@@ -175,6 +188,9 @@ foreach clock {core_clk ring_clk} {
     if {[llength $others]} {
         puts $out "other loads on the tree: [llength $others], first [lrange $others 0 4]"
     }
+    if {[llength $untimed]} {
+        puts $out "loads without a clock arrival, left out: [llength $untimed], first [lrange $untimed 0 4]"
+    }
 
     # macros that the tree reaches
     set macros {}
@@ -228,15 +244,20 @@ foreach clock {core_clk ring_clk} {
     set depths [lsort -integer -unique [lmap {pin entry} [array get sink_arrival] { lindex $entry 2 }]]
     puts $out "tree cells [llength $cells]; sinks at depth [lindex $depths 0] to [lindex $depths end] cells"
 
-    # Delay cells: a cell that drives one load over less than
-    # delay_cell_wire um does no repeating (a clkbuf_16 drives the 1.4 mm
-    # trunk unaided), so its delay only balances the branch. What a sink's
-    # arrival would be without them shows which branch sets the latency.
+    # Delay cells: the kit's delay cells, and a cell that drives one load
+    # over less than delay_cell_wire um, which does no repeating (a
+    # clkbuf_16 drives the 1.4 mm trunk unaided), so its delay only
+    # balances the branch. What a sink's arrival would be without them
+    # shows which branch sets the latency. The drivers that clock_tree.tcl
+    # puts beside each gate and macro clock pin (clkgate*, clkmacro*) are
+    # counted apart, because they are there for the edge at that pin.
     set delay_cell_wire 200.0
     array unset padding
     array unset gate_of
     set delay_cells 0
     set delay_total 0.0
+    set drivers 0
+    set driver_total 0.0
     foreach inst $cells {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -246,8 +267,12 @@ foreach clock {core_clk ring_clk} {
         set above [expr {$parent($name) eq "" ? 0.0 : $padding($parent($name))}]
         set gate_of($name) [expr {$parent($name) eq "" ? "" : $gate_of($parent($name))}]
         if {[string match *dlclkp* $master]} { set gate_of($name) $name }
-        if {![string match *dlclkp* $master] && [llength [$out_net($name) getITerms]] == 2
-                && [wire_um $out_net($name)] < $delay_cell_wire} {
+        if {[regexp {^clk(macro|gate)} $name]} {
+            set padding($name) $above
+            incr drivers
+            set driver_total [expr {$driver_total + $own}]
+        } elseif {[regexp {__(dlygate|clkdlybuf)} $master] || (![string match *dlclkp* $master]
+                && [llength [$out_net($name) getITerms]] == 2 && [wire_um $out_net($name)] < $delay_cell_wire)} {
             set padding($name) [expr {$above + $own}]
             incr delay_cells
             set delay_total [expr {$delay_total + $own}]
@@ -262,12 +287,31 @@ foreach clock {core_clk ring_clk} {
     }
     set bare [lsort -real -index 1 $bare]
     puts $out [format "delay cells (one load, under %.0f um of wire): %d, %.3f ns in all" $delay_cell_wire $delay_cells $delay_total]
+    puts $out [format "gate and macro pin drivers: %d, %.3f ns in all" $drivers $driver_total]
     lassign [lindex $bare end] pin without pad at
     puts $out [format "latest arrival without them: %.3f ns at %s (arrives %.3f ns, %.3f ns of delay cells)" \
         $without [string map {\\ {}} $pin] $at $pad]
     lassign [lindex $bare 0] pin without pad at
     puts $out [format "earliest arrival without them: %.3f ns at %s (arrives %.3f ns, %.3f ns of delay cells)" \
         $without [string map {\\ {}} $pin] $at $pad]
+
+    # clock slew, worst at the sinks, at the gates and at the tree's other inputs
+    set worst [dict create sinks {0.0 -} gates {0.0 -} tree {0.0 -}]
+    foreach {pin entry} [array get sink_arrival] {
+        set slew [get_property [get_pins $pin] slew_max_rise]
+        if {$slew > [lindex [dict get $worst sinks] 0]} { dict set worst sinks [list $slew $pin] }
+    }
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        set kind [expr {[string match *dlclkp* $master] ? "gates" : "tree"}]
+        set pin [$inst getName]/[expr {$kind eq "gates" ? "CLK" : "A"}]
+        set slew [get_property [get_pins $pin] slew_max_rise]
+        if {$slew > [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $slew $pin] }
+    }
+    dict for {kind entry} $worst {
+        lassign $entry slew pin
+        puts $out [format "worst clock slew at the %-5s %.3f ns at %s" $kind $slew [string map {\\ {}} $pin]]
+    }
 
     # clock gates and the sinks behind them
     set bare_latest 0.0
