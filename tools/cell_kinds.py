@@ -256,6 +256,10 @@ def main():
             count("tie cells", master, "RSZ-9912: ties split by repair_design, named after their loads")
         elif stage == "4_1_cts" and name.startswith("clkbuf"):
             count("clock tree buffers", master, "CTS-0018")
+        elif stage == "4_1_cts" and name.startswith(("clkgate", "clkmacro")):
+            count("clock drivers at gates and SRAM pins", master, "insert_buffer (clock_tree.tcl)")
+        elif stage == "4_1_cts" and name.startswith("clktrim"):
+            count("clock trim buffers", master, "insert_buffer (clock_tree.tcl)")
         elif stage == "4_1_cts" and name.startswith("clkinv"):
             count("clock tree inverters", master, "CTS")
         elif name.startswith("clone_") and GATE.match(master.replace(LIB, "")):
@@ -300,7 +304,8 @@ def main():
              "repair_design buffers: slew", "repair_design buffers: capacitance",
              "repair_design buffers: wire length", "repair_design buffers: fanout",
              "setup repair buffers (rebuffer)", "setup repair buffers (load_slew after repair_design's)",
-             "setup repair, rebuilt logic", "clock tree buffers", "clock tree inverters", "clock gate copies",
+             "setup repair, rebuilt logic", "clock tree buffers", "clock drivers at gates and SRAM pins", "clock trim buffers",
+             "clock tree inverters", "clock gate copies",
              "hold buffers, func mode (4_1_cts)", "hold buffers, func mode (5_1_global_route)",
              "hold buffers, func mode (5_3_route_repair)", "hold buffers, shift mode (5_4_shift_hold)",
              "antenna diodes", "antenna repeaters", "antenna load gates (open output)", "unexplained",
