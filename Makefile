@@ -209,6 +209,18 @@ equiv-release: $(call if_missing,$(SYNTH_NETLIST))
 		git show $(REFERENCE_RELEASE):$$file > $(REFERENCE_RTL_DIR)/$$(basename $$file) || exit 1; done
 	@EQUIV_REF_DIR=$(REFERENCE_RTL_DIR) EQUIV_GATES_AS_ENABLES=1 $(call equiv,$(SYNTH_NETLIST),$(CHECK_DIR)/equiv_release)
 
+# The same claim by module. Each module that changed since the release is
+# synthesized alone and proved against the release's module, and the whole
+# design is proved from its reset.
+EQUIV_UNITS_DIR := $(CHECK_DIR)/equiv_units
+.PHONY: equiv-units
+
+equiv-units: $(call if_missing,$(SYNTH_NETLIST))
+	@rm -rf $(EQUIV_UNITS_DIR)/release_rtl && mkdir -p $(EQUIV_UNITS_DIR)/release_rtl
+	@for file in $$(git show $(REFERENCE_RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+		git show $(REFERENCE_RELEASE):$$file > $(EQUIV_UNITS_DIR)/release_rtl/$$(basename $$file) || exit 1; done
+	@tools/equiv_units.sh $(EQUIV_UNITS_DIR)/release_rtl $(SYNTH_NETLIST) $(EQUIV_UNITS_DIR)
+
 scan-check: placed-netlist
 	@mkdir -p $(SCAN_CHECK_DIR)
 	@$(call scan_check,$(SCAN_NETLIST),$(BUILD_DIR)/3_2_scan_stitch.log,$(SCAN_CHECK_DIR))
