@@ -260,8 +260,11 @@ ECO_SOURCES := rtl tb tests model constraints doc scripts design.json
 ECO_LEFS := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(name).lef)
 ECO_STAGES := flow/eco_edit.tcl flow/eco_repair.tcl flow/eco_final.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
 # The first ECO's AND terms and control cones shrink by half when they are
-# built from the routed design's own terms and nets.
+# built from the routed design's own terms and nets. The grain limit's
+# cones took 181 cells that way on the gated design against 203.
 CONES_OPTIONS_eco1 := --resubstitute
+CONES_OPTIONS_eco2 := --resubstitute
+CONES_OPTIONS_eco1_eco2 := --resubstitute
 
 # Each revision starts from a routed base: the frozen design by default.
 # ECO_BASE is its build folder, ECO_BASE_STAGE its final stage there and

@@ -244,38 +244,44 @@ proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set new_names [lmap inst $::eco_new { $inst getName }]
-set placed [dict create]
-for {set round 0} {$round < 4} {incr round} {
-    foreach inst $::eco_new {
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            if {[llength [$net getITerms]] > $placement_fanout} continue
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst} continue
-                set other_name [$other_inst getName]
-                if {$other_name in $new_names && ![dict exists $placed $other_name]} continue
-                lassign [center $other_inst] x y
-                incr sum_x $x
-                incr sum_y $y
-                incr count
+# Cells named in FIXED keep their places and serve as anchors.
+proc place_new_cells {fixed} {
+    set new_names [lmap inst $::eco_new { $inst getName }]
+    set placed [dict create]
+    foreach name $fixed { dict set placed $name 1 }
+    for {set round 0} {$round < 4} {incr round} {
+        foreach inst $::eco_new {
+            if {[$inst getName] in $fixed} continue
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                if {[llength [$net getITerms]] > $::placement_fanout} continue
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst} continue
+                    set other_name [$other_inst getName]
+                    if {$other_name in $new_names && ![dict exists $placed $other_name]} continue
+                    lassign [center $other_inst] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            if {$count} {
+                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+                $inst setPlacementStatus PLACED
+                dict set placed [$inst getName] 1
             }
         }
-        if {$count} {
-            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-            $inst setPlacementStatus PLACED
-            dict set placed [$inst getName] 1
-        }
+    }
+    foreach inst $::eco_new {
+        if {![dict exists $placed [$inst getName]]} { error "ECO: [$inst getName] connects to no placed cell" }
     }
 }
-foreach inst $::eco_new {
-    if {![dict exists $placed [$inst getName]]} { error "ECO: [$inst getName] connects to no placed cell" }
-}
+place_new_cells {}
 
 # scan chains: predecessor of each scan flop, through buffers, back to a
 # flop or a scan input
@@ -402,6 +408,11 @@ foreach entry $::eco_registers {
     lappend ::eco_touched $chain_net [[$inst findITerm Q] getNet]
     puts "ECO: [$inst getName] on [[[$best findITerm CLK] getNet] getName], ahead of [$best getName] in its chain"
 }
+
+# The registers have moved to their leaves, so the new logic is placed
+# again around them. Placed before, it followed their first places, and a
+# cone could end half a millimetre from the register that drives it.
+place_new_cells [lmap entry $::eco_registers { [lindex $entry 0] getName }]
 
 set index 0
 foreach chain [chains] {
