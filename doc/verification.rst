@@ -131,3 +131,10 @@ passed with the mutant in place.
      - Its inputs change only at phase 11 of a tile period, and it is read
        between that and phase 11 of the next period, so a reload in every
        cycle gives the same value at each read.
+
+The draw follows the text of the RTL, so the gated RTL of release 1.2 drew
+another set (run r21, the frozen candidate's sign-off). The first three
+mutants above survive it again, as mutants 5, 9 and 22, and the fourth is
+not drawn: ``u_blend.tile_cap`` now loads on ``u_tile_gate``, with no load
+condition left in its block. 27 of 30 and 20 of 20 in control logic are
+caught.

@@ -230,3 +230,15 @@ taps, fill, decap and macros.
      - n/a
      - 57,516 synthesized; 77,127 and 79,683 placed; 114.31 and 114.61 mW
      - 46%
+   * - `r21 freeze <r21_freeze.rst>`_
+     - 649b5d8
+     - clock tree around the gates, whole sign-off of the frozen level (30
+       checks pass, record open), ECO trials; release 1.2 freeze
+     - +0.279 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0
+     - 57,509 synthesized, 78,897 placed; 277 and 267 added or moved;
+       116.40 mW
+     - 46%
