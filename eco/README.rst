@@ -53,7 +53,8 @@ take the frozen design's place below.
    the end point, and each net so taken is proved equal by ``cec`` too; one
    that differs on rare inputs is built from the cone instead. The result is
    ``edit.tcl``, a list of new cells and reconnections.
-   For the first ECO, ``cones.py`` runs with ``--resubstitute``, which
+   Every ECO runs ``cones.py`` with ``--resubstitute`` (the first one
+   since release 1.0, the grain limit's since release 1.2), which
    makes the cones smaller in two ways. A net of the changed logic that is
    an AND of register outputs (a staged-beat count, for example, which is
    an AND of 32 written flags) is built from the AND terms that the routed
@@ -77,7 +78,12 @@ take the frozen design's place below.
    leaf of the gate that clocks it in the patched RTL, or an ungated leaf,
    and never a gate whose enable could hold it when it must load. Offered a
    u_blend pipeline flop as the leaf of an ungated u_stage register, the
-   edit refused it. New cells on long nets are sized up, and the new logic is repaired
+   edit refused it.
+   Once the registers stand on their leaves, the new logic is placed a
+   second time around them, so that a cone follows the register that
+   drives it. Placed only once, around the registers' first places, one of
+   the grain limit's cones ended 490 um from its register on the gated
+   design, and eco2 took 403 cells instead of 267 (run r21). New cells on long nets are sized up, and the new logic is repaired
    for setup on placement estimates while every old cell is kept as it is.
    The new cells are then legalized with every old cell locked, and the
    nets that changed are routed.
