@@ -47,5 +47,31 @@ foreach channel [expr {[info exists start_db] ? {} : {ar r aw w b}}] {
         m_axi_${channel}len* m_axi_${channel}data* m_axi_${channel}resp* m_axi_${channel}last \
         m_axi_${channel}valid m_axi_${channel}ready]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks {*}$channel_groups
+
+# Release 1.2 keeps release 1.1's footprint, so with a pin file every pin
+# takes its place from there, fixed, and the placer above is not run.
+set pin_file [file dirname [info script]]/$pin_places_file
+if {$pin_places_file ne "" && [file exists $pin_file]} {
+    set pin_count 0
+    set channel [open $pin_file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x0 y0 x1 y1
+        set bterm [$pin_block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: no port $name for $pin_file" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        set dbu [$pin_block getDbUnitsPerMicron]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        $bpin setPlacementStatus FIRM
+        incr pin_count
+    }
+    close $channel
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] { get_full_name $port }] {^(VPWR|VGND)$}]]
+    if {$pin_count != $signal_ports} { error "pins: $pin_count places in $pin_file for $signal_ports ports" }
+    puts "pins: $pin_count pins placed from $pin_file"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks {*}$channel_groups
+}

@@ -54,6 +54,11 @@ set macro_ring_width 2.0
 set macro_ring_spacing 1.6
 set macro_ring_offset 2.0
 
+# pins
+# place of every signal pin, from release 1.1's final layout (written by
+# scripts/pin_places.py); empty for the pin placer
+set pin_places_file pin_places.txt
+
 # placement
 set place_density 0.55
 # Timing-driven placement keeps the buffers of its own repair passes, about

@@ -85,12 +85,18 @@ def read_def(path):
     for entry in (section.group(1).split(";") if section else []):
         name = re.search(r"-\s+(\S+)", entry)
         layer = re.search(r"LAYER\s+(\S+)", entry)
-        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         use = re.search(r"USE\s+(\S+)", entry)
+        shape = re.search(r"LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if name and layer and place:
+            x, y = int(place.group(2)), int(place.group(3))
+            box = None
+            if shape and place.group(4) == "N":
+                x0, y0, x1, y1 = (int(value) for value in shape.groups())
+                box = tuple(round(value / units, 3) for value in (x + x0, y + y0, x + x1, y + y1))
             pins.append((name.group(1).replace("\\", ""), layer.group(1),
                          float(place.group(2)) / units, float(place.group(3)) / units,
-                         use.group(1) if use else "SIGNAL"))
+                         use.group(1) if use else "SIGNAL", box))
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     routed_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(met\d|li1)", nets.group(1))) if nets else set()
     return die, rows, components, pins, routed_layers
@@ -194,7 +200,7 @@ def main():
     read_x1 = max(boxes["u_bank1"][2], boxes["u_bank3"][2]) if boxes else core_x1
     misplaced = []
     counted = 0
-    for name, layer, x, y, use in pins:
+    for name, layer, x, y, use, box in pins:
         if use in ("POWER", "GROUND"):
             if layer != "met5":
                 misplaced.append(f"{name} on {layer}")
@@ -216,6 +222,25 @@ def main():
                 break
     check(not misplaced, f"{counted} signal pins on their edges and layers"
           + ("" if not misplaced else ": " + "; ".join(misplaced[:5])))
+
+    # pins where the pin file puts them
+    pin_file = settings.get("pin_places_file", "")
+    if pin_file:
+        path = os.path.join(os.path.dirname(args.settings), pin_file)
+        wanted = {}
+        for line in open(path):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise SystemExit(f"check_floorplan: unparsed line in {path}: {line.strip()}")
+            wanted[fields[0]] = (fields[1], tuple(round(float(value), 3) for value in fields[2:]))
+        found = {name: (layer, box) for name, layer, x, y, use, box in pins if use not in ("POWER", "GROUND")}
+        moved = [name for name in wanted if found.get(name) != wanted[name]]
+        extra = [name for name in found if name not in wanted]
+        check(not moved and not extra and wanted,
+              f"{len(found)} signal pins with the layer and shape of {pin_file}"
+              + ("" if not (moved or extra) else f": {len(moved)} differ, such as {(moved + extra)[:3]}"))
 
     # routing layers
     check(settings["min_routing_layer"] == "met1" and settings["max_routing_layer"] == "met4",
