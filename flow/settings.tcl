@@ -72,7 +72,10 @@ set setup_margin 0.0
 set hold_margin 0.10
 set slew_margin 10
 set cap_margin 10
-set max_slew 1.0
+# Sign-off's extraction reads the slew of long routed nets a few percent
+# higher than the flow's (1.004 ns against the 1.0 ns limit where the flow
+# saw it inside), so the flow holds every net to 0.9 ns.
+set max_slew 0.9
 # The flow's timer reads the slew at the far end of a long wire lower than
 # sign-off does (0.41 against 1.14 ns on a 2 mm net), so repair also cuts
 # every unrouted net longer than this.
