@@ -294,11 +294,11 @@ Release 1.2 changes these arrivals, because its tree is built around 54
 clock gates. The footprint stays the same (outline, pins and their order,
 macros and power grid), so the block drops into the same place, but a chip
 balanced for release 1.1 would now clock the block's registers late: on
-the frozen candidate (run r21) the mean ``core_clk`` arrival is 5.125 ns at
-ss_100C_1v60, 2.822 ns at tt_025C_1v80 and 1.869 ns at ff_n40C_1v95, and
-``ring_clk`` 4.624, 2.542 and 1.675 ns, against 4.639, 2.588 and 1.721 ns
+the frozen design (run r22) the mean ``core_clk`` arrival is 5.196 ns at
+ss_100C_1v60, 2.861 ns at tt_025C_1v80 and 1.891 ns at ff_n40C_1v95, and
+``ring_clk`` 3.934, 2.182 and 1.440 ns, against 4.639, 2.588 and 1.721 ns
 and 2.858, 1.596 and 1.059 ns in release 1.1 (sign-off's mean arrivals).
-``ring_clk`` comes 1.8 ns later at ss, since three gates now sit in its
+``ring_clk`` comes 1.1 ns later at ss, since three gates now sit in its
 tree. The chip's tree must balance the new arrivals. The tables above are
 release 1.1's; release 1.2's come from its release run and its views.
 

@@ -242,3 +242,15 @@ taps, fill, decap and macros.
      - 57,509 synthesized, 78,897 placed; 277 and 267 added or moved;
        116.40 mW
      - 46%
+   * - `r22 footprint and freeze <r22_footprint.rst>`_
+     - 3d4eb65
+     - release 1.1's pins restored, slew held to 0.9 ns, whole sign-off of
+       the frozen level (30 checks pass, record open), ECO trials; release
+       1.2 freeze
+     - +0.144 (sign-off)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 57,509 synthesized; 247, 241 and 220 added or moved; 112.62 mW
+     - 46%

@@ -1,6 +1,10 @@
 r21: the clock tree around the gates, ECO trials and the release 1.2 freeze
 ============================================================================
 
+The freeze declared here was withdrawn in run r22: this layout had moved
+402 of release 1.1's 412 pin entries. The figures below are those of the
+layout with the moved pins.
+
 Run on commit 649b5d8, at 8 layout threads for the frozen design and 4 for
 the ECOs. The gated RTL of r20 needed a clock tree that both clocks' checks
 pass, and before the freeze both ECOs had to be built on the candidate base
