@@ -403,18 +403,39 @@ check_gds = klayout -zz -r scripts/check_gds.py -rd design=$(DESIGN) -rd gds=$(1
 	-rd tech_lef=$(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef > $(3) 2>&1 \
 	&& grep -h '^check_gds:' $(3) || { grep -h '^check_gds:' $(3) || tail -5 $(3); false; }
 
+# $(call check_lef_pins,LEF,LOG,REF_LEF): the abstract's signal pins against
+# the pin file and, with a reference abstract, every pin against it
+check_lef_pins = python3 scripts/check_lef_pins.py $(1) flow/pin_places.txt $(if $(3),--ref $(3)) --log $(2)
+
+# LEF_REF_DIR: a build folder of an earlier release, whose revisions' views
+# the abstracts are compared with, e.g. release 1.1's
+LEF_REF_DIR ?=
+lef_ref = $(if $(LEF_REF_DIR),$(LEF_REF_DIR)/$(notdir $(call revision_dir,$(1)))/views/$(DESIGN).lef)
+
+# The pins of every revision's abstract as they stand in its views folder;
+# a revision without views fails.
+.PHONY: check-lef-pins
+check-lef-pins: scripts/check_lef_pins.py flow/pin_places.txt
+	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),mkdir -p $(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision))); \
+		$(call check_lef_pins,$(call revision_dir,$(revision))/views/$(DESIGN).lef,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision)))/check_lef_pins.log,$(call lef_ref,$(revision))) || status=1;) \
+	exit $$status
+
 # The frozen level's GDS alone, which is built here only when missing.
 .PHONY: check-gds
 check-gds: $(call if_missing,$(FINAL_DIR)/$(DESIGN).gds) scripts/check_gds.py
 	@$(call check_gds,$(FINAL_DIR)/$(DESIGN).gds,$(FINAL_DIR)/$(DESIGN).def,$(BUILD_DIR)/check_gds.log)
 
 .PHONY: handoff
-handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/release_files.py scripts/check_gds.py
+handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/release_files.py scripts/check_gds.py \
+		scripts/check_lef_pins.py
 	@$(foreach revision,$(HANDOFF_REVISIONS),echo "read-back of $(call revision_dir,$(revision))/views"; \
 		$(call read_views,$(call revision_dir,$(revision))/views,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision))));)
 	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "GDS read-back of $(call revision_dir,$(revision))/views"; \
 		mkdir -p $(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision))); \
 		( $(call check_gds,$(call revision_dir,$(revision))/views/$(DESIGN).gds,$(call revision_dir,$(revision))/final/$(DESIGN).def,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision)))/check_gds.log) ) || status=1;) \
+	exit $$status
+	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "LEF pins of $(call revision_dir,$(revision))/views"; \
+		$(call check_lef_pins,$(call revision_dir,$(revision))/views/$(DESIGN).lef,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision)))/check_lef_pins.log,$(call lef_ref,$(revision))) || status=1;) \
 	exit $$status
 	@$(foreach revision,$(HANDOFF_REVISIONS),echo "clock trees of $(call revision_dir,$(revision))"; \
 		$(call clock_check,$(call revision_dir,$(revision)),$(call revision_stage,$(revision)));)
