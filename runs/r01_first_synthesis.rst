@@ -11,7 +11,7 @@ Four rows would come nearer the planned size, but their window runs from
 ``b = -2`` to ``+1``. With four rows the motion case's generator found the
 scene vector in only 5 of 8 tiles: a tile moved down by two rows gives a
 coarse SAD that ties between 0 and 4 decimated rows, the tie goes to 0, and
-the refinement cannot reach +2. We keep 5 rows; the specification records
+the refinement cannot reach +2. The design keeps 5 rows; the specification records
 both counts and the reason.
 
 ==============  ==========  ===========

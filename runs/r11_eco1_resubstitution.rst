@@ -9,7 +9,7 @@ an AND of the region's first 32 written flags, and the frozen layout
 already holds most of that AND as four-flag terms, and the rest of it in
 the D input of the bit-4 flop.
 
-We taught ``eco/cones.py`` to use both (``--resubstitute``, first ECO only,
+``eco/cones.py`` now uses both (``--resubstitute``, first ECO only,
 commit fcb52f4). A net of the changed logic that is an AND of register
 outputs is covered by the routed design's AND terms, and one input of a
 gate may be taken from a routed net that carries the same values wherever

@@ -1,9 +1,9 @@
 r16: release run, make signoff with the lock compared and make handoff
 ======================================================================
 
-We cloned commit b601bf6 into a folder beside the project checkout, where
-the locked limits lie, gave it an empty build folder and ran two make
-calls in it, one after the other:
+Commit b601bf6 was cloned into a folder beside the project checkout, where
+the locked limits lie, given an empty build folder, and two make calls ran
+in it, one after the other:
 
 .. code-block:: sh
 

@@ -1,8 +1,8 @@
 r18: release run of release 1.1, four levels
 ============================================
 
-We cloned commit a7723f1 into a folder beside the project checkout, where
-the locked limits lie, gave it an empty build folder and ran two make calls
+Commit a7723f1 was cloned into a folder beside the project checkout, where
+the locked limits lie, and given an empty build folder. Two make calls ran
 in it, one after the other, on the default 8 layout threads:
 
 .. code-block:: sh
