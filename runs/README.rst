@@ -254,3 +254,15 @@ taps, fill, decap and macros.
      - 0
      - 57,509 synthesized; 247, 241 and 220 added or moved; 112.62 mW
      - 46%
+   * - `r23 release run <r23_release.rst>`_
+     - 6b83743
+     - make signoff with the lock compared and make handoff, SIGNOFF PASS
+       at all four levels; release 1.2
+     - +0.144, +0.144, +0.145, +0.145
+     - 0
+     - +0.101, +0.027, +0.101, +0.024
+     - 0
+     - 0
+     - 57,509 synthesized, 76,692 placed; 247, 241 and 220 added or moved;
+       112.62 to 112.77 mW
+     - 46.0% final (floorplan check)
