@@ -191,7 +191,9 @@ the same way and gave DR-12 to DR-16. Runs are named as in
        cycle earlier, and the register's equality with the old enable is
        asserted or proved. A group without one stays ungated.
      - ``make equiv-release`` (gated netlist against release 1.1's RTL,
-       gates read as load enables); the locked bench bit for bit
+       gates read as load enables), inconclusive in run r20;
+       ``make equiv-units`` (the 14 changed modules proved, run r20); the
+       locked bench bit for bit at every level (run r23)
    * - DR-14
      - medium
      - A lower insertion delay moves the block's clock arrival at the
@@ -202,8 +204,9 @@ the same way and gave DR-12 to DR-16. Runs are named as in
      - Drop-in means the footprint only (outline, pins, macros, grid and
        LEF pins). The timing views change, the integration notes give the
        new arrivals, and the chip's tree must balance them.
-     - views read back by ``make handoff``; the arrival table of
-       ``doc/integration.rst`` from the release run
+     - views read back by ``make handoff`` and every abstract's pins
+       compared with release 1.1's (``scripts/check_lef_pins.py``); the
+       arrival table of ``doc/integration.rst`` (run r23)
    * - DR-15
      - high
      - eco2 already takes 297 of its 300 cells, and the r14 clock-tree trial
@@ -215,7 +218,8 @@ the same way and gave DR-12 to DR-16. Runs are named as in
        A new flop joins a leaf of the gate whose enable covers it, or an
        ungated leaf.
      - both ECOs' cell counts and scan shift on the candidate base, in the
-       freeze's run record; the ECO edit's clock-leaf check
+       freeze's run record (runs r21 and r22); the ECO edit's clock-leaf
+       check; the release run r23 (247, 241 and 220 cells)
    * - DR-16
      - medium
      - A power bound of 130 mW written as a sign-off goal would turn a
@@ -224,4 +228,5 @@ the same way and gave DR-12 to DR-16. Runs are named as in
      - Power and its parts are recorded as goals without bounds. The
        130 mW and insertion targets are judged in the run record and the
        README's targets table.
-     - the release run's record and the targets table
+     - the release run's record (run r23) and the README's targets
+       tables

@@ -24,11 +24,13 @@ size and SHA-256:
 
 Its prerequisites build any layout that is missing first, on the thread
 count of ``LAYOUT_THREADS``. A layout repeats only at the same count, so the
-default of 8, that of the release runs, is kept. In the release
-run r18 it took 85 s after ``make signoff`` had built the layouts, and its
-file list is the run record "Hand-off files, run r18", which gives every
-file of release 1.1 with its size and SHA-256. The files of the first three
-revisions have the same SHA-256 as in release 1.0 (run r16).
+default of 8, that of the release runs, is kept. In the release run r23
+of release 1.2 it took 114 s after ``make signoff`` had built the layouts,
+and its file list is the run record "Hand-off files, run r23", which gives
+every file of release 1.2 with its size and SHA-256. Release 1.1's files
+are listed in "Hand-off files, run r18". Every GDS is read back against its
+DEF and every abstract's pins against the pin file (run r23, section
+*Hand-off*).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ revisions have the same SHA-256 as in release 1.0 (run r16).
    * - revision
      - change
      - folder
-   * - frozen design (RTL freeze at 33a203e)
+   * - frozen design (release 1.2 freeze at 3d4eb65)
      - none
      - ``build/apricot_tnr/views``
    * - first revision, eco1
@@ -83,17 +85,19 @@ same coordinates, so the two line up as they are.
 The GDS is streamed without the time of writing in its headers, so the
 same layout always gives the same file and its SHA-256 in the file list can
 be compared between builds. Until run r15 the headers carried that time.
-The final DEFs of the first three revisions are bit for bit those of run
-r12 (MD5 ``dfe95c0a...``, ``e77a4af4...`` and ``0a32d90f...``), and the
-fourth's is ``2a7f1f56...`` in runs r17 and r18.
+Release 1.2's final DEFs are ``4c32fcdb...`` (frozen), ``dc03f68c...``
+(eco1), ``85f0c373...`` (eco2) and ``a0b8f1be...`` (eco1_eco2) in run r23.
+Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
+``2a7f1f56...`` (runs r12, r17 and r18).
 
 Revisions
 ---------
 
 The abstract is the same file in all four revisions, and so are the pins,
-outline, power grid and clock tree. What differs is listed below (cells from
-the sign-off and chain lengths from the scan shift of run r18, netlist
-instances from its read-back).
+outline, power grid and clock tree. Its pins and supply straps are also
+those of release 1.1, so the block drops into the same place (run r23).
+What differs is listed below (cells from the sign-off and chain lengths
+from the scan shift of run r23, netlist instances from its read-back).
 
 .. list-table::
    :header-rows: 1
@@ -105,27 +109,27 @@ instances from its read-back).
      - netlist instances
    * - frozen
      - the released one
-     - 1954 flops each, 1511
+     - 1950 flops each, chain 6 1945; 1511
      - n/a
-     - 79,036
+     - 76,699
    * - eco1
      - clean records and output pixels go in bursts of 8 beats, at
        ``CLEAN_BASE`` or ``OUT_BASE`` + 512 t + 128 h (h = 0 to 3), and the
        register map is unchanged
-     - chain 4 1955, chain 5 1961, the others 1954; 1511
-     - 241
-     - 79,197
+     - chain 4 1949, chain 5 1951, chain 6 1953, the others 1950; 1511
+     - 247
+     - 76,866
    * - eco2
      - ``GRAIN`` bits 13:8 are ``GRAIN_LIMIT`` (reserved before), in steps
        of 8, 0 for none
-     - chain 4 1960, the others 1954; 1523
-     - 297
-     - 79,253
+     - chains 4 and 5 1953, chain 6 1945, the others 1950; 1523
+     - 241
+     - 76,879
    * - eco1_eco2
      - both of the above
-     - chain 4 1955, chain 5 1967, the others 1954; 1523
-     - 241 against eco1, 482 against the frozen design
-     - 79,345
+     - chain 4 1952, chain 5 1954, chain 6 1953, the others 1950; 1523
+     - 220 against eco1
+     - 77,021
 
 The chip's scan patterns must be generated for the revision that is placed,
 since the chains of the ECOs are longer.
@@ -142,7 +146,9 @@ corner is added to every port delay and whatever names an object inside the
 block is left out. With these, the models reproduced the netlist's worst
 port slacks to within 0.006 ns in run r15 (frozen design at ss_100C_1v60,
 setup +0.612 ns on the model against +0.606 ns on the netlist, hold +0.616
-against +0.612 ns), the model being the more optimistic. Output budgets on
+against +0.612 ns), the model being the more optimistic. In release 1.2 they came within
+0.010 ns at ss_100C_1v60 and 0.003 ns at ff_n40C_1v95 in every revision
+(run r23, section *Hand-off*). Output budgets on
 the model are pessimistic by the block's common clock path credit, which
 came to up to 0.16 ns at ss_100C_1v60 on the frozen design's netlist.
 
@@ -154,10 +160,12 @@ model. The chip's shift-mode timing of ``scan_en`` must keep to the block's
 budget of 20 ns at 25 MHz.
 
 No timing arc of the models passes through an SRAM (the cones of all 408
-signal pins were traced in run r15), so none rests on the SRAMs'
-typical-only views. The exception is the slow model's latest ``core_clk``
-clock tree path, which ends at the clock pin of u_dwin's SRAM, whose load
-comes from the typical view, so that figure is an estimate.
+signal pins were traced in runs r15 and r23, 0 with an SRAM in their cone),
+so none rests on the SRAMs' typical-only views. In release 1.1 the slow
+model's latest ``core_clk`` clock tree path ended at the clock pin of
+u_dwin's SRAM, whose load comes from the typical view, so that figure was an
+estimate; in release 1.2 the latest arrival at ss_100C_1v60 is at a
+register (``u_rd.dwin_wdata[25]``).
 
 Pins and supplies
 -----------------
@@ -171,11 +179,11 @@ straps of ``VPWR`` and ``VGND``, 73 of each rail, 27.2 um apart, and the chip
 grid connects there.
 
 Sign-off measures the static IR drop with the supply ideal at those met5
-pins, at the workload's power (153 mW at tt_025C_1v80) with each SRAM taken
-at 4 mW. The specification allows 3% per rail, so the chip's grid may lose
+pins, at the workload's power (112.6 mW at tt_025C_1v80 in release 1.2,
+153 mW in release 1.1) with each SRAM taken at 4 mW. The specification allows 3% per rail, so the chip's grid may lose
 the rest up to the block's met5 pins:
 
-.. list-table:: Static IR drop inside the block, run r12
+.. list-table:: Static IR drop inside the block, run r23
    :header-rows: 1
 
    * - rail
@@ -191,18 +199,28 @@ the rest up to the block's met5 pins:
      - 0.04%
      - 53.2 mV (2.96%)
 
-The four revisions read the same worst drops (run r18). The SRAMs' power is an
+The four revisions read the same worst drops (run r23), and release 1.1
+read the same to 0.01 mV (runs r12 and r18): the worst drops sit beside
+SRAMs (u_ostage's for ``VGND``, u_bank2's for ``VPWR``), whose fixed 4 mW
+each did not change. The SRAMs' power is an
 estimate, so these drops are estimates too.
 
 Clocks
 ------
 
-Each revision's clock trees were measured again on its final layout in
-runs r15 and r18 (latest arrival at every register and SRAM clock pin, one
-corner at a time, with the block's 5% derate and the ``buf_2`` driver of its SDC).
-Arrivals are in ns, earliest to latest, with the spread in parentheses.
+Release 1.2 builds its trees around 54 clock gates, so its clock arrivals
+differ from release 1.1's. The footprint stays the same (outline, pins and
+their order, macros and power grid), so the block drops into the same
+place, but a chip balanced for release 1.1 would clock the block's
+registers late: the chip's tree must balance the arrivals below.
 
-.. list-table:: Clock insertion delay, runs r15 and r18
+Each revision's clock trees were measured again on its final layout by the
+hand-off of run r23 (latest arrival at every register and SRAM clock pin,
+one corner at a time, with the block's 5% derate and the ``buf_2`` driver
+of its SDC). Arrivals are in ns, earliest to latest, with the spread in
+parentheses.
+
+.. list-table:: Clock insertion delay, release 1.2, run r23
    :header-rows: 1
 
    * - clock
@@ -213,38 +231,43 @@ Arrivals are in ns, earliest to latest, with the spread in parentheses.
      - eco1_eco2
    * - core_clk
      - ss_100C_1v60
-     - 4.663 to 5.147 (0.484)
-     - 4.663 to 5.147 (0.484)
-     - 4.663 to 5.147 (0.484)
-     - 4.663 to 5.147 (0.484)
+     - 5.115 to 5.573 (0.458)
+     - 5.115 to 5.574 (0.458)
+     - 5.115 to 5.574 (0.459)
+     - 5.115 to 5.574 (0.458)
    * - core_clk
      - ff_n40C_1v95
-     - 1.710 to 1.894 (0.184)
-     - 1.710 to 1.894 (0.183)
-     - 1.711 to 1.894 (0.183)
-     - 1.710 to 1.894 (0.183)
+     - 1.833 to 2.019 (0.186)
+     - 1.833 to 2.019 (0.186)
+     - 1.833 to 2.019 (0.186)
+     - 1.833 to 2.019 (0.186)
    * - ring_clk
      - ss_100C_1v60
-     - 2.899 to 2.951 (0.052)
-     - 2.903 to 2.951 (0.048)
-     - 2.903 to 3.004 (0.101)
-     - 2.904 to 2.981 (0.078)
+     - 3.995 to 4.119 (0.124)
+     - 3.996 to 4.120 (0.123)
+     - 4.002 to 4.133 (0.131)
+     - 4.003 to 4.137 (0.134)
    * - ring_clk
      - ff_n40C_1v95
-     - 1.051 to 1.074 (0.024)
-     - 1.051 to 1.075 (0.024)
-     - 1.051 to 1.104 (0.053)
-     - 1.051 to 1.091 (0.041)
+     - 1.428 to 1.497 (0.069)
+     - 1.428 to 1.498 (0.069)
+     - 1.430 to 1.500 (0.071)
+     - 1.430 to 1.502 (0.072)
 
-The latest ``core_clk`` arrival at ss_100C_1v60 is at the clock pin of
-u_dwin's SRAM, whose load comes from the SRAM's typical view, so that
-figure is an estimate.
+Release 1.1 read ``core_clk`` 4.663 to 5.147 ns at ss_100C_1v60 and 1.710 to
+1.894 ns at ff_n40C_1v95, and ``ring_clk`` 2.899 to 3.004 ns and 1.051 to
+1.104 ns over its four revisions (runs r15 and r18).
 
 The port budgets of the specification (AXI4 7.7 ns outside, handshake
-5.4 ns, ring 20 ns) count from the clock arrival at the reference register,
-which the models' SDC carry:
+5.4 ns, ring 20 ns) count from the clock arrival at the reference register
+(``u_blend.c3[11]`` for ``core_clk`` and ``u_ring.hold_byte[2][4]`` for
+``ring_clk`` in release 1.2), which the models' SDC carry. The figures below
+are midway between the early arrival, which the models' SDC add to the
+minimum budgets, and the late one, added to the maximum budgets
+(``m_axi_arready`` and ``ring_in_data[0]`` read in each revision's SDC at
+each corner):
 
-.. list-table:: Arrival at the reference register in ns, midway between early and late, runs r15 and r18
+.. list-table:: Arrival at the reference register in ns, midway between early and late, run r23
    :header-rows: 1
 
    * - clock
@@ -253,54 +276,51 @@ which the models' SDC carry:
      - eco1
      - eco2
      - eco1_eco2
+     - release 1.1
    * - core_clk
      - ss_100C_1v60
-     - 4.836
-     - 4.836
-     - 4.836
+     - 5.026
+     - 5.028
+     - 5.036
+     - 5.037
      - 4.836
    * - core_clk
      - ff_n40C_1v95
-     - 1.795
-     - 1.795
-     - 1.795
+     - 1.820
+     - 1.821
+     - 1.823
+     - 1.823
      - 1.795
    * - ring_clk
      - ss_100C_1v60
-     - 2.778
-     - 2.782
-     - 2.801
-     - 2.783
+     - 3.895
+     - 3.896
+     - 3.909
+     - 3.910
+     - 2.778 to 2.801
    * - ring_clk
      - ff_n40C_1v95
-     - 1.014
-     - 1.015
-     - 1.022
-     - 1.016
+     - 1.399
+     - 1.399
+     - 1.403
+     - 1.403
+     - 1.014 to 1.022
 
 The chip's tree must balance each clock pin of the block as a sink with
 that insertion delay, so it delivers ``core_clk`` to the pin earlier than to
-the fabric's registers by 4.84 ns at ss_100C_1v60 and 1.80 ns at
-ff_n40C_1v95, and ``ring_clk`` earlier by 2.78 to 2.80 ns and 1.01 to
-1.02 ns. The spread of the block's own tree, up to 0.484 ns, is inside the
-block's timing and needs nothing from the chip. Where the chip's tree
-cannot deliver the pin that early, the difference comes out of the port
-budgets. The models carry the trees as clock tree path arcs (``core_clk``
-at ss_100C_1v60 from 4.33 to 4.80 ns for a sharp edge at the pin), which
-come out lower than the figures above because they leave out the derate and
-the driver's slope.
-
-Release 1.2 changes these arrivals, because its tree is built around 54
-clock gates. The footprint stays the same (outline, pins and their order,
-macros and power grid), so the block drops into the same place, but a chip
-balanced for release 1.1 would now clock the block's registers late: on
-the frozen design (run r22) the mean ``core_clk`` arrival is 5.196 ns at
-ss_100C_1v60, 2.861 ns at tt_025C_1v80 and 1.891 ns at ff_n40C_1v95, and
-``ring_clk`` 3.934, 2.182 and 1.440 ns, against 4.639, 2.588 and 1.721 ns
-and 2.858, 1.596 and 1.059 ns in release 1.1 (sign-off's mean arrivals).
-``ring_clk`` comes 1.1 ns later at ss, since three gates now sit in its
-tree. The chip's tree must balance the new arrivals. The tables above are
-release 1.1's; release 1.2's come from its release run and its views.
+the fabric's registers by 5.03 to 5.04 ns at ss_100C_1v60 and 1.82 ns at
+ff_n40C_1v95, and ``ring_clk`` earlier by 3.90 to 3.91 ns and 1.40 ns. That
+is 0.2 ns more for ``core_clk`` and 1.1 ns more for ``ring_clk`` at
+ss_100C_1v60 than release 1.1 needed; ``ring_clk`` grew most, since three
+gates now sit in its tree. Sign-off's mean arrivals agree: ``core_clk``
+5.196, 2.861 and 1.891 ns at ss, tt and ff, ``ring_clk`` 3.934, 2.182 and
+1.440 ns, against 4.639, 2.588 and 1.721 ns and 2.858, 1.596 and 1.059 ns
+in release 1.1 (runs r23 and r18). The spread of the block's own tree, up to
+0.459 ns, is inside the block's timing and needs nothing from the chip.
+Where the chip's tree cannot deliver the pin that early, the difference
+comes out of the port budgets. The models carry the trees as clock tree
+path arcs, which come out lower than the figures above because they leave
+out the derate and the driver's slope.
 
 Resets, test and scan
 ---------------------
