@@ -602,3 +602,7 @@ Not run, or not read
   0.10 ns, was not read again (0.080 ns at ss in run r18).
 * The ECO levels were not counted against the frozen design as a whole;
   sign-off counts each against the revision it starts from.
+
+The landing checks (``.ci/run``) were run once in a fresh clone of 8615b1d,
+the commit that records this run, with an empty HOME: 5 checks passed in
+269 s.
