@@ -559,7 +559,12 @@ revision from run r18:
      412 pins (410 signal, 2 supply with 146 shapes) compared in order, direction, use and shapes;
      antenna lines counted only (99 pins with another count)
 
-The other three revisions gave the same lines. The pins, their order,
+The other three revisions gave the same lines. The release clone was then
+moved to commit e0c3b9b, and one ``make handoff HANDOFF_RUN=r23check
+LEF_REF_DIR=<r18 build>`` ran the check inside the hand-off: all four
+revisions passed. The ECO levels were rebuilt first, since their source
+copies follow the files under ``doc/``, which had changed, and their final
+DEFs came out bit for bit those above. The pins, their order,
 direction, use and shapes, the supply straps and the macro's size equal
 release 1.1's in all four abstracts. The antenna figures of 99 pins
 differ, since the cells behind those pins changed; they are not part of
