@@ -227,6 +227,8 @@ the same way and gave DR-12 to DR-16. Runs are named as in
        release over a figure that the requirements do not set.
      - Power and its parts are recorded as goals without bounds. The
        130 mW and insertion targets are judged in the run record and the
-       README's targets table.
-     - the release run's record (run r23) and the README's targets
-       tables
+       targets table of release 1.2 (``doc/releases.rst``, section
+       *Release 1.2*).
+     - the release run's record (run r23), the README's targets table and
+       the targets table of release 1.2 (``doc/releases.rst``, section
+       *Release 1.2*)

@@ -1,0 +1,314 @@
+Releases
+========
+
+Apricot-TNR has had three releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1)
+and 1.2 (6b83743), each built from a clean clone in a release run and
+signed off at every revision. A release is a commit of this repository,
+named by its hash. Changes of behaviour after the RTL freeze are ECOs on a
+routed database (``eco/``), each a patch of the RTL and its tests that
+``make`` applies to a copy, with its own sign-off configuration
+(``eco/README.rst``). The README holds the targets table with release
+1.2's signed-off figures (section *Targets*) and the commands that rebuild
+each release (section *Rebuilding a release*).
+
+Release 1.2
+-----------
+
+Release 1.2 is built from commit 6b83743, whose RTL, constraints and flow
+are those of the freeze at 3d4eb65 (run r22). It recovers power at the same
+function, cycle timing and footprint, and its four revisions are each
+**signed off** in the release run r23 (``runs/r23_release.rst``). Run r19
+measured release 1.1 (152.76 mW, 10,017 ungated flops on load enables that
+are high 9.0% of the time), and the RTL now clocks every large and quiet
+register group through a ``tnr_clock_gate`` in place of its load enable: 54
+gates, listed in ``doc/units.rst`` (section *Clock gating*). The clock tree
+is built around the gates (``flow/clock_tree.tcl``, run r21). A first
+freeze at 649b5d8 (run r21) was withdrawn, because its layout had moved
+release 1.1's pins; the pins now come from ``flow/pin_places.txt``, and the
+floorplan check and the abstracts' check hold them to it.
+
+.. list-table:: Revisions of release 1.2 (run r23, commit 6b83743)
+   :header-rows: 1
+
+   * - revision
+     - change
+     - sign-off
+     - cells added or moved (limit 300)
+     - setup at ss
+     - hold
+     - power
+   * - apricot_tnr, the frozen design
+     - none (RTL frozen at 3d4eb65)
+     - SIGNOFF PASS, 30 checks
+     - n/a
+     - +0.144 ns
+     - +0.101 ns
+     - 112.62 mW
+   * - apricot_tnr_eco1
+     - write bursts of eight beats
+     - SIGNOFF PASS, 30 checks
+     - 247
+     - +0.144 ns
+     - +0.027 ns
+     - 112.74 mW
+   * - apricot_tnr_eco2
+     - grain limit in ``GRAIN`` bits 13:8
+     - SIGNOFF PASS, 30 checks
+     - 241
+     - +0.145 ns
+     - +0.101 ns
+     - 112.65 mW
+   * - apricot_tnr_eco1_eco2
+     - both, the grain limit on apricot_tnr_eco1
+     - SIGNOFF PASS, 30 checks
+     - 220 against apricot_tnr_eco1
+     - +0.145 ns
+     - +0.024 ns
+     - 112.77 mW
+
+``lock`` and ``goals`` passed at every level, and ``signoff/pending`` is
+empty. The release's own targets, against release 1.1:
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - target
+     - release 1.1 (r18)
+     - release 1.2 (r23, 6b83743)
+   * - ``power_mw`` at most 130 mW at every level, sign-off's workload at
+       tt_025C_1v80
+     - 152.76 mW (frozen)
+     - 112.62 to 112.77 mW (met): clock 16.36, sequential 20.74,
+       combinational 17.56, macro 57.94 mW at the frozen level
+   * - flops behind a gate (netlist)
+     - 3,329 of core_clk's 13,678, none of ring_clk's 1,511
+     - 10,752 of 13,645, and 1,416 of ring_clk's 1,511
+   * - function and cycle timing unchanged
+     - n/a
+     - locked bench bit for bit at every level, ``FIGURE tile_cycles``
+       256.00; every changed module proved equal to release 1.1's with
+       gates read as enables (``make equiv-units``, run r20), the whole
+       design undecided
+   * - footprint: outline, die, pins and pin order, macros, power grid
+     - n/a
+     - equal: every abstract's 412 pins and supply shapes equal release
+       1.1's (met)
+   * - setup at ss and hold at every corner, both modes, every level
+     - +0.196 to +0.295, +0.063 to +0.064 ns
+     - +0.144 to +0.145, +0.024 to +0.101 ns (met)
+   * - each ECO at most 300 cells against its base
+     - 241, 297, 241
+     - 247, 241, 220 (met)
+   * - static IR drop within 3% per rail
+     - 0.04%
+     - 0.042% (met)
+   * - core_clk insertion at most 3.5 ns at ss
+     - 5.147 ns
+     - 5.573 ns (missed after three attempts, run r21)
+   * - arrival spread at most 0.6 ns at each corner
+     - 0.484 ns
+     - 0.458 ns ss, 0.186 ns ff (core_clk); 0.124, 0.069 ns (ring_clk)
+       (met)
+   * - cells that only delay a branch, at most 5 ns in all
+     - 23.0 ns
+     - 48.4 ns on core_clk, 3.1 ns on ring_clk, at ss (missed)
+   * - sign-off's clock slew at every level, tt included
+     - 140.6 ps
+     - 123.1 ps at tt_025C_1v80, the corner sign-off measures (met)
+   * - cells the layout adds (``make report-cells``)
+     - 22,441 (r14)
+     - 20,211
+
+Two targets are missed: the core_clk insertion and the delay cells. The
+core_clk pin stands on the south edge, 1,228 um from the centroid of its
+sinks, and every branch behind a gate is padded to the slowest one; the
+three tree builds and their figures are in run r21 (section *Clock
+tree*), and the tree passes the project's own limits of 6.0 ns and 0.6 ns.
+The release goes on because it is better than release 1.1 in power
+(40.1 mW, 26% less) and no worse in anything that sign-off judges: every
+level passed all of its checks. The new clock arrivals at the reference
+register, from which the port budgets count, are in
+``doc/integration.rst`` (section *Clocks*); the chip's tree must balance
+them.
+
+Layout of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/apricot_tnr_routed.png
+   :width: 1000
+
+Routed layout of release 1.2, drawn without its routing by ``make
+picture-routed`` from run r22's build at 3d4eb65, whose final DEF is bit
+for bit that of the release run r23 (commit 6b83743). Release 1.1's
+layout (runs r16 and r18) has the same floorplan, macros and pins. The AXI
+read pins on the north edge feed the read engine (u_rd) and the window
+writer (u_window), which now sit in the channel between the bank rows and
+fill the four window banks. The refinement (u_refine) lies east of the
+banks, the coarse search (u_coarse) south of it with the decimators beside
+u_ctile and u_dwin, and the blend (u_blend) at the mouth of the channel
+passes its pixels to u_stage, which fills the output staging buffer
+u_ostage at the north-east. The write engine (u_wr) drains u_ostage to the
+AXI write pins beside it. In release 1.1 u_refine ran in the channel and
+u_rd east of it; the macros, pins and grid are the same. Cells are shaded
+by the unit in their name. Synthesis flattens the hierarchy, so only
+registers carry a unit name, and the rest of the logic, the repair buffers
+and the clock trees are grey.
+
+.. image:: ../runs/apricot_tnr_clock_tree.png
+   :width: 1000
+
+The clock trees of the same layout after the tree stage (``make
+picture-clock``): trunks in blue, the 54 clock gates and the wires behind
+them in red, leaf buffers in green. core_clk enters at the middle of the
+south edge.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit a7723f1 (run r18). It holds four
+revisions of the block, each a hard view on the same macros, pins and power
+grid, and each **signed off**. The first three are those of release 1.0,
+bit for bit. The fourth carries both late changes, the grain limit made as
+an ECO on the first revision's routed database, so that one layout serves
+if both are approved.
+
+.. list-table:: Revisions of release 1.1 (run r18, commit a7723f1)
+   :header-rows: 1
+
+   * - revision
+     - change
+     - sign-off
+     - cells added or moved (limit 300)
+     - setup at ss
+     - hold
+   * - apricot_tnr, the frozen design
+     - none (RTL frozen at 33a203e)
+     - SIGNOFF PASS, 30 checks
+     - n/a
+     - +0.201 ns
+     - +0.064 ns
+   * - apricot_tnr_eco1
+     - write bursts of eight beats
+     - SIGNOFF PASS, 30 checks
+     - 241
+     - +0.197 ns
+     - +0.064 ns
+   * - apricot_tnr_eco2
+     - grain limit in ``GRAIN`` bits 13:8
+     - SIGNOFF PASS, 30 checks
+     - 297
+     - +0.295 ns
+     - +0.063 ns
+   * - apricot_tnr_eco1_eco2
+     - both, the grain limit on apricot_tnr_eco1
+     - SIGNOFF PASS, 30 checks
+     - 241 against apricot_tnr_eco1, 482 against the frozen design
+     - +0.196 ns
+     - +0.064 ns
+
+Release 1.0 (commit 1fa64e3, run r16 at b601bf6) holds the first three
+revisions with release 1.1's figures.
+
+Release runs
+------------
+
+Each release run was one ``make signoff SIGNOFF_ARGS=--record`` and one
+``make handoff`` in a clean clone beside a checkout that holds the locked
+limits, on the default 8 layout threads. It rebuilt the frozen design from
+the RTL, the two ECOs on its routed database, the fourth revision on the
+first ECO's, and every own check, and passed ``lock`` and ``goals`` at each
+level. The release runs are r16 for release 1.0, r18 for release 1.1 and
+r23 for release 1.2 (``runs/r16_release.rst``, ``runs/r18_release.rst``,
+``runs/r23_release.rst``). The commands that rebuild a release from its
+commit are in the README (section *Rebuilding a release*).
+
+``signoff lock`` passes on a clone of 1fa64e3 and of a7723f1 beside the
+locked files, so releases 1.0 and 1.1 stay buildable from their commits.
+The commits after 6b83743 change documents and run records, and add the
+abstracts' pin check (``scripts/check_lef_pins.py``) to ``make handoff``.
+Sign-off holds each ECO to 300 cells against the revision it starts from.
+The figures of release 1.2 are in ``runs/signoff.csv``.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of each revision to its ``views`` folder
+(``build/apricot_tnr_eco1_eco2/views`` for the fourth), reads each back in
+the layout tool and the timer, measures the clock trees again and lists
+every file with its size and SHA-256 (``runs/r23_release_files.rst``;
+``runs/r18_release_files.rst`` for release 1.1). The views are the GDS,
+the LEF abstract, Liberty models at ss_100C_1v60 and ff_n40C_1v95, the
+netlist, SPEF, the SDC of each mode and the interface description with
+that revision's register map. ``doc/integration.rst`` says what differs
+between the revisions and what the chip must do with the clock insertion
+delays and the IR budget.
+
+The GDS in each ``views`` folder is also read back in KLayout
+(``scripts/check_gds.py``) and compared with the routed DEF it was streamed
+from. It must hold one top cell, named ``apricot_tnr``, whose outline is
+the DEF's ``DIEAREA`` to within one database unit (1 nm). Every layer that
+the DEF's wires and vias use (li1, mcon, met1 to met5, via to via4) must
+carry shapes in the top cell or its via cells, found under the GDS numbers
+of the platform's ``.lyt`` layer map. The cells' and SRAMs' own layouts are
+not counted, because they carry li1 to met4 as well. A failed read-back
+fails ``make handoff``, and each revision's result is in
+``build/handoff/<revision>/check_gds.log``. ``make check-gds`` runs the same
+check on ``build/apricot_tnr/final/apricot_tnr.gds`` alone.
+
+Each LEF abstract is also compared with the pin file
+(``scripts/check_lef_pins.py``): the same 410 signal pins, in the file's
+order, each one rectangle on its layer and box. With ``LEF_REF_DIR`` set to
+an earlier release's build folder, every pin, signal and supply, must also
+equal that release's abstract of the same revision in order, direction, use
+and shapes, and the macro in name, class and size; antenna figures are
+counted, not compared. A difference or an unparsed line fails, and the result
+is in ``build/handoff/<revision>/check_lef_pins.log``. ``make check-lef-pins``
+runs it on the views as they stand.
+
+Open points
+-----------
+
+Of release 1.2:
+
+* core_clk insertion is 5.573 ns at ss against the 3.5 ns target, and
+  cells that only delay a branch total 48.4 ns against 5 ns (run r23;
+  three attempts in run r21). See *Release 1.2*.
+* The hold buffers grew from 1,561 to 2,612 over the new tree's branch
+  differences, and the kept placement repair stays at 9,982 buffers, since
+  placement without it gave more cells and failing setup on the new tree
+  (runs r20 and r23).
+* eco1 and eco1_eco2 close hold at ff_n40C_1v95 with only +0.027 and
+  +0.024 ns (sign-off, run r23).
+* The equivalence of the whole gated design with release 1.1's stays
+  undecided; only the 14 changed modules are proved (``make equiv-units``,
+  run r20). The proof of u_regs holds with a clear taken as settled at the
+  clock edge (``race: hold``), because five gates open during reset, and
+  rests on the removal checks of the flops behind them, which sign-off's
+  slack check includes.
+* Three drawn mutants survive every bench run at all four levels (27 of
+  30 and 20 of 20 in control logic are caught, against bars of 26 and 14):
+  ``u_window.ready_last`` stuck at 0, u_stage's beat mask and
+  ``u_refine.t1_valid`` without its reset. The reason for each is given
+  in ``doc/verification.rst``.
+
+Carried over from earlier releases:
+
+* The SRAMs have typical timing views only, so every path through an SRAM,
+  the SRAM setup and hold, and the IR drop that rests on their power are
+  estimates, with twice the block's derate on the SRAM cells.
+* The flow holds the SRAM address and mask pins to 0.10 ns of slew, while
+  sign-off holds them only to the design limit of 1.0 ns, since the
+  macros' own 0.04 ns is beyond any cell at ss. The worst read 0.080 ns
+  at ss in release 1.1 (run r18); it was not read again in release 1.2.
+* The read latency has no margin, since at 49 cycles a tile takes 256.28
+  cycles (runs r13 and r23).
+* The equivalence check decides a change deep in a sequence (the first
+  NAND of u_decim_in's counter) only as an undecided proof, which counts as
+  a failure (``doc/verification.rst``).
+* The landing checks run the early sign-off on the frozen level only. On
+  an ECO level's synthesized netlist it fails, since the scan-port bounds
+  match no path before the chains are stitched (run r17), so the ECO
+  levels' constraints are held to the limits by ``make signoff`` alone.
+* The ECO cone builder refused the ungated core reset on the clock-tree
+  trial's layout of release 1.1, but that trial's edit was not routed
+  again, so the scan shift was not run on it with that builder (run r17).
