@@ -41,7 +41,11 @@ $(BUILD_DIR)/2_3_scan_swap.odb: $(BUILD_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(LA
 $(BUILD_DIR)/3_1_place_first.odb: $(BUILD_DIR)/2_3_scan_swap.odb flow/global_place_first.tcl flow/pins.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/global_place_first.tcl,$(BUILD_DIR)/3_1_place_first.log)
 
-$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_place_first.odb flow/scan_stitch.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/3_1_spares.odb: $(BUILD_DIR)/3_1_place_first.odb flow/spares.tcl flow/spare_plan.py flow/spare_pool.py \
+		flow/spare_pool.txt $(LAYOUT_SETUP)
+	$(call layout,flow/spares.tcl,$(BUILD_DIR)/3_1_spares.log)
+
+$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_spares.odb flow/scan_stitch.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/scan_stitch.tcl,$(BUILD_DIR)/3_2_scan_stitch.log)
 
 $(BUILD_DIR)/3_3_place_global.odb: $(BUILD_DIR)/3_2_scan_stitch.odb flow/global_place.tcl $(LAYOUT_SETUP)

@@ -1,6 +1,6 @@
 # Scan stitch by location: seven chains on core_clk, one on ring_clk
 
-set start_db 3_1_place_first.odb
+set start_db 3_1_spares.odb
 source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]

@@ -67,6 +67,20 @@ set place_density 0.55
 set place_keep_repair 1
 set tap_distance 14.0
 
+# spares
+# The pool holds the cells that release 1.2's ECOs added, where they placed
+# them (spare_pool.txt), twice for eco1 and eco1_eco2 so that every region
+# keeps as many free after eco1_eco2, a hold mux and an AND gate beside each
+# flop that stood behind a clock gate, and a reserve of generic clusters.
+set spare_pool_file spare_pool.txt
+set spare_copies {eco1=2 eco2=1 eco1_eco2=2}
+set spare_fold_cells {mux2_2 and2_2}
+set spare_reserve_cells {inv_2 inv_4 buf_2 buf_4 buf_8 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 a22o_2 mux2_2 xor2_2 xnor2_2 dlygate4sd3_1 dlygate4sd3_1 diode_2 diode_2 sdfrtp_2 sdfxtp_2}
+set spare_reserve_share 0.015
+set spare_regions {4 4}
+set spare_cluster_pitch 25.0
+set spare_tie_cell conb_1
+
 # repair
 set setup_margin 0.0
 set hold_margin 0.10
