@@ -32,6 +32,30 @@ diff -ru a/doc/plan.rst b/doc/plan.rst
  
  Motion vectors and the first frame
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+diff -ru a/doc/verification.rst b/doc/verification.rst
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -16,6 +16,20 @@
+ checks each image against the model with both changes and holds
+ ``tile_cycles`` to 256 (run r17).
+ 
++With the grain limit, the ``commit`` run ends with a check that GRAIN
++writes for other blocks leave the limit alone, and ``+test=grain_passing``
++runs the same check from reset. The ECO binds the limit's pending,
++committed and core-copy flops to spares on ungated clock leaves, with each
++clock gate's enable folded into the load. Without that fold, the pending
++limit would load from any ring frame that shows address 0x09. The check
++starts with the small case's limited frame committed (``GRAIN_SCALE`` 150,
++``GRAIN_LIMIT`` 1) and sends GRAIN writes with limits 42 and 63 for the
++next two blocks (hop counts 1 and 2), which must leave with their hop
++counts less one. After a COMMIT of its own, ``GRAIN`` must still read back
++the first value, and the frame must again match the model with its own
++limit. The check rides in the ``commit`` run because sign-off takes twelve
++runs at most.
++
+ Own checks
+ ----------
+ 
 diff -ru a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
@@ -418,7 +442,11 @@ diff -ru a/tb/apricot_tnr_tb.sv b/tb/apricot_tnr_tb.sv
        // release half a ring cycle after byte k goes out
        do @(negedge ring_clk); while (ring_shown != k);
        ring_rst_n = 1'b1;
-@@ -1252,7 +1263,7 @@
+@@ -1249,10 +1260,11 @@
+     finish_frame(3);
+     check_status(1'b0, 1'b0, 4'h0);
+     test_commit_meets_copy(3, 4);
++    grain_passing_check(4);
    endtask
  
    // A COMMIT swept across the settings copy of a frame start. The two frames differ in
@@ -427,7 +455,45 @@ diff -ru a/tb/apricot_tnr_tb.sv b/tb/apricot_tnr_tb.sv
    task automatic test_commit_meets_copy(input int old_frame, input int new_frame);
      bit took_new, first_new, last_new;
      int switched;
-@@ -1314,6 +1325,7 @@
+@@ -1282,6 +1294,37 @@
+     if (first_new || !last_new) fail("the COMMIT sweep did not bracket the settings copy");
+   endtask
+ 
++  // GRAIN writes for the other nodes pass through this node with address 0x09 in view. The
++  // grain limit's flops sit on ungated clocks with the write strobe folded into their load,
++  // so a broken fold would carry a passing frame's limit into this node's next COMMIT. The
++  // frame given must be the committed one, carry a grain limit and have its prior in place.
++  task automatic grain_passing_check(input int frame);
++    logic [31:0] grain;
++    grain = cfg_value(frame, 8);
++    if (grain[13:8] == 6'd0) fail($sformatf("case frame %0d has no grain limit", frame));
++    ring_read(REG_GRAIN);
++
++    // writes for the next two nodes, then an own COMMIT
++    ring_forward(1'b0, 7'd1, 1'b1, REG_GRAIN, 32'h0000_2A20);
++    ring_forward(1'b0, 7'd2, 1'b1, REG_GRAIN, 32'h0000_3FFF);
++    ring_write(REG_COMMIT, 32'h1);
++    ring_read(REG_GRAIN);
++    ring_wait_idle();
++
++    // the limit in use, from the images
++    scrub_images(frame);
++    start_frame(frame);
++    finish_frame(frame);
++    check_status(1'b0, 1'b0, 4'h0);
++  endtask
++
++  // the same from reset, frames 0 to 2 giving frame 4 its prior
++  task automatic test_grain_passing();
++    for (int f = 0; f < 3; f++) run_frame(f);
++    run_frame(4);
++    grain_passing_check(4);
++  endtask
++
+   // ------------------------------------------------------------------
+   // main
+   // ------------------------------------------------------------------
+@@ -1314,6 +1357,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("latency=%d", read_latency));
@@ -435,3 +501,11 @@ diff -ru a/tb/apricot_tnr_tb.sv b/tb/apricot_tnr_tb.sv
      trace_tiles = $test$plusargs("trace_tiles");
      random_state = seed * 32'h9E37_79B9 + 32'h1234_5677;
      if (random_state == 0) random_state = 1;
+@@ -1364,6 +1408,7 @@
+       "ring_reset": test_ring_reset();
+       "both_resets": test_both_resets();
+       "commit": test_commit();
++      "grain_passing": test_grain_passing();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     ring_wait_idle();
