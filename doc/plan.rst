@@ -460,32 +460,36 @@ added there, of the same kind and drive strength and at the same place,
 buffers and repair cells included. The grain limit's clamp path missed
 setup at ss by 3.1 to 8.6 ns before repair in every earlier build (runs
 r09, r17 and r21), so a pool mapped from the unrepaired cones onto a few
-generic kinds would not close it. eco1's and eco1_eco2's cells are placed
-twice, because every region must still hold free, after eco1_eco2, as many
-spares of each kind as eco1_eco2 used there. Beside each flop that stood
+generic kinds would not close it. Every region must still hold free, after
+eco1_eco2, as many spares of each family as eco1_eco2 used there, so
+eco1's and eco1_eco2's logic cells are placed three times and their flops
+twice. With two copies of each, eco1 alone left six families short in one
+region in the first trial base (run r24), because its cones on the new
+base differ a little from release 1.2's. Beside each flop that stood
 behind a clock gate in release 1.2 there is a mux2_2 and an and2_2 for
-folding the gate's enable into the flop's load (see the ECO description in
-``eco/README.rst``). ``flow/spare_pool.txt`` lists this part, written by
-``flow/spare_pool.py`` from run r23's DEFs.
+folding the gate's enable into the flop's load (see ``eco/README.rst``).
+``flow/spare_pool.txt`` lists this part, written by ``flow/spare_pool.py``
+from run r23's DEFs.
 
 The second part is a general reserve for fixes not yet known. The core is
 split into 16 regions (4 x 4), and each region gets 1.5% of its placed
-cells as spares, in clusters of 21 spread with the logic:
+cells as spares, in clusters of 20 spread with the logic:
 
 * inv_2, inv_4, buf_2, buf_4 and buf_8, which also serve as repeaters
 * nand2_2, nor2_2, and2_2, or2_2, a21oi_2, o21ai_2, a22o_2, mux2_2, xor2_2
   and xnor2_2
 * two dlygate4sd3_1 for hold and two diode_2 for antennas
-* one scan flop with reset (sdfrtp_2) and one without (sdfxtp_2)
+* one scan flop, with reset (sdfrtp_2) and without (sdfxtp_2) in turn
 
 Spare flops are scan flops on the clock of their neighbourhood (core_clk
 beside the datapath units, ring_clk beside u_regs and u_ring). Each stands
-next to an existing flop that no gate clocks, so that the tree builder puts
-it into an existing ungated leaf and the scan stitching into a chain. In a
-first trial they stood where their logic was, over the whole die, and the
-core_clk trunk grew by three levels to 6.12 ns at ss with a spread of
-0.73 ns. A used spare flop is therefore already clocked and scanned, and a
-spare flop never sits on a gated leaf.
+next to an existing flop that no gate clocks and that has more than eight
+such flops within 30 um, and joins the scan chains. The tree is built
+without them, and then each joins the ungated leaf of its clock whose sink
+is nearest. As sinks of the tree builder they deepened the core_clk trunk
+by two to three levels and made it 0.4 to 0.6 ns later (run r24). A used
+spare flop is therefore already clocked and scanned, and a spare flop
+never sits on a gated leaf.
 
 Every input of a spare is tied, low except for active-low resets, and
 every output is open. The spares within one 25 um square share a conb_1
@@ -497,25 +501,25 @@ found by ``flow/spare_plan.py``, and fixes their places. The combinational
 spares and tie nets are dont_touch; flops are left free for the tree
 builder.
 
-.. list-table:: Spare pool of the base (plan from run r24's first placement)
+.. list-table:: Spare pool of the base (plan from run r24's fourth trial base)
    :header-rows: 1
 
    * - part
      - cells
-   * - eco1's cells, twice
-     - 494
+   * - eco1's cells, logic three times and flops twice
+     - 732
    * - eco2's cells
      - 238
-   * - eco1_eco2's cells, twice
-     - 430
-   * - hold muxes and AND gates beside gated flops
+   * - eco1_eco2's cells, logic three times and flops twice
+     - 627
+   * - hold muxes and AND gates beside formerly gated flops
      - 112
-   * - general reserve, 40 clusters
-     - 840
+   * - general reserve, 43 clusters
+     - 860
    * - tie cells
      - 239
-   * - all (152 of them flops)
-     - 2,353, or 20,794 um2
+   * - all (115 of them flops)
+     - 2,808, or 23,310 um2
 
 Size
 ~~~~

@@ -69,13 +69,22 @@ set tap_distance 14.0
 
 # spares
 # The pool holds the cells that release 1.2's ECOs added, where they placed
-# them (spare_pool.txt), twice for eco1 and eco1_eco2 so that every region
-# keeps as many free after eco1_eco2, a hold mux and an AND gate beside each
-# flop that stood behind a clock gate, and a reserve of generic clusters.
+# them (spare_pool.txt), a hold mux and an AND gate beside each flop that
+# stood behind a clock gate, and a reserve of generic clusters. eco1's and
+# eco1_eco2's logic cells stand there three times, so that every region
+# keeps free after eco1_eco2 what it used: with two copies, eco1 alone left
+# six families short in one region, since its cones on the new base differ
+# a little from release 1.2's. Their flops stand twice, which is enough.
 set spare_pool_file spare_pool.txt
-set spare_copies {eco1=2 eco2=1 eco1_eco2=2}
+set spare_copies {eco1=3 eco2=1 eco1_eco2=3}
+set spare_flop_copies 2
 set spare_fold_cells {mux2_2 and2_2}
-set spare_reserve_cells {inv_2 inv_4 buf_2 buf_4 buf_8 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 a22o_2 mux2_2 xor2_2 xnor2_2 dlygate4sd3_1 dlygate4sd3_1 diode_2 diode_2 sdfrtp_2 sdfxtp_2}
+set spare_reserve_cells {inv_2 inv_4 buf_2 buf_4 buf_8 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 a22o_2 mux2_2 xor2_2 xnor2_2 dlygate4sd3_1 dlygate4sd3_1 diode_2 diode_2}
+set spare_reserve_flops {sdfrtp_2 sdfxtp_2}
+# a spare flop joins an ungated flop with more than this many others of its
+# clock within the radius, in um
+set spare_leaf_company 8
+set spare_leaf_radius 30.0
 set spare_reserve_share 0.015
 set spare_regions {4 4}
 set spare_cluster_pitch 25.0
@@ -133,6 +142,16 @@ set route_hold_margin 0.05
 # Sign-off read the worst setup path 0.04 ns slower than the flow's own
 # extraction did, so setup is repaired after routing with a margin.
 set route_setup_margin 0.1
+
+# ECOs
+# An ECO after the base freeze changes only connections. A new cell takes
+# a free spare of its kind within the reach, a new register a spare flop
+# within the flop reach, since spare flops stand beside the ungated leaves.
+set eco_metal_only 1
+set eco_spare_reach 200.0
+set eco_flop_reach 400.0
+set eco_fold_gates 1
+set eco_fold_cell sky130_fd_sc_hd__mux2_2
 
 # fill
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -121,8 +121,12 @@ def main():
     parser.add_argument("--pool", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF first, then macro LEFs")
     parser.add_argument("--copies", nargs="+", required=True, help="PART=COUNT")
+    parser.add_argument("--flop-copies", type=int, required=True, help="at most this many copies of a flop")
     parser.add_argument("--fold-cells", nargs="+", required=True)
     parser.add_argument("--reserve-cells", nargs="+", required=True)
+    parser.add_argument("--reserve-flops", nargs="+", required=True, help="one to a cluster, in turn")
+    parser.add_argument("--leaf-company", type=int, required=True)
+    parser.add_argument("--leaf-radius", type=float, required=True)
     parser.add_argument("--reserve-share", type=float, required=True)
     parser.add_argument("--regions", type=int, nargs=2, required=True)
     parser.add_argument("--cluster-pitch", type=float, required=True)
@@ -167,9 +171,10 @@ def main():
         return f"r{row}{column}"
 
     # Flops without a gate in front, by clock. A spare flop stands beside
-    # one of them, so that the tree takes it into an existing leaf: spread
-    # over the die, 116 spare flops deepened the core_clk trunk by three
-    # levels.
+    # one of them that has company, so that the tree takes it into a leaf
+    # that is already busy: 116 spare flops, each beside the ungated flop
+    # nearest its logic, deepened the core_clk trunk by two to three levels
+    # and made it 0.4 ns later.
     ungated = defaultdict(list)
     for name, (master, x, y) in components.items():
         if "__sdf" not in master:
@@ -177,9 +182,24 @@ def main():
         for instance, pin in nets.get(pin_net.get((name, "CLK")), []):
             if instance == "PIN":
                 ungated[pin].append((x, y))
+    radius = round(arguments.leaf_radius * units)
+    busy = {}
+    for domain, places in ungated.items():
+        cells = defaultdict(list)
+        for x, y in places:
+            cells[(x // radius, y // radius)].append((x, y))
+        busy[domain] = []
+        for x, y in places:
+            company = sum(1 for cell_x in (-1, 0, 1) for cell_y in (-1, 0, 1)
+                          for other in cells.get((x // radius + cell_x, y // radius + cell_y), ())
+                          if abs(other[0] - x) + abs(other[1] - y) <= radius)
+            if company > arguments.leaf_company:
+                busy[domain].append((x, y))
+        if not busy[domain]:
+            busy[domain] = places
 
     def beside_leaf(domain, x, y):
-        return min(ungated[domain], key=lambda flop: abs(flop[0] - x) + abs(flop[1] - y))
+        return min(busy[domain], key=lambda flop: abs(flop[0] - x) + abs(flop[1] - y))
 
     # pool entries, in DEF units
     copies = dict(entry.split("=") for entry in arguments.copies)
@@ -188,7 +208,10 @@ def main():
         if line.startswith("#") or not line.strip():
             continue
         part, master, x, y, clock, origin = line.split()
-        for copy in range(int(copies.get(part, 0))):
+        count = int(copies.get(part, 0))
+        if "__sdf" in master:
+            count = min(count, arguments.flop_copies)
+        for copy in range(count):
             tag = part if copy == 0 else f"{part}_reserve"
             x_units, y_units = round(float(x) * units), round(float(y) * units)
             domain = clock.split(":")[0]
@@ -207,7 +230,8 @@ def main():
     by_region = defaultdict(list)
     for name, master, x, y in logic:
         by_region[region(x, y)].append((y, x, name))
-    reserve_size = len(arguments.reserve_cells)
+    reserve_size = len(arguments.reserve_cells) + 1
+    turn = 0
     for key in sorted(by_region):
         cells = sorted(by_region[key])
         clusters = round(len(cells) * arguments.reserve_share / reserve_size)
@@ -218,10 +242,10 @@ def main():
             if domain not in ("core_clk", "ring_clk"):
                 raise SystemExit(f"spare_plan: flop {nearest[2]} has no clock port")
             for master in arguments.reserve_cells:
-                if "sdf" in master:
-                    requests.append((f"reserve_{key}_{index}", PREFIX + master, *beside_leaf(domain, x, y), domain))
-                else:
-                    requests.append((f"reserve_{key}_{index}", PREFIX + master, x, y, "-"))
+                requests.append((f"reserve_{key}_{index}", PREFIX + master, x, y, "-"))
+            flop = arguments.reserve_flops[turn % len(arguments.reserve_flops)]
+            turn += 1
+            requests.append((f"reserve_{key}_{index}", PREFIX + flop, *beside_leaf(domain, x, y), domain))
 
     # clusters of nearby requests, each with a tie cell
     pitch = round(arguments.cluster_pitch * units)
