@@ -262,7 +262,8 @@ signoff: final
 ECO_NAMES := eco1 eco2 eco1_eco2
 ECO_SOURCES := rtl tb tests model constraints doc scripts design.json
 ECO_LEFS := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(name).lef)
-ECO_STAGES := flow/eco_edit.tcl flow/eco_repair.tcl flow/eco_final.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
+ECO_STAGES := flow/eco_edit.tcl flow/eco_bind.tcl flow/eco_spare_repair.tcl flow/eco_final.tcl flow/eco_route.py \
+	flow/def_routing.py flow/eco_route.tcl flow/eco_read.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
 # The first ECO's AND terms and control cones shrink by half when they are
 # built from the routed design's own terms and nets. The grain limit's
 # cones took 181 cells that way on the gated design against 203.
@@ -286,12 +287,40 @@ ECO_START_eco1_eco2 := 7_0_base
 ECO_PATCHES_eco1_eco2 := eco/eco1.patch eco/eco2.patch eco/eco1_eco2.patch
 eco_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$(call $(1),$(2)),$($(1)_$(2)))
 
+# Add-only routing of a metal-only step: $(call eco_route,DIR,BASE_DEF,FROM,TO)
+# Branches that led only to pins which left their nets are cut back, every
+# existing wire is held, the new branches are routed on met1 to met3 in a
+# scratch design, and their wiring is spliced into the step's DEF.
+eco_lefs = $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(1)/kit/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(1)/kit/$(name).lef)
+define eco_route
+ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py prune --base $(2) --patched $(1)/$(3).def --out $(1)/$(4).pruned.def \
+	--report $(1)/reports/$(4)_prune.rpt
+ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py hold --pruned $(1)/$(4).pruned.def --base $(2) --out $(1)/$(4).scratch.def \
+	--report $(1)/reports/$(4)_hold.rpt
+ECO_SCRATCH_DEF=$(1)/$(4).scratch.def ECO_ROUTED_DEF=$(1)/$(4).scratch_routed.def \
+	ECO_DRC_REPORT=$(1)/reports/$(4)_route_drc.rpt \
+	$(call layout_in,$(1),flow/eco_route.tcl,$(1)/$(4)_route.log)
+ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py splice --pruned $(1)/$(4).pruned.def --routed $(1)/$(4).scratch_routed.def \
+	--out $(1)/$(4).def --report $(1)/reports/$(4)_splice.rpt
+ECO_DEF=$(1)/$(4).def ECO_TO=$(4) $(call layout_in,$(1),flow/eco_read.tcl,$(1)/$(4)_read.log)
+endef
+
+# $(call compare_masks,START_GDS,GDS,REPORT): only the lower metal masks differ
+compare_masks = klayout -zz -r scripts/compare_masks.py -rd base=$(1) -rd revision=$(2) \
+	-rd allowed="$(ECO_MASKS)" -rd report=$(3) > $(3:.rpt=.log) 2>&1 \
+	&& tail -1 $(3) || { tail -3 $(3) 2>/dev/null || tail -5 $(3:.rpt=.log); false; }
+ECO_MASKS := mcon met1 via met2 via2 met3
+# Every region must keep free, after the last revision, as many spares of
+# each family as that revision used there.
+SPARE_RESERVE_AFTER := eco1_eco2
+
 define eco_rules
 $(1)_DIR := build/$(DESIGN)_$(1)
 $(1)_BASE := $(call eco_setting,ECO_BASE,$(1))
 $(1)_BASE_STAGE := $(call eco_setting,ECO_BASE_STAGE,$(1))
 $(1)_START := $(call eco_setting,ECO_START,$(1))
 $(1)_PATCHES := $(call eco_setting,ECO_PATCHES,$(1))
+$(1)_START_GDS := $$($(1)_BASE)/final/$(DESIGN).gds
 
 $$($(1)_DIR)/src/design.json: $$($(1)_PATCHES) $(RTL) $(wildcard tb/* tests/* tests/cases/* model/* doc/*) eco/design_json.py
 	rm -rf $$($(1)_DIR)/src
@@ -312,16 +341,19 @@ $$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $$($(1)_BASE)/$$($(1)_
 		--layout $$($(1)_BASE)/$$($(1)_BASE_STAGE).v --def $$($(1)_BASE)/$$($(1)_BASE_STAGE).def \
 		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
 		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt
-	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=$$($(1)_START) ECO_TO=7_1_eco_edit \
+	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=$$($(1)_START) ECO_TO=7_1_eco_bind \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_edit.tcl,$$($(1)_DIR)/7_1_eco_edit.log)
+	$$(call eco_route,$$($(1)_DIR),$$($(1)_BASE)/$$($(1)_BASE_STAGE).def,7_1_eco_bind,7_1_eco_edit)
 
-$$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb
-	ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_repair \
-		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_2_eco_repair.log)
+$$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb flow/eco_spare_repair.tcl
+	ECO_PREFIX=$(1) ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_bind \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_spare_repair.tcl,$$($(1)_DIR)/7_2_eco_repair.log)
+	$$(call eco_route,$$($(1)_DIR),$$($(1)_DIR)/7_1_eco_edit.def,7_2_eco_bind,7_2_eco_repair)
 
 $$($(1)_DIR)/7_3_eco_shift.odb: $$($(1)_DIR)/7_2_eco_repair.odb
-	SDC_FILE=$(SHIFT_SDC) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_shift \
-		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_3_eco_shift.log)
+	SDC_FILE=$(SHIFT_SDC) ECO_PREFIX=$(1) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_bind \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_spare_repair.tcl,$$($(1)_DIR)/7_3_eco_shift.log)
+	$$(call eco_route,$$($(1)_DIR),$$($(1)_DIR)/7_2_eco_repair.def,7_3_eco_bind,7_3_eco_shift)
 
 $$($(1)_DIR)/7_4_eco_final.odb: $$($(1)_DIR)/7_3_eco_shift.odb
 	ECO_FROM=7_3_eco_shift ECO_TO=7_4_eco_final \
@@ -347,13 +379,16 @@ $(1)-checks: $(1)
 	@NETLIST_DB=$$($(1)_DIR)/7_4_eco_final.odb NETLIST_OUT=$$($(1)_DIR)/checks/eco.v \
 		$$(call layout_in,$$($(1)_DIR),scripts/write_netlist.tcl,$$($(1)_DIR)/checks/write_netlist.log)
 	@status=0; \
-	( cd $$($(1)_DIR)/src && $(CURDIR)/tools/equiv.sh $(CURDIR)/$$($(1)_DIR)/checks/eco.v $(CURDIR)/$$($(1)_DIR)/checks/equiv ) || status=1; \
+	( cd $$($(1)_DIR)/src && EQUIV_GATES_AS_ENABLES=1 $(CURDIR)/tools/equiv.sh $(CURDIR)/$$($(1)_DIR)/checks/eco.v $(CURDIR)/$$($(1)_DIR)/checks/equiv ) || status=1; \
 	$$(call scan_check,$$($(1)_DIR)/checks/eco.v,$$($(1)_DIR)/7_1_eco_edit.log,$$($(1)_DIR)/checks/scan) || status=1; \
 	mkdir -p $$($(1)_DIR)/checks/xcheck_rtl $$($(1)_DIR)/checks/xcheck_netlist; \
 	$$(call xcheck,$$($(1)_DIR)/checks/xcheck_rtl,$$(addprefix $$($(1)_DIR)/src/rtl/,$$(notdir $$(XCHECK_RTL)))) || status=1; \
 	$$(call xcheck,$$($(1)_DIR)/checks/xcheck_netlist,$$($(1)_DIR)/checks/eco.v) || status=1; \
 	python3 scripts/check_floorplan.py --def $$($(1)_DIR)/7_4_eco_final.def --settings flow/settings.tcl || status=1; \
 	( $$(call clock_check,$$($(1)_DIR),7_4_eco_final) ) || status=1; \
+	$$(call compare_masks,$$($(1)_START_GDS),$$($(1)_DIR)/final/$(DESIGN).gds,$$($(1)_DIR)/checks/compare_masks.rpt) || status=1; \
+	python3 scripts/spare_report.py --base $(FINAL_DIR)/$(DESIGN).def --revision $(1)=$$($(1)_DIR)/final/$(DESIGN).def \
+		$$(if $$(filter $(1),$(SPARE_RESERVE_AFTER)),--reserve-after $(1)) --out $$($(1)_DIR)/checks/spares.rpt || status=1; \
 	if [ $$$$status -eq 0 ]; then echo "$(1) checks: PASS"; else echo "$(1) checks: FAIL"; exit 1; fi
 
 # hand-off views of the ECO, with its register map

@@ -67,32 +67,46 @@ take the frozen design's place below.
    In the first ECO the proof failed twice, at three and then one end
    point of the write control's step counter, and the gate inputs taken
    on random values in those cones were dropped.
-4. ``flow/eco_edit.tcl`` applies the edit to the base's database, removes
-   the logic that no longer drives anything, places each new register on
-   the clock leaf of its nearest register on the same clock and ahead of it
-   in its scan chain, and places the new cells near the cells they connect
-   to. The same clock means the same source: each candidate leaf is traced
-   up through the tree's buffers to its gate or to the clock port, and the
-   edit stops with "refused" unless that source is the one that clocks the
-   new register in the patched netlist. A new register therefore joins a
-   leaf of the gate that clocks it in the patched RTL, or an ungated leaf,
-   and never a gate whose enable could hold it when it must load. Offered a
-   u_blend pipeline flop as the leaf of an ungated u_stage register, the
-   edit refused it.
-   Once the registers stand on their leaves, the new logic is placed a
-   second time around them, so that a cone follows the register that
-   drives it. Placed only once, around the registers' first places, one of
-   the grain limit's cones ended 490 um from its register on the gated
-   design, and eco2 took 403 cells instead of 267 (run r21). New cells on long nets are sized up, and the new logic is repaired
-   for setup on placement estimates while every old cell is kept as it is.
-   The new cells are then legalized with every old cell locked, and the
-   nets that changed are routed.
-5. ``flow/eco_repair.tcl`` repairs setup, slew and load on the ECO's own
-   extraction, then the scan paths' hold in the shift mode, and
-   ``flow/eco_final.tcl`` extracts both corners and writes the reports.
-   Hold is repaired only where it misses, so that the narrow but passing
-   hold ends of the frozen design are not padded again.
-6. The GDS is streamed as for the frozen design. ``make eco1-views`` writes
+4. ``flow/eco_edit.tcl`` applies the edit to the base's database with
+   stand-in cells. No cell of the base is removed, added, sized or moved:
+   the logic that no longer drives anything is freed instead, its outputs
+   disconnected and its inputs tied, and it counts as spare from then on.
+   The stand-ins are placed near the cells they connect to and sized for
+   setup on placement estimates while every cell of the base is held.
+   ``flow/eco_bind.tcl`` then gives each stand-in's connections to the
+   nearest free spare of the same cell within 300 um, or of the same
+   family at another drive strength (a clock buffer counts as a buffer),
+   and deletes the stand-in. Where none is in reach, the step stops with
+   "refused" and names the cell and the place (seen with a reach of 20 um,
+   for a nand4_1 of eco1).
+   A new register takes a spare flop of the same reset kind within 500 um.
+   Spare flops stand on ungated leaves, and the binding traces each
+   candidate's clock up through the tree's buffers to the clock port. It
+   accepts a spare only if that source is the one that clocks the register
+   in the patched netlist, or, for a register behind a clock gate, the port
+   above that gate, and then only with the gate's enable folded into the
+   register's load: a spare mux2 holds the flop's output while the gate's
+   enable (the net at the gate's ``GATE`` pin) is low, which is what the
+   gate did to its clock. Without the fold a spare on an ungated leaf would
+   load on every edge, so the binding refuses it (seen with the fold turned
+   off, for eco1's ``u_wr.aw_skid_len[3]``). The spare keeps its clock and
+   its place in the scan chain, and its output net, the chain's, takes the
+   register's loads. The equivalence check proves the fold with each clock
+   gate read as the enable of its flops.
+5. The changed connections are routed add-only (``flow/eco_route.py`` and
+   ``flow/eco_route.tcl``). Branches that led only to pins which left their
+   nets are cut back on met1 to met3, every existing wire of every net,
+   clock nets included, is held as fixed special wiring in a scratch
+   design, and the new branches are routed there on met1 to met3 and
+   spliced into the DEF. Antennas are cured with metal bridges on those
+   layers. ``flow/eco_read.tcl`` reads the result back into a database.
+6. ``flow/eco_spare_repair.tcl`` repairs slew, load, setup and hold on the
+   ECO's own extraction, then the scan paths' hold in the shift mode, with
+   every cell of the base held, so that the repair can only insert
+   buffers, delay cells and diodes. Each inserted cell is bound to a spare
+   and routed add-only as above. ``flow/eco_final.tcl`` extracts both
+   corners and writes the reports.
+7. The GDS is streamed as for the frozen design. ``make eco1-views`` writes
    the hand-off views with the patched register map.
 
 The equivalence of each result is then checked three ways: ``cec`` against
@@ -105,6 +119,9 @@ floorplan and the clock trees.
 
 Results
 -------
+
+The figures below are release 1.1's (runs r17 and r18), made with new
+cells on the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +180,19 @@ synthesis.
 Limits
 ------
 
-Each ECO may add or move at most 300 cells against the revision it starts
-from, and macros, pins, power grid and clock tree stay as they are. The
-sign-off configuration of each ECO includes the block's limits and adds a
-``[frozen]`` table against its base's final DEF (pins, pin order, outline,
-clock tree) and a goal on
-``cells_added + cells_moved``. New registers are listed there as the clock
-tree's only new sinks.
+From release 1.3 every ECO is made in metal only. It adds, removes, sizes
+and moves no cell against the revision it starts from, fill included, and
+changes only the masks mcon, met1, via, met2, via2 and met3. The sign-off
+configuration of each ECO includes the block's limits and adds a
+``[frozen]`` table against its start's final DEF that keeps the base
+layers, the clock tree, pins, pin order, outline and ports, and holds met4,
+via3, met5 and via4, and a goal that the cells added, removed, resized and
+moved sum to 0. ``make eco1-checks`` compares the revision's GDS with its
+start's mask by mask (``scripts/compare_masks.py``) and lists the spares
+used and left by region (``scripts/spare_report.py``). After eco1_eco2,
+every region must keep free at least as many spares of each family as
+eco1_eco2 used there. Releases 1.0 to 1.2 made their ECOs with new cells
+(at most 300 against the start), and their figures are in the table above.
 
 The cone builder holds ``scan_en`` and ``test_mode`` at 0, as the
 equivalence check does, so two nets that differ only in test mode look

@@ -1,9 +1,9 @@
-# Functional ECO on the routed design
+# Functional ECO on the routed design, in metal only
 #
-# Sources the edit that eco/cones.py wrote, removes the logic that no longer
-# drives anything, puts new registers on the clock leaf and into the scan
-# chain of their nearest register, places the new cells among the locked
-# old ones and routes the nets that changed.
+# Sources the edit that eco/cones.py wrote, with stand-in cells for the new
+# logic, frees the logic that no longer drives anything, and binds every
+# stand-in and new register to a spare of the base (eco_bind.tcl). The
+# changed connections are routed by the add-only routing step after it.
 
 set start_db $::env(ECO_FROM).odb
 source [file dirname [info script]]/setup.tcl
@@ -16,19 +16,17 @@ set eco_prefix $::env(ECO_PREFIX)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-remove_fillers
-global_route -start_incremental
-
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+source [file dirname [info script]]/eco_bind.tcl
+
 # edit helpers
 set ::eco_new {}
 set ::eco_registers {}
 set ::eco_touched {}
-proc escaped {name} { string map {[ \\[ ] \\]} $name }
 
 proc eco_find_inst {name} {
     set inst [$::block findInst $name]
@@ -40,14 +38,6 @@ proc eco_find_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} { error "ECO: no net $name" }
     return $net
-}
-
-proc eco_net {name} { odb::dbNet_create $::block [escaped $name] }
-
-proc eco_master {name} {
-    set master [$::db findMaster $name]
-    if {$master eq "NULL"} { error "ECO: no cell $name" }
-    return $master
 }
 
 proc eco_pin_net {inst pin} {
@@ -117,48 +107,9 @@ proc eco_drive_port {port net} {
     error "ECO: port $port has no driver"
 }
 
-# A removed scan flop leaves its chain: the flops that its output fed,
-# straight or through the shift mode's hold buffers, take its scan input.
-proc scan_followers {net} {
-    set found {}
-    set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-        set next_nets {}
-        foreach current $nets {
-            foreach iterm [$current getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set load [$iterm getInst]
-                set master [[$load getMaster] getName]
-                if {[regexp {__sdf} $master]} {
-                    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} { lappend found $iterm }
-                } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} $master]} {
-                    foreach output [$load getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
-                    }
-                }
-            }
-        }
-        set nets $next_nets
-    }
-    return $found
-}
-
+# A removed cell stays as a spare, disconnected and tied.
 proc eco_remove {inst_name} {
-    set inst [eco_find_inst $inst_name]
-    if {[regexp {__sdf} [[$inst getMaster] getName]]} {
-        set chain_in [[$inst findITerm SCD] getNet]
-        foreach follower [scan_followers [[$inst findITerm Q] getNet]] {
-            if {[$follower getInst] eq $inst} continue
-            lappend ::eco_touched [$follower getNet]
-            $follower disconnect
-            $follower connect $chain_in
-            puts "ECO: [[$follower getInst] getName] takes the scan input of removed [$inst getName]"
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { lappend ::eco_touched [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
+    free_cell [eco_find_inst $inst_name]
 }
 
 # loads that keep a driver alive: ports and inputs other than diodes
@@ -190,6 +141,8 @@ foreach inst [$block getInsts] {
     if {[dead $inst]} { lappend dead_before [$inst getName] }
 }
 
+
+
 # the edit
 source $::env(ECO_EDIT)
 
@@ -202,12 +155,11 @@ while {[llength $work]} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {![dead $inst] || [$inst getName] in $dead_before} continue
+            if {![dead $inst] || [$inst getName] in $dead_before || [$inst getName] in $::freed} continue
             foreach input [$inst getITerms] {
                 set input_net [$input getNet]
-                if {$input_net ne "NULL" && ![$input_net isSpecial]} {
+                if {[$input isInputSignal] && $input_net ne "NULL" && ![$input_net isSpecial]} {
                     lappend next $input_net
-                    lappend ::eco_touched $input_net
                 }
             }
             foreach output [$inst getITerms] {
@@ -215,19 +167,18 @@ while {[llength $work]} {
                 if {![$output isOutputSignal] || $output_net eq "NULL"} continue
                 foreach load [$output_net getITerms] {
                     if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} {
-                        odb::dbInst_destroy [$load getInst]
-                        incr removed
+                        free_cell [$load getInst]
                     }
                 }
             }
-            odb::dbInst_destroy $inst
+            free_cell $inst
             incr removed
             break
         }
     }
     set work [lsort -unique $next]
 }
-puts "ECO: [llength $::eco_new] cells added, $removed cells removed as unloaded"
+puts "ECO: [llength $::eco_new] stand-in cells, $removed cells freed as unloaded"
 
 # setup margin of the repair before routing, in ns
 set eco_setup_margin 0.1
@@ -240,18 +191,11 @@ set eco_strong_span 400
 # Nets with many pins, such as resets, would pull the cells to the middle
 # of the die, so they are left out.
 set placement_fanout 12
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-# Cells named in FIXED keep their places and serve as anchors.
-proc place_new_cells {fixed} {
+proc place_new_cells {} {
     set new_names [lmap inst $::eco_new { $inst getName }]
     set placed [dict create]
-    foreach name $fixed { dict set placed $name 1 }
     for {set round 0} {$round < 4} {incr round} {
         foreach inst $::eco_new {
-            if {[$inst getName] in $fixed} continue
             set sum_x 0
             set sum_y 0
             set count 0
@@ -281,7 +225,7 @@ proc place_new_cells {fixed} {
         if {![dict exists $placed [$inst getName]]} { error "ECO: [$inst getName] connects to no placed cell" }
     }
 }
-place_new_cells {}
+place_new_cells
 
 # scan chains: predecessor of each scan flop, through buffers, back to a
 # flop or a scan input
@@ -310,7 +254,7 @@ proc chains {} {
         if {$source eq ""} { error "ECO: the scan input of [$inst getName] has no source" }
         lassign $source kind from
         set key [expr {$kind eq "port" ? $from : [$from getName]}]
-        if {[dict exists $next $key]} { error "ECO: two scan flops follow $key" }
+        if {[dict exists $next $key]} { error "ECO: two scan flops follow $key, [[dict get $next $key] getName] and [$inst getName]" }
         dict set next $key $inst
     }
     set result {}
@@ -327,92 +271,13 @@ proc chains {} {
     return $result
 }
 
-# clock source of a net: the clock port or the gate above its buffers
-proc clock_source {net} {
-    if {[dict exists $::clock_sources $net]} { return [dict get $::clock_sources $net] }
-    set start $net
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} {
-            set bterms [$net getBTerms]
-            if {![llength $bterms]} { error "ECO: clock net [$start getName] has no driver" }
-            set source "port [[lindex $bterms 0] getName]"
-            break
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {__s?dlclkp_} $master]} {
-            set source "gate [$inst getName]"
-            break
-        }
-        if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s|dlygate4sd|dlymetal6s)} $master]} {
-            error "ECO: clock net [$start getName] reaches [$inst getName] ($master), which is neither buffer nor gate"
-        }
-        set net ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
-        }
-        if {$net eq ""} { error "ECO: [$inst getName] on the clock of [$start getName] has no input" }
-    }
-    dict set ::clock_sources $start $source
-    return $source
-}
-set ::clock_sources [dict create]
-
+# New registers take spare flops. The new logic is then placed again
+# around them, so that a cone follows the spare that it feeds.
 foreach entry $::eco_registers {
     lassign $entry inst clock candidates
-
-    # A new register must sit on a leaf of the clock it has in the changed
-    # netlist, a gate's or the port's. Under another gate it could miss a
-    # load while that gate's enable is low.
-    set clock_net [$block findNet [escaped $clock]]
-    if {$clock_net eq "NULL"} { error "ECO: no clock net $clock for [$inst getName]" }
-    set wanted [clock_source $clock_net]
-    foreach name $candidates {
-        set other [$block findInst $name]
-        if {$other eq "NULL"} continue
-        set source [clock_source [[$other findITerm CLK] getNet]]
-        if {$source ne $wanted} {
-            error "ECO: refused $name as the clock leaf of [$inst getName]: its clock comes from $source, the new register's from $wanted"
-        }
-    }
-    puts "ECO: [$inst getName] clocked from $wanted, [llength $candidates] candidate leaves agree"
-    lassign [center $inst] x y
-    set best ""
-    set best_distance 0
-    foreach name $candidates {
-        set other [$block findInst $name]
-        if {$other eq "NULL"} continue
-        lassign [center $other] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "ECO: no register shares the clock of [$inst getName]" }
-    foreach pin {CLK SCE} {
-        [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
-    }
-    # The new flop goes ahead of its neighbour in the chain, on the same
-    # clock leaf, so the shift between them has no skew.
-    set scan_in [$best findITerm SCD]
-    set chain_net [$scan_in getNet]
-    $scan_in disconnect
-    [$inst findITerm SCD] connect $chain_net
-    $scan_in connect [[$inst findITerm Q] getNet]
-    $inst setLocation {*}[$best getLocation]
-    lappend ::eco_touched $chain_net [[$inst findITerm Q] getNet]
-    puts "ECO: [$inst getName] on [[[$best findITerm CLK] getNet] getName], ahead of [$best getName] in its chain"
+    bind_register $inst $clock
 }
-
-# The registers have moved to their leaves, so the new logic is placed
-# again around them. Placed before, it followed their first places, and a
-# cone could end half a millimetre from the register that drives it.
-place_new_cells [lmap entry $::eco_registers { [lindex $entry 0] getName }]
+place_new_cells
 
 set index 0
 foreach chain [chains] {
@@ -421,8 +286,8 @@ foreach chain [chains] {
     incr index
 }
 
-# New cells that drive long nets take a stronger size, so that the repair
-# after routing has fewer slow nets to buffer.
+# Stand-ins that drive long nets take a stronger size before they are
+# bound, because a bound spare can no longer be sized.
 proc net_span {net} {
     set x_min 1e12
     set x_max -1e12
@@ -464,9 +329,8 @@ foreach inst $::eco_new {
 }
 puts "ECO: $resized new cells on long nets take a stronger size"
 
-# The new logic is timed and repaired on placement estimates before it is
-# routed, since repair after routing only sizes and buffers. The old cells
-# are kept as they are, so only the new logic changes.
+# The stand-ins are sized for setup on placement estimates while every
+# cell of the base is kept as it is.
 set kept {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} { lappend kept [$inst getName] }
@@ -486,57 +350,46 @@ foreach name $touched_names {
     if {$net ne "NULL"} { lappend ::eco_touched $net }
 }
 
-# legalization with the old cells locked
-set locked {}
+# bind the stand-ins
+set standins [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $::eco_new]
+foreach inst $standins {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__conb_} $master]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {[$load getInst] ne $inst} { tie_pin $load }
+            }
+            $iterm disconnect
+            forget_net $net
+            odb::dbNet_destroy $net
+        }
+        odb::dbInst_destroy $inst
+        continue
+    }
+    lassign [center $inst] x y
+    set spare [take_spare $master $x $y $spare_reach_dbu]
+    if {$spare eq ""} { refuse $master $x $y $spare_reach_dbu }
+    bind_cell $inst $spare
+}
+
+set channel [open $report_dir/eco_bindings.rpt w]
+puts $channel "# new cell, its cell, spare, spare's cell"
+foreach binding $::eco_bindings { puts $channel $binding }
+foreach name $::freed { puts $channel "freed $name [[[$block findInst $name] getMaster] getName]" }
+close $channel
+
+set moved 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    set name [$inst getName]
+    if {![dict exists $before $name]} { error "ECO: $name is not a cell of the base" }
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { incr moved }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Nets on new cells and nets whose pins changed lose their wires.
-set rerouted {}
-foreach inst $::eco_new {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { lappend rerouted $net }
-    }
+if {$moved || [llength [$block getInsts]] != [dict size $before]} {
+    error "ECO: $moved cells changed or moved, [llength [$block getInsts]] cells against [dict size $before]"
 }
-foreach net $::eco_touched {
-    if {![$net isSpecial]} { lappend rerouted $net }
-}
-set rerouted [lsort -unique $rerouted]
-foreach net $rerouted {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-# nets that lost all their pins
-set emptied 0
-foreach net $rerouted {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        incr emptied
-    }
-}
-puts "ECO: [expr {[llength $rerouted] - $emptied}] nets routed again, $emptied emptied nets removed"
-global_route -end_incremental
-
-detailed_route -output_drc $report_dir/eco_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -or_seed $seed
-filler_placement [concat $decap_cells $fill_cells]
-global_connect
-check_placement -verbose
+set nets [lsort -unique [lmap net $::eco_touched { $net getName }]]
+puts "ECO: [llength $::eco_bindings] spares bound, [llength $::freed] cells freed, [llength $nets] nets touched"
 write_stage $::env(ECO_TO)
 
-set violations 0
-if {[file exists $report_dir/eco_route_drc.rpt]} {
-    set drc_channel [open $report_dir/eco_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $drc_channel]]
-    close $drc_channel
-}
-puts "ECO route: $violations violations left"

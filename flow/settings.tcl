@@ -81,10 +81,6 @@ set spare_flop_copies 2
 set spare_fold_cells {mux2_2 and2_2}
 set spare_reserve_cells {inv_2 inv_4 buf_2 buf_4 buf_8 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 a22o_2 mux2_2 xor2_2 xnor2_2 dlygate4sd3_1 dlygate4sd3_1 diode_2 diode_2}
 set spare_reserve_flops {sdfrtp_2 sdfxtp_2}
-# a spare flop joins an ungated flop with more than this many others of its
-# clock within the radius, in um
-set spare_leaf_company 8
-set spare_leaf_radius 30.0
 set spare_reserve_share 0.015
 set spare_regions {4 4}
 set spare_cluster_pitch 25.0
@@ -146,10 +142,9 @@ set route_setup_margin 0.1
 # ECOs
 # An ECO after the base freeze changes only connections. A new cell takes
 # a free spare of its kind within the reach, a new register a spare flop
-# within the flop reach, since spare flops stand beside the ungated leaves.
-set eco_metal_only 1
-set eco_spare_reach 200.0
-set eco_flop_reach 400.0
+# within the flop reach, since spare flops stand beside ungated flops.
+set eco_spare_reach 300.0
+set eco_flop_reach 500.0
 set eco_fold_gates 1
 set eco_fold_cell sky130_fd_sc_hd__mux2_2
 

@@ -87,8 +87,12 @@ if {[info exists start_db]} {
     foreach name $sram_names {
         read_lef $kit_dir/$name.lef
     }
-    read_verilog $build_dir/synth/synth.v
-    link_design $design
+    if {[info exists start_def]} {
+        read_def $start_def
+    } else {
+        read_verilog $build_dir/synth/synth.v
+        link_design $design
+    }
 }
 
 # constraints
@@ -104,7 +108,7 @@ set_max_transition $max_slew [current_design]
 # paths. Hold at the fast corner is then read on slower wires, so repair
 # keeps a hold margin.
 extraction_rules $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-if {[info exists start_db]} {
+if {[info exists start_db] || [info exists start_def]} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 }
 

@@ -125,8 +125,6 @@ def main():
     parser.add_argument("--fold-cells", nargs="+", required=True)
     parser.add_argument("--reserve-cells", nargs="+", required=True)
     parser.add_argument("--reserve-flops", nargs="+", required=True, help="one to a cluster, in turn")
-    parser.add_argument("--leaf-company", type=int, required=True)
-    parser.add_argument("--leaf-radius", type=float, required=True)
     parser.add_argument("--reserve-share", type=float, required=True)
     parser.add_argument("--regions", type=int, nargs=2, required=True)
     parser.add_argument("--cluster-pitch", type=float, required=True)
@@ -171,10 +169,8 @@ def main():
         return f"r{row}{column}"
 
     # Flops without a gate in front, by clock. A spare flop stands beside
-    # one of them that has company, so that the tree takes it into a leaf
-    # that is already busy: 116 spare flops, each beside the ungated flop
-    # nearest its logic, deepened the core_clk trunk by two to three levels
-    # and made it 0.4 ns later.
+    # the one nearest its logic, so that its clock pin is near an ungated
+    # leaf when it joins one after the tree.
     ungated = defaultdict(list)
     for name, (master, x, y) in components.items():
         if "__sdf" not in master:
@@ -182,24 +178,9 @@ def main():
         for instance, pin in nets.get(pin_net.get((name, "CLK")), []):
             if instance == "PIN":
                 ungated[pin].append((x, y))
-    radius = round(arguments.leaf_radius * units)
-    busy = {}
-    for domain, places in ungated.items():
-        cells = defaultdict(list)
-        for x, y in places:
-            cells[(x // radius, y // radius)].append((x, y))
-        busy[domain] = []
-        for x, y in places:
-            company = sum(1 for cell_x in (-1, 0, 1) for cell_y in (-1, 0, 1)
-                          for other in cells.get((x // radius + cell_x, y // radius + cell_y), ())
-                          if abs(other[0] - x) + abs(other[1] - y) <= radius)
-            if company > arguments.leaf_company:
-                busy[domain].append((x, y))
-        if not busy[domain]:
-            busy[domain] = places
 
     def beside_leaf(domain, x, y):
-        return min(busy[domain], key=lambda flop: abs(flop[0] - x) + abs(flop[1] - y))
+        return min(ungated[domain], key=lambda flop: abs(flop[0] - x) + abs(flop[1] - y))
 
     # pool entries, in DEF units
     copies = dict(entry.split("=") for entry in arguments.copies)

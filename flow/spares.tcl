@@ -13,7 +13,7 @@ exec python3 $flow_dir/spare_plan.py --def $build_dir/3_1_place_first.def \
     --lef $kit_dir/sky130_fd_sc_hd.lef {*}[lmap name $sram_names { string cat $kit_dir/$name.lef }] \
     --copies {*}$spare_copies --flop-copies $spare_flop_copies --fold-cells {*}$spare_fold_cells \
     --reserve-cells {*}$spare_reserve_cells --reserve-flops {*}$spare_reserve_flops \
-    --reserve-share $spare_reserve_share --leaf-company $spare_leaf_company --leaf-radius $spare_leaf_radius \
+    --reserve-share $spare_reserve_share \
     --regions {*}$spare_regions --cluster-pitch $spare_cluster_pitch \
     --row-height $row_height --macro-halo $macro_halo --tie-cell $spare_tie_cell \
     --out $plan_file >@ stdout

@@ -21,15 +21,14 @@ lef = "build/apricot_tnr_eco2/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [frozen]
 start = "build/apricot_tnr/final/apricot_tnr.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-# the grain limit in its pending, committed and core copies, new sinks on existing clock leaves
-except = ["u_regs.pend_grain_limit*", "u_regs.comm_grain_limit*", "u_regs.cfg_grain_limit*"]
-reason = "an ECO keeps the macros, pins, power grid and clock tree of the frozen layout; its new flops join existing clock leaves"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["met4", "via3", "met5", "via4"]
+reason = "a metal-only ECO keeps every cell, place and fill of the frozen layout, its clock tree, pins and ports, and the upper metal; it binds its logic to spares and changes only mcon, met1, via, met2, via2 and met3"
 
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 300
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
 
 [[crossing]]
 scheme = "qualified"
