@@ -67,6 +67,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 foreach net $tie_nets { $net setDoNotTouch 1 }
+global_connect
 puts "spares: [dict get $counts tie] tie cells, [dict get $counts cell] cells, [dict get $counts flop] flops"
 
 write_stage 3_1_spares
