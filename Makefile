@@ -290,7 +290,8 @@ eco_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$(call $(1),$(2)),$($
 # Add-only routing of a metal-only step: $(call eco_route,DIR,BASE_DEF,FROM,TO)
 # Branches that led only to pins which left their nets are cut back, every
 # existing wire is held, the new branches are routed on met1 to met3 in a
-# scratch design, and their wiring is spliced into the step's DEF.
+# scratch design, and their wiring is spliced into the step's DEF. A route
+# that leaves violations is tried once more with other anchors.
 eco_lefs = $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(1)/kit/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(1)/kit/$(name).lef)
 define eco_route
 ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py prune --base $(2) --patched $(1)/$(3).def --out $(1)/$(4).pruned.def \
@@ -298,10 +299,15 @@ ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py prune --base $(2) --p
 ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py hold --pruned $(1)/$(4).pruned.def --base $(2) --out $(1)/$(4).scratch.def \
 	--report $(1)/reports/$(4)_hold.rpt
 ECO_SCRATCH_DEF=$(1)/$(4).scratch.def ECO_ROUTED_DEF=$(1)/$(4).scratch_routed.def \
-	ECO_DRC_REPORT=$(1)/reports/$(4)_route_drc.rpt \
-	$(call layout_in,$(1),flow/eco_route.tcl,$(1)/$(4)_route.log)
+	ECO_DRC_REPORT=$(1)/reports/$(4)_route_drc.rpt BUILD_DIR=$(1) \
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/eco_route.tcl > $(1)/$(4)_route_first.log 2>&1 || { \
+	ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py hold --pruned $(1)/$(4).pruned.def --base $(2) \
+		--avoid $(1)/reports/$(4)_route_drc.rpt --out $(1)/$(4).scratch.def --report $(1)/reports/$(4)_hold.rpt && \
+	ECO_SCRATCH_DEF=$(1)/$(4).scratch.def ECO_ROUTED_DEF=$(1)/$(4).scratch_routed.def \
+		ECO_DRC_REPORT=$(1)/reports/$(4)_route_drc.rpt \
+		$(call layout_in,$(1),flow/eco_route.tcl,$(1)/$(4)_route.log); }
 ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py splice --pruned $(1)/$(4).pruned.def --routed $(1)/$(4).scratch_routed.def \
-	--out $(1)/$(4).def --report $(1)/reports/$(4)_splice.rpt
+	--drc $(1)/reports/$(4)_route_drc.rpt --out $(1)/$(4).def --report $(1)/reports/$(4)_splice.rpt
 ECO_DEF=$(1)/$(4).def ECO_TO=$(4) $(call layout_in,$(1),flow/eco_read.tcl,$(1)/$(4)_read.log)
 endef
 

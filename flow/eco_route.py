@@ -772,11 +772,12 @@ def anchor_gaps(design, net, wire, stretch, elements, pins):
     gap = anchor_gap(design, net, layer, wire.width)
     shapes = [shape for element in elements if element is not wire for shape in element.shapes] + list(pins)
     gaps = []
-    for end in stretch:
+    for end, wire_end in zip(stretch, (rect[axis], rect[axis + 2])):
         near = list(rect)
         near[axis], near[axis + 2] = end - gap, end + gap
-        gaps.append(gap if any(shape_layer == layer and touch(other, tuple(near)) for shape_layer, other in shapes)
-                    else 0)
+        free = end == wire_end and not any(shape_layer == layer and touch(other, tuple(near))
+                                           for shape_layer, other in shapes)
+        gaps.append(0 if free else gap)
     return gaps
 
 
@@ -874,7 +875,8 @@ def via_site(design, layer, pin, horizontal, obstacles):
             across = (rect[1 - axis] + centre, rect[3 - axis] + centre)
             for obstacle in obstacles.get(shape_layer, ()):
                 if obstacle[1 - axis] - spacing < across[1] and across[0] < obstacle[3 - axis] + spacing:
-                    blocked.append((obstacle[axis] - spacing - rect[axis + 2], obstacle[axis + 2] + spacing - rect[axis]))
+                    blocked.append((obstacle[axis] - spacing - rect[axis + 2],
+                                    obstacle[axis + 2] + spacing - rect[axis]))
         free = []
         position = pin[axis]
         for start, stop in sorted(blocked) + [(pin[axis + 2], pin[axis + 2])]:
@@ -945,17 +947,10 @@ def hold(args, library):
     moved_pins = {}
     branches = joins = merged = new = unclear = 0
 
-    # An anchor near a violation that an earlier route of the same branch
-    # left is passed over, so that the retry offers the router another wire.
-    avoided = {}
-    for path in args.avoid:
-        for kind, sources, layer, box in router_violations(path, library):
-            if own_net(sources):
-                continue
-            for source in sources:
-                name = source[len("net:"):]
-                if source.startswith("net:") and name.endswith((BRANCH, JOIN)):
-                    avoided.setdefault(name, []).append(box)
+    # An anchor near a violation that an earlier route left is passed over,
+    # so that the retry offers the router another wire and room there.
+    avoided = [box for path in args.avoid for kind, sources, layer, box in router_violations(path, library)
+               if not own_net(sources)]
 
     # branch nets and their anchor choices
     plans = []
@@ -1086,11 +1081,11 @@ def hold(args, library):
             # of all when none has one.
             if wires:
                 chosen = None
-                passed = 0
+                passed = []
                 for offset, (distance, wire, stretch) in enumerate(wires):
                     layer, pin, pieces_beyond, horizontal = anchor_split(pruned, net, wire, stretch)
-                    if any(touch(grow(pin, escape), box) for box in avoided.get(branch, ())):
-                        passed += 1
+                    if any(touch(grow(pin, escape), box) for box in avoided):
+                        passed.append(offset)
                         continue
                     obstacles = {}
                     for shape_layer, shapes in areas[first + offset][1].items():
@@ -1101,13 +1096,13 @@ def hold(args, library):
                         break
                 note = ""
                 if chosen is None:
-                    chosen = 0
+                    chosen = next((offset for offset in range(len(wires)) if offset not in passed), 0)
                     unclear += 1
                     note = ", no clear via site on any choice"
-                elif chosen:
-                    note = f", choice {chosen + 1} of {len(wires)}"
+                if chosen:
+                    note += f", choice {chosen + 1} of {len(wires)}"
                 if passed:
-                    note += f", {passed} passed over for an earlier violation"
+                    note += f", {len(passed)} passed over for an earlier violation"
                 distance, wire, stretch = wires[chosen]
                 if name in pruned.pins:
                     raise EcoError(f"anchor pin {name}: the design has a pin of that name")
