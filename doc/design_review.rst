@@ -9,8 +9,11 @@ column names the bench run (``+test=NAME``), assertion or layout run that
 covers it. A second review of the revised plan gave the findings R2-1 to
 R2-6, and the first integration runs gave R3-1 to R3-3. The plan of release
 1.2 (clock gating and a clock tree built around its gates) was reviewed in
-the same way and gave DR-12 to DR-16. Runs are named as in
-``runs/README.rst``.
+the same way and gave DR-12 to DR-16, and the plan of release 1.3 (spare
+cells in the base and both late changes as metal-only ECOs) gave DR-17 to
+DR-21. Runs are named as in ``runs/README.rst``. Release 1.3 is in
+progress, so its rows name the checks that cover each finding and say
+which of them have run.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +235,67 @@ the same way and gave DR-12 to DR-16. Runs are named as in
      - the release run's record (run r23), the README's targets table and
        the targets table of release 1.2 (``doc/releases.rst``, section
        *Release 1.2*)
+   * - DR-17
+     - high
+     - The grain limit's clamp path missed setup at ss before repair in
+       every build (-3.12 ns in r09, -3.45 ns in r17, -8.6 ns before
+       routing in r21). A metal-only change can neither size, buffer nor
+       move, so a pool mapped from the unrepaired cones onto a few generic
+       kinds cannot close it, and the pool cannot change once the base is
+       out.
+     - The pool follows release 1.2's routed and repaired ECO layouts
+       (kinds, drive strengths and buffers, at their places), and all three
+       revisions are bound, routed and extracted on the candidate base
+       before the base freeze.
+     - the pre-freeze trial: setup at ss, hold at ff, slew and antennas of
+       each revision on sign-off's extraction. Run r24 bound eco1 and eco2
+       fully on the candidate base and routed eco2 add-only without a
+       fault; extraction, eco1's route and eco1_eco2 have not passed yet.
+   * - DR-18
+     - high
+     - The grain limit's 18 new flops and eco1's ``aw_skid_len[3]`` are
+       clocked through gates in the patched RTL. On an ungated spare only
+       the data mux is left, so a GRAIN write for another block passing on
+       the ring would load this block's pending limit, and the next COMMIT
+       would apply it.
+     - A register behind a gate takes a spare flop on an ungated leaf of the
+       same root clock only with the gate's enable folded into its load by
+       a spare hold mux; the binding refuses any other leaf.
+     - the binding's refusal without the fold and the equivalence of the
+       bound eco1 netlist with the gates read as enables (both run r24);
+       ``grain_passing_check`` in the eco2 bench, which passes on the patched
+       RTL of eco2 and eco1_eco2 and fails on an RTL copy that loads the
+       pending limit on any frame for register 0x09; at gate level by the
+       sign-off bench of eco2 and eco1_eco2 (not run yet)
+   * - DR-19
+     - medium
+     - With met4 and via3 held, a long ECO run stays on met3 and cannot be
+       split by a jumper. A 300 um met3 run on one mux2 input reads 1.37
+       times the antenna limit, and the router reads such nets up to four
+       times more leniently than sign-off.
+     - Spare diodes in every reserve cluster and spare buffers usable as
+       repeaters; the router cures antennas with metal bridges on met1 to
+       met3 alone; the repair with spares binds inserted diodes and
+       buffers.
+     - sign-off's antenna check on each revision (not run yet)
+   * - DR-20
+     - medium
+     - The ECO edit rerouted every net that gained or lost a pin, and the
+       router also moved neighbouring nets and clock trunks. A changed net
+       with met4 or via3 shapes then fails the held layers, and a moved
+       clock wire shifts arrivals at ff.
+     - Add-only routing in a scratch design: every existing wire of every
+       net, clock nets included, is held as fixed special wiring; branches
+       that led only to pins which left their nets are cut back on met1 to
+       met3; the new branches are routed on met1 to met3 and spliced in.
+     - sign-off's frozen check (base layers, met4, via3, met5 and via4) and
+       ``scripts/compare_masks.py`` at each ECO level, and hold at ff at
+       each level (not run yet on a metal-only revision)
+   * - DR-21
+     - low
+     - The plan let a change use met4 after three failed routing attempts,
+       but every ECO configuration holds met4, met5, via3 and via4, and the
+       attempts would come after the base was out.
+     - No fallback after the freeze. The attempts belong to the pre-freeze
+       trial, where a miss changes the pool while cells can still be added.
+     - the pre-freeze trial's record (run r24 holds its first part)

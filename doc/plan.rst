@@ -483,8 +483,8 @@ cells as spares, in clusters of 20 spread with the logic:
 
 Spare flops are scan flops on the clock of their neighbourhood (core_clk
 beside the datapath units, ring_clk beside u_regs and u_ring). Each stands
-next to an existing flop that no gate clocks and that has more than eight
-such flops within 30 um, and joins the scan chains. The tree is built
+next to the existing flop that no gate clocks nearest its logic, and joins
+the scan chains. The tree is built
 without them, and then each joins the ungated leaf of its clock whose sink
 is nearest. As sinks of the tree builder they deepened the core_clk trunk
 by two to three levels and made it 0.4 to 0.6 ns later (run r24). A used

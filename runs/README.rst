@@ -266,3 +266,16 @@ taps, fill, decap and macros.
      - 57,509 synthesized, 76,692 placed; 247, 241 and 220 added or moved;
        112.62 to 112.77 mW
      - 46.0% final (floorplan check)
+   * - `r24 spare trial <r24_spare_trial.rst>`_
+     - 576b7a8 and later (working tree)
+     - release 1.3 in progress: spare pool in the base (2,814 cells), seven
+       trial bases, eco1 and eco2 bound to spares, eco2 routed add-only;
+       no sign-off
+     - +0.087 (flow, base b8)
+     - 0
+     - +0.129 (flow, base b8)
+     - 0
+     - 4 shorts and 3 opens on eco2 after the splice
+     - 2,814 spares; 244 and 226 bound by eco1 and eco2
+     - not measured
+
