@@ -250,7 +250,9 @@ which of them have run.
      - the pre-freeze trial: setup at ss, hold at ff, slew and antennas of
        each revision on sign-off's extraction. Run r24 bound eco1 and eco2
        fully on the candidate base and routed eco2 add-only without a
-       fault; extraction, eco1's route and eco1_eco2 have not passed yet.
+       fault. On its extraction eco2 misses setup by 3.62 ns at u_grain's
+       output register, so the pool must change before the freeze; eco1's
+       route and eco1_eco2 have not passed yet.
    * - DR-18
      - high
      - The grain limit's 18 new flops and eco1's ``aw_skid_len[3]`` are

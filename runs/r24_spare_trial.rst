@@ -176,6 +176,36 @@ shorts are at spare_1509_nor2_1, whose input A other nets' metal boxes in
 on every side, and at spare_1276_sdfrtp_2/D. The tool's ``blocked`` list
 finds 37 spare cells of b1 with a pin that has no contact site or no way
 out, but the binding does not avoid them yet.
+eco2 through the repair
+-----------------------
+
+``make build/apricot_tnr_eco2/7_4_eco_final.odb`` on b8, after 6cc9e55,
+bound eco2 (226 spares), routed it add-only (one retry, one own-net
+violation filled by the splice) and read it back. The repair with spares
+then ran on its own extraction:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 27 slew violations.
+   [INFO RSZ-0038] Inserted 30 buffers in 28 nets.
+   [INFO RSZ-0094] Found 14 endpoints with setup violations.
+       final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   -3.624 |      -37.7 |     12 | u_grain.o3\[11\]$_DFF_P_/D
+   [INFO RSZ-0033] No hold violations found.
+
+The 30 buffers were bound to spares, but the scratch route of their
+branches overflowed global routing on met1 to met3 (GRT-0116), so the step
+stopped there. The retry that follows a failed route expects a violation
+report, which a global-route failure does not write, so it failed too.
+
+The grain limit's clamp path misses setup at ss by 3.62 ns with 14
+endpoints, ending at u_grain's output register. This is the miss that
+DR-17 foresaw: the stand-ins were sized on placement estimates, then bound
+to spares up to 300 um away, and a metal-only step cannot size or move
+them afterwards. The next attempt must change the pool or the binding for
+that path, for instance spares of the repaired drive strengths placed on
+the path's own span and a shorter reach for cells on it, while cells can
+still be added.
+
 Not run
 -------
 
