@@ -215,3 +215,7 @@ Not run
   lock and record were left out above). On b1, with its 2,353 spares,
   sign-off's structure, equiv, rtl, placement, electrical and size checks
   passed.
+
+The landing checks (``.ci/run`` in a fresh clone of 737f689, empty HOME)
+passed, 5 checks in 273 s. Their first run, on 7e09e8d, had found the
+spares' supply pins open after global placement, which a8564c6 fixed.
