@@ -41,7 +41,7 @@ $(BUILD_DIR)/2_3_scan_swap.odb: $(BUILD_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(LA
 $(BUILD_DIR)/3_1_place_first.odb: $(BUILD_DIR)/2_3_scan_swap.odb flow/global_place_first.tcl flow/pins.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/global_place_first.tcl,$(BUILD_DIR)/3_1_place_first.log)
 
-$(BUILD_DIR)/3_1_spares.odb: $(BUILD_DIR)/3_1_place_first.odb flow/spares.tcl flow/spare_plan.py flow/spare_pool.py \
+$(BUILD_DIR)/3_1_spares.odb: $(BUILD_DIR)/3_1_place_first.odb flow/spares.tcl flow/spare_ties.tcl flow/spare_plan.py flow/spare_pool.py \
 		flow/spare_pool.txt $(LAYOUT_SETUP)
 	$(call layout,flow/spares.tcl,$(BUILD_DIR)/3_1_spares.log)
 
@@ -54,7 +54,7 @@ $(BUILD_DIR)/3_3_place_global.odb: $(BUILD_DIR)/3_2_scan_stitch.odb flow/global_
 $(BUILD_DIR)/3_4_place_repair.odb: $(BUILD_DIR)/3_3_place_global.odb flow/repair.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/repair.tcl,$(BUILD_DIR)/3_4_place_repair.log)
 
-$(BUILD_DIR)/3_5_place_detail.odb: $(BUILD_DIR)/3_4_place_repair.odb flow/detail_place.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/3_5_place_detail.odb: $(BUILD_DIR)/3_4_place_repair.odb flow/detail_place.tcl flow/spare_moves.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/detail_place.tcl,$(BUILD_DIR)/3_5_place_detail.log)
 
 # clock tree

@@ -485,16 +485,25 @@ Spare flops are scan flops on the clock of their neighbourhood (core_clk
 beside the datapath units, ring_clk beside u_regs and u_ring). Each stands
 next to the existing flop that no gate clocks nearest its logic, and joins
 the scan chains. The tree is built
-without them, and then each joins the ungated leaf of its clock whose sink
-is nearest. As sinks of the tree builder they deepened the core_clk trunk
-by two to three levels and made it 0.4 to 0.6 ns later (run r24). A used
+without them, and then each joins the ungated leaf of its clock whose
+driver is nearest, a leaf counting 25 um farther for each spare it took
+already. As sinks of the tree builder they deepened the core_clk trunk by
+two to three levels and made it 0.4 to 0.6 ns later (run r24); joined to
+the leaf of the nearest sink, they hung at the far ends of leaves and broke
+the clock slew limit at tt on 37 pins (run r24, trial base b8). A used
 spare flop is therefore already clocked and scanned, and a spare flop
 never sits on a gated leaf.
 
-Every input of a spare is tied, low except for active-low resets, and
-every output is open. The spares within one 25 um square share a conb_1
-tie cell, which keeps an empty site on each side because it breaks npc.2
-when it abuts some cells. Spares are named ``spare_<n>_<cell>`` and tie
+Every input of a spare is tied and every output is open. The spares within
+one 25 um square share a conb_1 tie cell, which keeps an empty site on each
+side because it breaks npc.2 when it abuts some cells. Active-low resets
+are tied high and other inputs low, except on full and half adders: their
+inputs lie 0.34 um apart, and where two of them shared a tie net the router
+set their mcons 0.17 um apart, against the 0.19 um of rule ct.2, without
+flagging it. Each input of an adder therefore takes a net of its own, low
+and high of its own tie cell and then of the next nearest. Other cells keep
+one net for all inputs, since a foreign tie net beside a pin closes it to
+the add-only route of a later ECO (run r25). Spares are named ``spare_<n>_<cell>`` and tie
 cells ``spare_tie_<n>``. ``flow/spares.tcl`` creates them after the first
 global placement, before scan stitching and the clock tree, on free sites
 found by ``flow/spare_plan.py``, and fixes their places. The combinational

@@ -53,27 +53,48 @@ proc ungated_leaf_sinks {port} {
     return $sinks
 }
 
-foreach port {core_clk ring_clk} { set leaf_sinks($port) [ungated_leaf_sinks $port] }
+# Each spare flop joins the ungated leaf whose driver is nearest, so that
+# its branch is short. Joined to the leaf of the nearest sink, as in trial
+# base b8, a spare could hang at the far end of a leaf whose driver stood
+# hundreds of um away, and 37 clock pins broke the slew limit at tt. A leaf
+# that already took a spare counts spare_leaf_penalty um farther for each.
+set spare_leaf_penalty [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+foreach port {core_clk ring_clk} {
+    set leaf_drivers($port) {}
+    foreach net [lsort -unique [lmap sink [ungated_leaf_sinks $port] { lindex $sink 0 }]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend leaf_drivers($port) [list $net [$box xCenter] [$box yCenter]]
+            }
+        }
+    }
+}
+set joined [dict create]
+set farthest 0
 foreach entry $spare_flops {
     lassign $entry inst port
     set box [$inst getBBox]
     set x [$box xCenter]
     set y [$box yCenter]
     set best ""
-    set best_distance 0
-    foreach sink $leaf_sinks($port) {
-        lassign $sink net iterm
-        set sink_box [[$iterm getInst] getBBox]
-        set distance [expr {abs([$sink_box xCenter] - $x) + abs([$sink_box yCenter] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+    set best_cost 0
+    foreach leaf $leaf_drivers($port) {
+        lassign $leaf net driver_x driver_y
+        set cost [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {[dict exists $joined $net]} { incr cost [expr {$spare_leaf_penalty * [dict get $joined $net]}] }
+        if {$best eq "" || $cost < $best_cost} {
             set best $net
-            set best_distance $distance
+            set best_cost $cost
         }
     }
     if {$best eq ""} { error "no ungated leaf of $port for [$inst getName]" }
     [$inst findITerm CLK] connect $best
+    dict incr joined $best
+    set farthest [expr {max($farthest, $best_cost)}]
 }
-puts "clock tree: [llength $spare_flops] spare flops joined ungated leaves"
+puts [format "clock tree: %d spare flops joined %d ungated leaves, the farthest %.1f um from its driver" \
+    [llength $spare_flops] [dict size $joined] [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
 # The port budgets count from the mean clock arrival at the registers, so
 # the SDC is read again once the tree stands.
@@ -82,7 +103,7 @@ read_sdc $sdc_file
 
 estimate_parasitics -placement
 repair_clock_nets
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -3,9 +3,17 @@
 set start_db 3_4_place_repair.odb
 source [file dirname [info script]]/setup.tcl
 
+set block [ord::get_db_block]
+source [file dirname [info script]]/spare_moves.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The spares keep their places from here on.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 write_stage 3_5_place_detail
 

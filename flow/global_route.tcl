@@ -12,7 +12,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -19,7 +19,7 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis in the functional SDC, and its tree is
 # built only if repair_design is told to buffer such ports.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 
 write_stage 3_4_place_repair

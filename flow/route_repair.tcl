@@ -27,7 +27,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
+repair_limits
 
 # SRAM address drivers
 # Repair can leave a strong driver of an SRAM address pin behind a weak
@@ -53,8 +53,11 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+/(?:addr|wmask)\d\S*)\s
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
-# Setup repair can leave a strong driver on a long new wire.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
+# Setup repair can leave a strong driver on a long new wire. New nets have
+# no extracted parasitics, so this repair takes them from the global routes
+# (shift_hold.tcl says why).
+estimate_parasitics -global_routing
+repair_limits
 
 # legalization
 # Cells that stay are locked, so only new and resized cells move.

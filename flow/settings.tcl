@@ -84,7 +84,13 @@ set spare_reserve_flops {sdfrtp_2 sdfxtp_2}
 set spare_reserve_share 0.015
 set spare_regions {4 4}
 set spare_cluster_pitch 25.0
+# stable cells near each spare, whose moves the spare follows
+# (spare_plan.py, spare_moves.tcl)
+set spare_anchors 8
 set spare_tie_cell conb_1
+# cells whose inputs alternate between the tie cell's two outputs
+# (spare_ties.tcl)
+set spare_split_tie_cells {fa fah ha}
 
 # repair
 set setup_margin 0.0

@@ -126,6 +126,30 @@ set_dont_use [list \
 # keeps a site free on each side in every legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# repair of slew, capacitance and wire length
+# The SDC holds test_mode and scan_en by case analysis, which leaves their
+# nets untimed, so that repair saw no slew on them while sign-off read it
+# all the same: 1.29 ns at ss on a 1.7 mm test_mode net of trial base b9.
+# Repair of these limits therefore runs with every port under case
+# analysis timed as an input of the first clock, and the case analysis is
+# set again after it.
+proc repair_limits {} {
+    set channel [open $::sdc_file]
+    set cases [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_ports\s+(\S+)\]} [read $channel]]
+    close $channel
+    set clock [lindex [all_clocks] 0]
+    foreach {line value port} $cases {
+        unset_case_analysis [get_ports $port]
+        set_input_delay 0 -clock $clock [get_ports $port]
+    }
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_wire_length $::max_wire_length \
+        {*}[tool_options repair_design]
+    foreach {line value port} $cases {
+        unset_input_delay -clock $clock [get_ports $port]
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc write_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb

@@ -32,7 +32,12 @@ foreach inst [$block getInsts] {
 repair_timing -hold -hold_margin $route_hold_margin
 
 # The hold buffers load the scan_en tree, so its slew is repaired after them.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length {*}[tool_options repair_design]
+# Their new nets have no extracted parasitics, so that repair would see them
+# without wire: a delay cell of trial base b12 drove ten more over 692 um
+# with 3.45 ns of slew at ss. Parasitics for this repair come from the
+# global routes, which the incremental router keeps for the new nets.
+estimate_parasitics -global_routing
+repair_limits
 
 # legalization
 # Cells that stay are locked, so only new and resized cells move.

@@ -8,7 +8,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from spare_pool import read_def, clock_domain
+from spare_pool import read_def, clock_domain, anchor_index
 
 PREFIX = "sky130_fd_sc_hd__"
 
@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--row-height", type=float, required=True)
     parser.add_argument("--macro-halo", type=float, required=True)
     parser.add_argument("--tie-cell", required=True)
+    parser.add_argument("--anchors", type=int, required=True, help="anchors of a reserve cluster")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -177,32 +178,57 @@ def main():
             continue
         for instance, pin in nets.get(pin_net.get((name, "CLK")), []):
             if instance == "PIN":
-                ungated[pin].append((x, y))
+                ungated[pin].append((x, y, name))
 
     def beside_leaf(domain, x, y):
-        return min(ungated[domain], key=lambda flop: abs(flop[0] - x) + abs(flop[1] - y))
+        """Place of the ungated flop of a clock nearest a point, and its name
+        as the anchor."""
+        x, y, name = min(ungated[domain], key=lambda flop: (abs(flop[0] - x) + abs(flop[1] - y), flop[2]))
+        return x, y, [name]
+
+    # Anchors: stable cells (spare_pool.py) whose places the spare follows.
+    # A pool entry stands at the centre of its anchors in this placement,
+    # where release 1.2's ECO found the same cells around it, and the
+    # detailed placement stage moves each cluster on by as far as its
+    # anchors moved in the placements between (flow/spare_moves.tcl).
+    nearest_anchors = anchor_index(components, arguments.anchors)
+
+    def centre(anchors):
+        found = [components[name] for name in anchors if name in components]
+        if not found:
+            return None
+        return (sum(cell[1] for cell in found) // len(found), sum(cell[2] for cell in found) // len(found))
 
     # pool entries, in DEF units
     copies = dict(entry.split("=") for entry in arguments.copies)
     requests = []
+    placed_by_anchors = 0
     for line in open(arguments.pool):
         if line.startswith("#") or not line.strip():
             continue
-        part, master, x, y, clock, origin = line.split()
+        part, master, x, y, clock, origin, anchor_list = line.split()
         count = int(copies.get(part, 0))
         if "__sdf" in master:
             count = min(count, arguments.flop_copies)
+        anchors = [name for name in anchor_list.split(",") if name in components]
+        place = centre(anchors)
+        if place is None:
+            place = (round(float(x) * units), round(float(y) * units))
+        else:
+            placed_by_anchors += 1
         for copy in range(count):
             tag = part if copy == 0 else f"{part}_reserve"
-            x_units, y_units = round(float(x) * units), round(float(y) * units)
+            x_units, y_units = place
             domain = clock.split(":")[0]
             if domain == "-":
-                requests.append((tag, master, x_units, y_units, domain))
+                requests.append((tag, master, x_units, y_units, domain, anchors))
             else:
-                requests.append((tag, master, *beside_leaf(domain, x_units, y_units), domain))
+                flop_x, flop_y, flop_anchors = beside_leaf(domain, x_units, y_units)
+                requests.append((tag, master, flop_x, flop_y, domain, flop_anchors))
             if clock.endswith(":gated"):
                 for fold in arguments.fold_cells:
-                    requests.append((f"{tag}_fold", PREFIX + fold, x_units, y_units, "-"))
+                    requests.append((f"{tag}_fold", PREFIX + fold, x_units, y_units, "-", anchors))
+    print(f"spare plan: {placed_by_anchors} pool entries placed by their anchors")
 
     # the general reserve, a share of each region's cells at spread places
     logic = [(name, master, x, y) for name, (master, x, y) in components.items()
@@ -222,17 +248,19 @@ def main():
             domain = clock_domain(nearest[2], components, nets, pin_net)[0]
             if domain not in ("core_clk", "ring_clk"):
                 raise SystemExit(f"spare_plan: flop {nearest[2]} has no clock port")
+            anchors = nearest_anchors(x, y)
             for master in arguments.reserve_cells:
-                requests.append((f"reserve_{key}_{index}", PREFIX + master, x, y, "-"))
+                requests.append((f"reserve_{key}_{index}", PREFIX + master, x, y, "-", anchors))
             flop = arguments.reserve_flops[turn % len(arguments.reserve_flops)]
             turn += 1
-            requests.append((f"reserve_{key}_{index}", PREFIX + flop, *beside_leaf(domain, x, y), domain))
+            flop_x, flop_y, flop_anchors = beside_leaf(domain, x, y)
+            requests.append((f"reserve_{key}_{index}", PREFIX + flop, flop_x, flop_y, domain, flop_anchors))
 
     # clusters of nearby requests, each with a tie cell
     pitch = round(arguments.cluster_pitch * units)
     groups = defaultdict(list)
     for request in requests:
-        tag, master, x, y, domain = request
+        tag, master, x, y, domain, anchors = request
         key = tag if tag.startswith("reserve_") and domain == "-" else (x // pitch, y // pitch)
         groups[key].append(request)
 
@@ -253,23 +281,28 @@ def main():
         if spot is None:
             raise SystemExit(f"spare_plan: no room for a tie cell near ({center_x}, {center_y})")
         x, y, orient = spot
-        lines.append(f"{tie_name} {tie} {x + step} {y} {orient} tie - -")
+        lines.append(f"{tie_name} {tie} {x + step} {y} {orient} tie - - - - -")
         counts[tie] += 1
         area += widths[tie] * arguments.row_height
-        for tag, master, request_x, request_y, domain in sorted(group, key=lambda request: (-widths[request[1]], request[1])):
+        for tag, master, request_x, request_y, domain, anchors in sorted(group, key=lambda request: (-widths[request[1]], request[1])):
             width = round(widths[master] * units / step)
             spot = sites.place(width, request_x, request_y, 40 * sites.row_height)
             if spot is None:
                 raise SystemExit(f"spare_plan: no room for {master} near ({request_x}, {request_y})")
             x, y, orient = spot
             kind = "flop" if "__sdf" in master else "cell"
-            lines.append(f"spare_{number}_{master[len(PREFIX):]} {master} {x} {y} {orient} {kind} {tie_name} {domain}")
+            anchor_place = centre(anchors)
+            if anchor_place is None:
+                raise SystemExit(f"spare_plan: {master} near ({request_x}, {request_y}) has no anchor in the placement")
+            lines.append(f"spare_{number}_{master[len(PREFIX):]} {master} {x} {y} {orient} {kind} {tie_name} {domain} "
+                         f"{anchor_place[0]} {anchor_place[1]} {','.join(anchors)}")
             number += 1
             counts[master] += 1
             area += widths[master] * arguments.row_height
 
     with open(arguments.out, "w") as handle:
         handle.write(f"# spare plan from {arguments.def_file}: {sum(counts.values())} cells, {area:.1f} um2\n")
+        handle.write("# name cell x y orient kind tie clock anchor_x anchor_y anchors (DEF units)\n")
         for line in lines:
             handle.write(line + "\n")
     parts = Counter(request[0].split("_reserve")[0] if not request[0].startswith("reserve_") else "reserve"

@@ -6,6 +6,7 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set flow_dir [file dirname [info script]]
+source $flow_dir/spare_ties.tcl
 set plan_file $build_dir/spare_plan.txt
 
 exec python3 $flow_dir/spare_plan.py --def $build_dir/3_1_place_first.def \
@@ -15,7 +16,7 @@ exec python3 $flow_dir/spare_plan.py --def $build_dir/3_1_place_first.def \
     --reserve-cells {*}$spare_reserve_cells --reserve-flops {*}$spare_reserve_flops \
     --reserve-share $spare_reserve_share \
     --regions {*}$spare_regions --cluster-pitch $spare_cluster_pitch \
-    --row-height $row_height --macro-halo $macro_halo --tie-cell $spare_tie_cell \
+    --row-height $row_height --macro-halo $macro_halo --tie-cell $spare_tie_cell --anchors $spare_anchors \
     --out $plan_file >@ stdout
 
 set clock_nets [dict create]
@@ -23,12 +24,14 @@ foreach clock {core_clk ring_clk} {
     dict set clock_nets $clock [[$block findBTerm $clock] getNet]
 }
 
-# Inputs are tied low, active-low resets high. Scan pins are left to the
-# stitching, the clock pin goes to the clock port's net, so that the tree
-# puts every spare flop on an ungated leaf of its own clock.
+# Inputs are tied as spare_ties.tcl says. Scan pins are left to the
+# stitching, and the clock pin goes to the clock port's net, from which the
+# clock tree stage joins each spare flop to an ungated leaf of its clock.
 set channel [open $plan_file]
 set counts [dict create]
 set tie_nets {}
+set ties {}
+set placed {}
 while {[gets $channel line] >= 0} {
     if {[string match "#*" $line]} continue
     lassign $line name master_name x y orient kind tie domain
@@ -47,25 +50,39 @@ while {[gets $channel line] >= 0} {
             lappend tie_nets $net
         }
         $inst setDoNotTouch 1
+        lappend ties $inst
         continue
     }
+    lappend placed [list $inst $kind $tie $domain]
+}
+close $channel
 
-    set tie_inst [$block findInst $tie]
+foreach entry $placed {
+    lassign $entry inst kind tie domain
+    set box [$inst getBBox]
+    set near {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {$pin in {SCD SCE}} continue
         if {$pin eq "CLK"} {
             $iterm connect [dict get $clock_nets $domain]
-        } elseif {$pin in {RESET_B SET_B}} {
-            $iterm connect [[$tie_inst findITerm HI] getNet]
-        } else {
-            $iterm connect [[$tie_inst findITerm LO] getNet]
+            continue
         }
+        lassign [spare_tie_choice $iterm] level rank
+        if {$rank == 0} {
+            set tie_inst [$block findInst $tie]
+        } else {
+            if {![llength $near]} {
+                set near [ties_by_distance [lsearch -all -inline -not -exact $ties [$block findInst $tie]] \
+                    [$box xCenter] [$box yCenter] 2]
+            }
+            set tie_inst [lindex $near [expr {$rank - 1}]]
+        }
+        $iterm connect [[$tie_inst findITerm $level] getNet]
     }
     if {$kind ne "flop"} { $inst setDoNotTouch 1 }
 }
-close $channel
 foreach net $tie_nets { $net setDoNotTouch 1 }
 global_connect
 puts "spares: [dict get $counts tie] tie cells, [dict get $counts cell] cells, [dict get $counts flop] flops"
