@@ -262,7 +262,8 @@ signoff: final
 ECO_NAMES := eco1 eco2 eco1_eco2
 ECO_SOURCES := rtl tb tests model constraints doc scripts design.json
 ECO_LEFS := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(name).lef)
-ECO_STAGES := flow/eco_edit.tcl flow/eco_bind.tcl flow/eco_spare_repair.tcl flow/eco_final.tcl flow/eco_route.py \
+ECO_STAGES := flow/eco_edit.tcl flow/eco_bind.tcl flow/spare_ties.tcl flow/eco_spare_repair.tcl flow/eco_final.tcl flow/eco_route.py \
+	flow/eco_route.sh \
 	flow/def_routing.py flow/eco_route.tcl flow/eco_read.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
 # The first ECO's AND terms and control cones shrink by half when they are
 # built from the routed design's own terms and nets. The grain limit's
@@ -288,28 +289,12 @@ ECO_PATCHES_eco1_eco2 := eco/eco1.patch eco/eco2.patch eco/eco1_eco2.patch
 eco_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$(call $(1),$(2)),$($(1)_$(2)))
 
 # Add-only routing of a metal-only step: $(call eco_route,DIR,BASE_DEF,FROM,TO)
-# Branches that led only to pins which left their nets are cut back, every
-# existing wire is held, the new branches are routed on met1 to met3 in a
-# scratch design, and their wiring is spliced into the step's DEF. A route
-# that leaves violations is tried once more with other anchors.
+# (flow/eco_route.sh)
 eco_lefs = $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(1)/kit/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(1)/kit/$(name).lef)
-define eco_route
-ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py prune --base $(2) --patched $(1)/$(3).def --out $(1)/$(4).pruned.def \
-	--report $(1)/reports/$(4)_prune.rpt
-ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py hold --pruned $(1)/$(4).pruned.def --base $(2) --out $(1)/$(4).scratch.def \
-	--report $(1)/reports/$(4)_hold.rpt
-ECO_SCRATCH_DEF=$(1)/$(4).scratch.def ECO_ROUTED_DEF=$(1)/$(4).scratch_routed.def \
-	ECO_DRC_REPORT=$(1)/reports/$(4)_route_drc.rpt BUILD_DIR=$(1) \
-	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/eco_route.tcl > $(1)/$(4)_route_first.log 2>&1 || { \
-	ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py hold --pruned $(1)/$(4).pruned.def --base $(2) \
-		--avoid $(1)/reports/$(4)_route_drc.rpt --out $(1)/$(4).scratch.def --report $(1)/reports/$(4)_hold.rpt && \
-	ECO_SCRATCH_DEF=$(1)/$(4).scratch.def ECO_ROUTED_DEF=$(1)/$(4).scratch_routed.def \
-		ECO_DRC_REPORT=$(1)/reports/$(4)_route_drc.rpt \
-		$(call layout_in,$(1),flow/eco_route.tcl,$(1)/$(4)_route.log); }
-ECO_LEFS="$(call eco_lefs,$(1))" python3 flow/eco_route.py splice --pruned $(1)/$(4).pruned.def --routed $(1)/$(4).scratch_routed.def \
-	--drc $(1)/reports/$(4)_route_drc.rpt --out $(1)/$(4).def --report $(1)/reports/$(4)_splice.rpt
-ECO_DEF=$(1)/$(4).def ECO_TO=$(4) $(call layout_in,$(1),flow/eco_read.tcl,$(1)/$(4)_read.log)
-endef
+eco_route = ECO_LEFS="$(call eco_lefs,$(1))" LAYOUT_TOOL=$(LAYOUT_TOOL) flow/eco_route.sh $(1) $(2) $(3) $(4)
+# Binding rounds of an ECO's edit: after a route that left violations, the
+# spares near them are passed over and the edit is bound and routed again.
+ECO_BIND_ROUNDS := 3
 
 # $(call compare_masks,START_GDS,GDS,REPORT): only the lower metal masks differ
 compare_masks = klayout -zz -r scripts/compare_masks.py -rd base=$(1) -rd revision=$(2) \
@@ -347,17 +332,26 @@ $$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $$($(1)_BASE)/$$($(1)_
 		--layout $$($(1)_BASE)/$$($(1)_BASE_STAGE).v --def $$($(1)_BASE)/$$($(1)_BASE_STAGE).def \
 		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
 		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt
-	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=$$($(1)_START) ECO_TO=7_1_eco_bind \
-		$$(call layout_in,$$($(1)_DIR),flow/eco_edit.tcl,$$($(1)_DIR)/7_1_eco_edit.log)
-	$$(call eco_route,$$($(1)_DIR),$$($(1)_BASE)/$$($(1)_BASE_STAGE).def,7_1_eco_bind,7_1_eco_edit)
+	ECO_LEFS="$$(call eco_lefs,$$($(1)_BASE))" python3 flow/eco_route.py blocked --def $$($(1)_BASE)/$$($(1)_BASE_STAGE).def \
+		--out $$($(1)_DIR)/reports/blocked.rpt
+	rm -f $$($(1)_DIR)/reports/crowded_*.rpt; blocked=$$($(1)_DIR)/reports/blocked.rpt; \
+	for round in $$$$(seq $(ECO_BIND_ROUNDS)); do \
+		ECO_BLOCKED="$$$$blocked" ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=$$($(1)_START) ECO_TO=7_1_eco_bind \
+			$$(call layout_in,$$($(1)_DIR),flow/eco_edit.tcl,$$($(1)_DIR)/7_1_eco_edit.log); \
+		if $$(call eco_route,$$($(1)_DIR),$$($(1)_BASE)/$$($(1)_BASE_STAGE).def,7_1_eco_bind,7_1_eco_edit); then \
+			echo "$(1): bound and routed in round $$$$round"; exit 0; fi; \
+		ECO_LEFS="$$(call eco_lefs,$$($(1)_DIR))" python3 flow/eco_route.py crowded --def $$($(1)_DIR)/7_1_eco_bind.def \
+			--drc $$($(1)_DIR)/reports/7_1_eco_edit_route_drc.rpt --out $$($(1)_DIR)/reports/crowded_$$$$round.rpt || exit 1; \
+		blocked="$$$$blocked $$($(1)_DIR)/reports/crowded_$$$$round.rpt"; \
+	done; echo "$(1): route failed in each of $(ECO_BIND_ROUNDS) binding rounds"; exit 1
 
-$$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb flow/eco_spare_repair.tcl
-	ECO_PREFIX=$(1) ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_bind \
+$$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb $(ECO_STAGES)
+	ECO_BLOCKED=$$($(1)_DIR)/reports/blocked.rpt ECO_PREFIX=$(1) ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_bind \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_spare_repair.tcl,$$($(1)_DIR)/7_2_eco_repair.log)
 	$$(call eco_route,$$($(1)_DIR),$$($(1)_DIR)/7_1_eco_edit.def,7_2_eco_bind,7_2_eco_repair)
 
 $$($(1)_DIR)/7_3_eco_shift.odb: $$($(1)_DIR)/7_2_eco_repair.odb
-	SDC_FILE=$(SHIFT_SDC) ECO_PREFIX=$(1) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_bind \
+	SDC_FILE=$(SHIFT_SDC) ECO_BLOCKED=$$($(1)_DIR)/reports/blocked.rpt ECO_PREFIX=$(1) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_bind \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_spare_repair.tcl,$$($(1)_DIR)/7_3_eco_shift.log)
 	$$(call eco_route,$$($(1)_DIR),$$($(1)_DIR)/7_2_eco_repair.def,7_3_eco_bind,7_3_eco_shift)
 

@@ -73,12 +73,21 @@ take the frozen design's place below.
    disconnected and its inputs tied, and it counts as spare from then on.
    The stand-ins are placed near the cells they connect to and sized for
    setup on placement estimates while every cell of the base is held.
-   ``flow/eco_bind.tcl`` then gives each stand-in's connections to the
-   nearest free spare of the same cell within 300 um, or of the same
-   family at another drive strength (a clock buffer counts as a buffer),
-   and deletes the stand-in. Where none is in reach, the step stops with
-   "refused" and names the cell and the place (seen with a reach of 20 um,
-   for a nand4_1 of eco1).
+   ``flow/eco_bind.tcl`` then gives each stand-in's connections to a free
+   spare of its family (a clock buffer counts as a buffer) within 300 um,
+   and deletes the stand-in. The stand-ins are bound in the order of their
+   slack on those estimates, the least first, each at the centre of what it
+   connects to by then. A spare costs its distance plus 40 um for each
+   halving of the drive below the stand-in's (150 um for a stand-in within
+   0.5 ns of the margin) and 5 um for each doubling above, and the cheapest
+   is taken. Where no spare of the family is in reach, the stand-in takes
+   two: a spare of the family with the opposite output (``o22ai`` for
+   ``o22a``, ``nand2`` for ``and2``, ``inv`` for ``buf`` and the reverse)
+   and an inverter behind it. Where neither is in reach, the step stops
+   with "refused" and names the cell and the place (seen with a reach of
+   20 um, for a nand4_1 of eco1). Spares that the route tool's ``blocked``
+   list names for the start's DEF, a pin that other nets' metal leaves no
+   contact site or no way out, are not taken.
    A new register takes a spare flop of the same reset kind within 500 um.
    Spare flops stand on ungated leaves, and the binding traces each
    candidate's clock up through the tree's buffers to the clock port. It
@@ -102,9 +111,15 @@ take the frozen design's place below.
    layers. ``flow/eco_read.tcl`` reads the result back into a database.
 6. ``flow/eco_spare_repair.tcl`` repairs slew, load, setup and hold on the
    ECO's own extraction, then the scan paths' hold in the shift mode, with
-   every cell of the base held, so that the repair can only insert
-   buffers, delay cells and diodes. Each inserted cell is bound to a spare
-   and routed add-only as above. ``flow/eco_final.tcl`` extracts both
+   every cell of the base held but the spares that the ECO took, so that
+   the repair can only insert buffers, delay cells and diodes and size
+   those spares; it may move or remove nothing. A sized spare takes its own
+   size back and hands its connections to a free spare of the new size or
+   stronger within 60 um, and is tied as a free spare again, or keeps its
+   size where none is near. Each inserted cell is bound to a spare and
+   routed add-only as above. The global route of the branches may end with
+   overflow, since the held metal leaves it little room where the detailed
+   router still finds a way; the detailed router's violations decide. ``flow/eco_final.tcl`` extracts both
    corners and writes the reports.
 7. The GDS is streamed as for the frozen design. ``make eco1-views`` writes
    the hand-off views with the patched register map.

@@ -273,17 +273,47 @@ proc chains {} {
 
 # New registers take spare flops. The new logic is then placed again
 # around them, so that a cone follows the spare that it feeds.
+# ECO_STANDINS_ONLY=1 places and sizes the stand-ins with the new registers
+# as stand-ins too, where they would stand without spares, writes them to
+# reports/standins.txt and stops before any binding: the pool of a trial
+# base takes them (flow/spare_pool.py --standins).
+set standins_only [expr {[info exists ::env(ECO_STANDINS_ONLY)] && $::env(ECO_STANDINS_ONLY)}]
 foreach entry $::eco_registers {
     lassign $entry inst clock candidates
-    bind_register $inst $clock
+    if {$standins_only} {
+        # clocked from the leaf of the nearest register that its clock
+        # source clocks, so that its paths are timed with the tree's latency
+        set wanted [clock_source [$block findNet [escaped $clock]]]
+        lassign [center $inst] x y
+        set leaf ""
+        set best 0
+        foreach other [$block getInsts] {
+            if {![regexp {__sdf} [[$other getMaster] getName]] || ![dict exists $before [$other getName]]} continue
+            set net [[$other findITerm CLK] getNet]
+            if {$net eq "NULL" || [clock_source $net] ne $wanted} continue
+            lassign [center $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$leaf eq "" || $distance < $best} {
+                set leaf $net
+                set best $distance
+            }
+        }
+        if {$leaf eq ""} { error "ECO: no register clocked from $wanted for [$inst getName]" }
+        [$inst findITerm CLK] connect $leaf
+        record_standin $inst "[lindex [root_source $wanted] 1][expr {[lindex $wanted 0] eq "gate" ? ":gated" : ""}]"
+    } else {
+        bind_register $inst $clock
+    }
 }
 place_new_cells
 
-set index 0
-foreach chain [chains] {
-    if {![llength $chain]} { error "ECO: chain $index is empty" }
-    puts "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
-    incr index
+if {!$standins_only} {
+    set index 0
+    foreach chain [chains] {
+        if {![llength $chain]} { error "ECO: chain $index is empty" }
+        puts "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+        incr index
+    }
 }
 
 # Stand-ins that drive long nets take a stronger size before they are
@@ -350,9 +380,35 @@ foreach name $touched_names {
     if {$net ne "NULL"} { lappend ::eco_touched $net }
 }
 
+# The stand-ins as the repair left them, written for a pool that
+# follows this revision (flow/spare_pool.py --standins).
+foreach inst $::eco_new {
+    if {[regexp {__conb_|__sdf} [[$inst getMaster] getName]]} continue
+    record_standin $inst -
+}
+set channel [open $report_dir/standins.txt w]
+puts $channel "# stand-ins of $eco_prefix before binding: name cell x_um y_um clock anchors"
+foreach record $::standin_records { puts $channel [format "%s %s %.3f %.3f %s %s" {*}$record] }
+close $channel
+if {$standins_only} {
+    puts "ECO: [llength $::standin_records] stand-ins written to $report_dir/standins.txt, none bound"
+    exit 0
+}
+
 # bind the stand-ins
-set standins [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $::eco_new]
-foreach inst $standins {
+# The cell with the least setup slack on placement estimates is bound
+# first, each at the centre of what it connects to then, with stand-ins
+# already bound standing at their spares. A cell within eco_critical_slack
+# of the margin weighs a weaker spare as far off (choose_spare).
+set eco_critical_slack 0.5
+set order {}
+foreach inst $::eco_new {
+    lappend order [list $inst [cell_slack $inst] [$inst getName]]
+}
+set order [lsort -real -index 1 [lsort -index 2 $order]]
+set critical 0
+foreach entry $order {
+    lassign $entry inst slack
     set master [[$inst getMaster] getName]
     if {[regexp {__conb_} $master]} {
         foreach iterm [$inst getITerms] {
@@ -368,11 +424,32 @@ foreach inst $standins {
         odb::dbInst_destroy $inst
         continue
     }
-    lassign [center $inst] x y
-    set spare [take_spare $master $x $y $spare_reach_dbu]
-    if {$spare eq ""} { refuse $master $x $y $spare_reach_dbu }
-    bind_cell $inst $spare
+    lassign [connection_centre $inst] x y
+    set is_critical [expr {$slack < $eco_setup_margin + $eco_critical_slack}]
+    incr critical $is_critical
+    set spare [choose_spare $master $x $y $spare_reach_dbu $is_critical]
+    if {$spare ne ""} {
+        bind_cell $inst $spare
+    } elseif {![bind_split $inst $x $y $spare_reach_dbu $is_critical]} {
+        refuse $master $x $y $spare_reach_dbu
+    }
 }
+puts "ECO: $critical stand-ins within $eco_critical_slack ns of the margin were bound first"
+
+# Bound spares on the worst paths move to better spares of their family:
+# up to eco_improve_rounds rounds over the worst eco_improve_paths end
+# points, eco_improve_tries spares each, nearer the centre of the cell's
+# connections and within eco_improve_reach um of it (improve_binding).
+set eco_improve_rounds 4
+set eco_improve_paths 60
+set eco_improve_tries 4
+set eco_improve_reach 150.0
+set bound_spares {}
+foreach binding $::eco_bindings {
+    set spare [$block findInst [lindex $binding 2]]
+    if {$spare ne "NULL" && ![regexp {__sdf} [[$spare getMaster] getName]]} { lappend bound_spares $spare }
+}
+improve_binding $bound_spares $eco_setup_margin $eco_improve_rounds $eco_improve_paths $eco_improve_tries $eco_improve_reach
 
 set channel [open $report_dir/eco_bindings.rpt w]
 puts $channel "# new cell, its cell, spare, spare's cell"

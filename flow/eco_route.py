@@ -1172,8 +1172,8 @@ def hold(args, library):
 
 # splice
 
-VIOLATION = re.compile(r"violation type: *(.*)\n\s*srcs: *(.*)\n\s*bbox = \( *([-\d.]+), *([-\d.]+)\) - "
-                       r"\( *([-\d.]+), *([-\d.]+)\) on Layer (\S+)")
+VIOLATION = re.compile(r"violation type: *(.*)\n\s*srcs: *(.*)\n\s*bbox = \( *([-\d.]+), *([-\d.]+) *\) - "
+                       r"\( *([-\d.]+), *([-\d.]+) *\) on Layer (\S+)")
 
 
 def router_violations(path, library):
@@ -1512,6 +1512,34 @@ def blocked(args, library):
     return lines
 
 
+def crowded(args, library):
+    """Spare cells of the patched design that lie near a violation that the
+    router left, other than one between a branch and its own net. A binding
+    made again without them offers the router other pins."""
+    design = load(args.def_file, library, wiring=False)
+    reach = round(args.reach * design.units)
+    lines = [f"spares of {args.def_file} near the violations of {args.drc}", ""]
+    boxes = [box for kind, sources, layer, box in router_violations(args.drc, library) if own_net(sources) is None]
+    near = set()
+    for name, component in design.components.items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        cell = library.macros.get(component.master)
+        if cell is None:
+            raise EcoError(f"no LEF macro {component.master} for {name}")
+        x, y = component.x, component.y
+        width, height = cell.width, cell.height
+        if component.orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        outline = (x - reach, y - reach, x + width + reach, y + height + reach)
+        if any(overlap(outline, box) for box in boxes):
+            near.add(name)
+    for name in sorted(near):
+        lines.append(f"{name}/- (tied to -): near a violation")
+    lines.insert(1, f"{len(near)} spare cells within {args.reach} um of {len(boxes)} violations")
+    return lines
+
+
 # run
 
 def load(path, library, wiring=True):
@@ -1556,6 +1584,11 @@ def main():
     command.add_argument("--all", action="store_true", help="every net but supplies")
     command.add_argument("--base", help="every net whose statement differs from this DEF's")
     command.add_argument("nets", nargs="*")
+    command = commands.add_parser("crowded", help="list the spare cells near the violations that a route left")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--drc", required=True, help="the router's violation report")
+    command.add_argument("--reach", type=float, default=1.0, help="um around each spare cell")
+    command.add_argument("--out", dest="report", required=True)
     command = commands.add_parser("blocked", help="list the spare pins that other nets' met1 leaves no contact site")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--out", dest="report", required=True)
@@ -1568,13 +1601,14 @@ def main():
     status = 0
     try:
         first = {"prune": "base", "hold": "pruned", "splice": "pruned", "connected": "def_file",
-                 "blocked": "def_file"}[args.command]
+                 "blocked": "def_file", "crowded": "def_file"}[args.command]
         library = read_library(lefs, def_units(getattr(args, first)))
         if args.command == "connected":
             lines, opens = connected(args, library)
             status = 1 if opens else 0
         else:
-            lines = {"prune": prune, "hold": hold, "splice": splice, "blocked": blocked}[args.command](args, library)
+            lines = {"prune": prune, "hold": hold, "splice": splice, "blocked": blocked,
+                     "crowded": crowded}[args.command](args, library)
     except (DefError, EcoError, OSError) as error:
         print(f"eco_route {args.command}: {error}")
         return 1

@@ -30,10 +30,16 @@ read_def $scratch_def
 # route
 # Every wire of the base is special wiring in the scratch design, so the
 # router keeps it as fixed metal and wires only the branch and new nets.
+# With every wire of the base held, a crowded place can leave the global
+# router short of room on met1 to met3 where the detailed router, which
+# sees the free tracks themselves, still finds a way: the global route may
+# end with overflow, and the violations that the detailed route leaves are
+# counted below. The report of an earlier run goes first, so that a route
+# that stops writes none.
+file delete -force $drc_report
 set eco_top_layer met3
 set_routing_layers -signal $min_routing_layer-$eco_top_layer
-global_route
-file delete -force $drc_report
+global_route -allow_congestion
 # With all metal around fixed, the router may find no way into a pin that
 # the base route reached between tracks, unless it may leave the tracks.
 # Antennas are cured with metal alone, since no cell may be added.

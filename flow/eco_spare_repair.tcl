@@ -33,13 +33,73 @@ foreach inst [$block getInsts] {
 }
 
 # repair with the base's cells held
+# Spares that an ECO took may be sized: a sized one then hands its
+# connections to a free spare of the new size nearby (eco_resize_reach),
+# takes its own size back and is tied as a free spare again, so that no
+# cell of the base changes. No cell may move or be removed.
+set eco_resize_reach 60.0
+set used {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] > 1} {
+            lappend used [$inst getName]
+            break
+        }
+    }
+}
+set sizable [lsearch -all -inline -regexp -not $used {_(sdf|conb|diode)}]
 set_dont_touch [get_cells *]
+if {[llength $sizable]} { unset_dont_touch [get_cells [lmap name $sizable { escaped $name }]] }
+foreach name $sizable { [$block findInst $name] setDoNotTouch 0 }
 if {$mode eq "func"} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal {*}[tool_options eco_repair_timing]
 }
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin 0.0 -skip_buffer_removal {*}[tool_options eco_repair_timing]
 unset_dont_touch [get_cells *]
+
+# sized spares hand over to spares of the new size
+set resize_reach_dbu [expr {round($eco_resize_reach * [$block getDbUnitsPerMicron])}]
+set swapped 0
+set kept_size 0
+foreach name [lsort [dict keys $before]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "ECO repair: $name was removed" }
+    lassign [dict get $before $name] old_master location
+    if {[$inst getLocation] ne $location} { error "ECO repair: $name was moved" }
+    set new_master [[$inst getMaster] getName]
+    if {$new_master eq $old_master} continue
+    $inst swapMaster [eco_master $old_master]
+    lassign [center $inst] x y
+    set spare [choose_spare $new_master $x $y $resize_reach_dbu 1]
+    if {$spare eq "" || [spare_drive [[$spare getMaster] getName]] <= [spare_drive $old_master]} {
+        if {$spare ne ""} { dict lappend ::free_spares [[$spare getMaster] getName] $spare }
+        incr kept_size
+        puts "ECO repair: $name keeps $old_master, no spare of $new_master or stronger within $eco_resize_reach um"
+        continue
+    }
+    $spare setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [string match spare_tie_* [$net getName]]} continue
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        untie_pin [$spare findITerm $pin]
+        [$spare findITerm $pin] connect $net
+        lappend ::eco_touched $net
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { tie_pin $iterm }
+    }
+    $spare setDoNotTouch 1
+    dict lappend ::free_spares $old_master $inst
+    lappend ::eco_bindings [list $name $new_master [$spare getName] [[$spare getMaster] getName]]
+    incr swapped
+}
+puts "ECO repair ($mode): $swapped sized spares handed over to stronger spares, $kept_size kept their size"
 
 # bind what the repair inserted
 set standins {}
@@ -49,9 +109,12 @@ foreach inst [$block getInsts] {
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $standins] {
     set master [[$inst getMaster] getName]
     lassign [center $inst] x y
-    set spare [take_spare $master $x $y $spare_reach_dbu]
-    if {$spare eq ""} { refuse $master $x $y $spare_reach_dbu }
-    bind_cell $inst $spare
+    set spare [choose_spare $master $x $y $spare_reach_dbu 1]
+    if {$spare ne ""} {
+        bind_cell $inst $spare
+    } elseif {![bind_split $inst $x $y $spare_reach_dbu 1]} {
+        refuse $master $x $y $spare_reach_dbu
+    }
 }
 
 set channel [open $report_dir/$::env(ECO_TO)_bindings.rpt w]
