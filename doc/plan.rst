@@ -471,6 +471,24 @@ folding the gate's enable into the flop's load (see ``eco/README.rst``).
 ``flow/spare_pool.txt`` lists this part, written by ``flow/spare_pool.py``
 from run r23's DEFs.
 
+Each pool entry also names its anchors: the eight cells nearest it in
+release 1.2's layout whose names come from synthesis, so that every build
+of the same netlist has them. ``flow/spare_plan.py`` places the entry at
+the centre of its anchors in the first global placement, not at release
+1.2's coordinates, and before detailed placement ``flow/spare_moves.tcl``
+moves each cluster on by the mean distance its anchors have moved, since
+the timing-driven placement after scan stitching places every cell anew
+(it moved u_stage's and u_regs's cells by 150 to 200 um on the median in
+run r25).
+
+The trial before the base freeze (run r25) added a second part of the same
+kind: the stand-ins of eco1 and eco2 as their ECO stages placed and sized
+them on a trial base before binding, eco1's once and eco2's twice (for eco2
+and for eco1_eco2). Bound to release 1.2's cells alone, eco2's grain clamp
+path missed setup by 3.3 ns and eco1's write control by 2.6 ns on placement
+estimates, where the stand-ins themselves met it, because the cells of the
+kinds and sizes that the cones now take stood too far apart.
+
 The second part is a general reserve for fixes not yet known. The core is
 split into 16 regions (4 x 4), and each region gets 1.5% of its placed
 cells as spares, in clusters of 20 spread with the logic:
@@ -481,10 +499,11 @@ cells as spares, in clusters of 20 spread with the logic:
 * two dlygate4sd3_1 for hold and two diode_2 for antennas
 * one scan flop, with reset (sdfrtp_2) and without (sdfxtp_2) in turn
 
-Spare flops are scan flops on the clock of their neighbourhood (core_clk
-beside the datapath units, ring_clk beside u_regs and u_ring). Each stands
-next to the existing flop that no gate clocks nearest its logic, and joins
-the scan chains. The tree is built
+Spare flops are scan flops of the clock of their register (core_clk
+beside the datapath units, ring_clk beside u_regs and u_ring). A pool flop
+stands among its anchors, where its register was, and a reserve flop next
+to the existing flop that no gate clocks nearest its cluster; all join the
+scan chains. The tree is built
 without them, and then each joins the ungated leaf of its clock whose
 driver is nearest, a leaf counting 25 um farther for each spare it took
 already. As sinks of the tree builder they deepened the core_clk trunk by

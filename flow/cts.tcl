@@ -53,48 +53,115 @@ proc ungated_leaf_sinks {port} {
     return $sinks
 }
 
-# Each spare flop joins the ungated leaf whose driver is nearest, so that
-# its branch is short. Joined to the leaf of the nearest sink, as in trial
-# base b8, a spare could hang at the far end of a leaf whose driver stood
-# hundreds of um away, and 37 clock pins broke the slew limit at tt. A leaf
-# that already took a spare counts spare_leaf_penalty um farther for each.
-set spare_leaf_penalty [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+# Each spare flop joins an ungated leaf of its clock. A spare within
+# spare_leaf_reach of an ungated leaf's driver joins the leaf whose driver
+# is nearest, 25 um farther for each spare that leaf took already: joined
+# to the leaf of the nearest sink instead (trial base b8), spares hung at
+# the far ends of leaves and 37 clock pins broke the slew limit at tt. The
+# spares farther out, which stand among their logic, are grouped within
+# spare_group_reach of each other, and each group gets a leaf of its own: a
+# driver of the kind of the nearest ungated leaf driver, at the group's
+# centre, fed from the net that feeds that leaf driver, so that the new
+# leaf stands at the leaves' level of the tree and comes about as late as
+# they do. Joined to the nearest leaf at any distance (trial base b15),
+# spares up to 340 um from the driver broke the slew limit at tt on 111
+# pins.
+set dbu [$block getDbUnitsPerMicron]
+set spare_leaf_penalty [expr {round(25.0 * $dbu)}]
+set leaf_reach [expr {round($spare_leaf_reach * $dbu)}]
+set group_reach [expr {round($spare_group_reach * $dbu)}]
 foreach port {core_clk ring_clk} {
     set leaf_drivers($port) {}
     foreach net [lsort -unique [lmap sink [ungated_leaf_sinks $port] { lindex $sink 0 }]] {
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                lappend leaf_drivers($port) [list $net [$box xCenter] [$box yCenter]]
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set parent ""
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
             }
+            set box [$driver getBBox]
+            lappend leaf_drivers($port) [list $net [$box xCenter] [$box yCenter] $parent [$driver getMaster]]
         }
     }
 }
-set joined [dict create]
-set farthest 0
-foreach entry $spare_flops {
-    lassign $entry inst port
-    set box [$inst getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+proc nearest_leaf {port x y {penalties {}}} {
     set best ""
     set best_cost 0
-    foreach leaf $leaf_drivers($port) {
+    foreach leaf $::leaf_drivers($port) {
         lassign $leaf net driver_x driver_y
         set cost [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {[dict exists $joined $net]} { incr cost [expr {$spare_leaf_penalty * [dict get $joined $net]}] }
+        if {[dict exists $penalties $net]} { incr cost [dict get $penalties $net] }
         if {$best eq "" || $cost < $best_cost} {
-            set best $net
+            set best $leaf
             set best_cost $cost
         }
     }
-    if {$best eq ""} { error "no ungated leaf of $port for [$inst getName]" }
-    [$inst findITerm CLK] connect $best
-    dict incr joined $best
-    set farthest [expr {max($farthest, $best_cost)}]
+    if {$best eq ""} { error "no ungated leaf of $port" }
+    list $best $best_cost
 }
-puts [format "clock tree: %d spare flops joined %d ungated leaves, the farthest %.1f um from its driver" \
-    [llength $spare_flops] [dict size $joined] [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+
+set joined [dict create]
+set penalties [dict create]
+set far {}
+foreach entry $spare_flops {
+    lassign $entry inst port
+    set box [$inst getBBox]
+    lassign [nearest_leaf $port [$box xCenter] [$box yCenter] $penalties] leaf cost
+    if {$cost > $leaf_reach} {
+        lappend far $entry
+        continue
+    }
+    set net [lindex $leaf 0]
+    [$inst findITerm CLK] connect $net
+    dict incr joined $net
+    dict incr penalties $net $spare_leaf_penalty
+}
+
+# groups of the far spares, each on a leaf of its own
+set groups 0
+set grouped [dict create]
+foreach entry $far {
+    lassign $entry seed port
+    if {[dict exists $grouped [$seed getName]]} continue
+    set seed_box [$seed getBBox]
+    set members {}
+    foreach other $far {
+        lassign $other inst other_port
+        if {$other_port ne $port || [dict exists $grouped [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {abs([$box xCenter] - [$seed_box xCenter]) + abs([$box yCenter] - [$seed_box yCenter]) > $group_reach} continue
+        lappend members $inst
+        dict set grouped [$inst getName] 1
+    }
+    set x 0
+    set y 0
+    foreach inst $members {
+        set box [$inst getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    lassign [nearest_leaf $port $x $y] leaf cost
+    lassign $leaf leaf_net leaf_x leaf_y parent master
+    if {$parent eq ""} { error "the leaf driver of [$leaf_net getName] has no input net" }
+    set name clkspare_${port}_$groups
+    set driver [odb::dbInst_create $block $master $name]
+    $driver setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $driver setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $parent }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    foreach inst $members { [$inst findITerm CLK] connect $net }
+    incr groups
+}
+global_connect
+puts [format "clock tree: %d spare flops joined %d ungated leaves, %d more in %d leaves of their own" \
+    [expr {[llength $spare_flops] - [llength $far]}] [dict size $joined] [llength $far] $groups]
 
 # The port budgets count from the mean clock arrival at the registers, so
 # the SDC is read again once the tree stands.

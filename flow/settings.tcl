@@ -75,8 +75,14 @@ set tap_distance 14.0
 # keeps free after eco1_eco2 what it used: with two copies, eco1 alone left
 # six families short in one region, since its cones on the new base differ
 # a little from release 1.2's. Their flops stand twice, which is enough.
+# The trial parts are the stand-ins of eco1 and eco2 as their ECO stages
+# placed and sized them on trial base b13 before binding (run r25): bound
+# to release 1.2's cells alone, eco2's grain clamp path missed setup by
+# 3.3 ns and eco1's by 2.6 ns on placement estimates, where the stand-ins
+# had met it. eco2's stand in twice, once for eco2 and once for
+# eco1_eco2, which makes the grain limit again on eco1.
 set spare_pool_file spare_pool.txt
-set spare_copies {eco1=3 eco2=1 eco1_eco2=3}
+set spare_copies {eco1=3 eco2=1 eco1_eco2=3 eco1_trial=1 eco2_trial=2}
 set spare_flop_copies 2
 set spare_fold_cells {mux2_2 and2_2}
 set spare_reserve_cells {inv_2 inv_4 buf_2 buf_4 buf_8 nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 a22o_2 mux2_2 xor2_2 xnor2_2 dlygate4sd3_1 dlygate4sd3_1 diode_2 diode_2}
@@ -88,19 +94,23 @@ set spare_cluster_pitch 25.0
 # (spare_plan.py, spare_moves.tcl)
 set spare_anchors 8
 set spare_tie_cell conb_1
-# cells whose inputs alternate between the tie cell's two outputs
-# (spare_ties.tcl)
-set spare_split_tie_cells {fa fah ha}
+# cells whose inputs each take a tie net of their own (spare_ties.tcl):
+# the router set mcons 0.17 um apart on full adders' inputs (trial base b8)
+# and on xor2_2's A and B (three times on trial base b15) where they shared
+# a net
+set spare_split_tie_cells {fa fah ha xor2 xnor2 xor3 xnor3}
 
 # repair
 set setup_margin 0.0
 set hold_margin 0.10
 set slew_margin 10
 set cap_margin 10
-# Sign-off's extraction reads the slew of long routed nets a few percent
-# higher than the flow's (1.004 ns against the 1.0 ns limit where the flow
-# saw it inside), so the flow holds every net to 0.9 ns.
-set max_slew 0.9
+# Sign-off's extraction reads the slew of long routed nets higher than the
+# flow's: 1.004 ns against the 1.0 ns limit where the flow held the net to
+# 0.9 ns, first in release 1.0 and again at three pins of trial base b15
+# (run r25), one of them behind an antenna load gate. The flow holds every
+# net to 0.85 ns.
+set max_slew 0.85
 # The flow's timer reads the slew at the far end of a long wire lower than
 # sign-off does (0.41 against 1.14 ns on a 2 mm net), so repair also cuts
 # every unrouted net longer than this.
@@ -127,6 +137,11 @@ set clock_macro_driver sky130_fd_sc_hd__clkbuf_16
 set clock_trim_cell sky130_fd_sc_hd__clkbuf_4
 set clock_trim_delay 0.21
 set clock_trim_margin 0.10
+# A spare flop joins an ungated leaf whose driver is within this many um;
+# spares farther out get leaves of their own, one to a group of spares
+# within the group reach of each other (flow/cts.tcl).
+set spare_leaf_reach 80.0
+set spare_group_reach 60.0
 # targets on the routed design, at each corner
 set clock_insertion_target 6.0
 set clock_skew_target 0.6

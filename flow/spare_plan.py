@@ -186,6 +186,14 @@ def main():
         x, y, name = min(ungated[domain], key=lambda flop: (abs(flop[0] - x) + abs(flop[1] - y), flop[2]))
         return x, y, [name]
 
+    # A pool flop stands among its anchors like the logic, where its
+    # register was; it joins the ungated leaf whose driver is nearest once
+    # the tree is built (flow/cts.tcl). Beside the nearest ungated flop of
+    # its clock instead, eco2's copies of the grain limit's registers stood
+    # over 500 um from where the ECO needed them on trial base b14, since
+    # u_regs around them is clocked by ring_clk. A reserve flop, and a pool
+    # flop without anchors, still stands beside an ungated flop.
+
     # Anchors: stable cells (spare_pool.py) whose places the spare follows.
     # A pool entry stands at the centre of its anchors in this placement,
     # where release 1.2's ECO found the same cells around it, and the
@@ -220,7 +228,7 @@ def main():
             tag = part if copy == 0 else f"{part}_reserve"
             x_units, y_units = place
             domain = clock.split(":")[0]
-            if domain == "-":
+            if domain == "-" or anchors:
                 requests.append((tag, master, x_units, y_units, domain, anchors))
             else:
                 flop_x, flop_y, flop_anchors = beside_leaf(domain, x_units, y_units)

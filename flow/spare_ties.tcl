@@ -6,7 +6,8 @@
 # them shared a tie net the router put their mcons 0.17 um apart, against
 # the 0.19 um that the rule asks (ct.2, 16 times on full adders in trial
 # base b8), without flagging it; with A and CIN alike on one net it was
-# once still so (trial base b9). The inputs of the cells in
+# once still so (trial base b9), and xor2_2's A and B did the same three
+# times on trial base b15. The inputs of the cells in
 # spare_split_tie_cells therefore each take a net of their own: in the
 # order of their names, low and high of the nearest tie cell, then low and
 # high of the next nearest. Other cells keep all inputs on one net, since
