@@ -17,7 +17,7 @@ synth: $(BUILD_DIR)/synth/synth.v
 floorplan: $(BUILD_DIR)/2_3_scan_swap.odb
 place: $(BUILD_DIR)/3_5_place_detail.odb
 cts: $(BUILD_DIR)/4_1_cts.odb
-route: $(BUILD_DIR)/5_4_shift_hold.odb
+route: $(BUILD_DIR)/5_5_route_limits.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(FINAL_DIR)/$(DESIGN).gds
 final: $(BUILD_DIR)/synth/synth.v $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
@@ -75,7 +75,10 @@ $(BUILD_DIR)/5_3_route_repair.odb: $(BUILD_DIR)/5_2_route.odb flow/route_repair.
 $(BUILD_DIR)/5_4_shift_hold.odb: $(BUILD_DIR)/5_3_route_repair.odb flow/shift_hold.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
 	SDC_FILE=$(SHIFT_SDC) $(call layout,flow/shift_hold.tcl,$(BUILD_DIR)/5_4_shift_hold.log)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_shift_hold.odb flow/finish.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/5_5_route_limits.odb: $(BUILD_DIR)/5_4_shift_hold.odb flow/route_limits.tcl $(LAYOUT_SETUP)
+	$(call layout,flow/route_limits.tcl,$(BUILD_DIR)/5_5_route_limits.log)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_5_route_limits.odb flow/finish.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/finish.tcl,$(BUILD_DIR)/6_final.log)
 
 # layout for sign-off

@@ -503,15 +503,18 @@ Spare flops are scan flops of the clock of their register (core_clk
 beside the datapath units, ring_clk beside u_regs and u_ring). A pool flop
 stands among its anchors, where its register was, and a reserve flop next
 to the existing flop that no gate clocks nearest its cluster; all join the
-scan chains. The tree is built
-without them, and then each joins the ungated leaf of its clock whose
-driver is nearest, a leaf counting 25 um farther for each spare it took
-already. As sinks of the tree builder they deepened the core_clk trunk by
-two to three levels and made it 0.4 to 0.6 ns later (run r24); joined to
-the leaf of the nearest sink, they hung at the far ends of leaves and broke
-the clock slew limit at tt on 37 pins (run r24, trial base b8). A used
-spare flop is therefore already clocked and scanned, and a spare flop
-never sits on a gated leaf.
+scan chains. The tree is built without them: as sinks of the tree builder
+they deepened the core_clk trunk by two to three levels and made it 0.4 to
+0.6 ns later (run r24). Then a spare within 80 um of an ungated leaf's
+driver joins the leaf whose driver is nearest, a leaf counting 25 um
+farther for each spare it took already, and the spares farther out are
+grouped within 60 um of each other, each group on a leaf of its own: a
+driver of the kind of the nearest ungated leaf driver, fed from the net
+that feeds that driver, so that it stands at the leaves' level. Joined to
+the leaf of the nearest sink, or to the nearest leaf at any distance,
+spares hung at the far ends of long wires and broke the clock slew limit at
+tt on 37 and 111 pins (runs r24 and r25). A used spare flop is therefore
+already clocked and scanned, and a spare flop never sits on a gated leaf.
 
 Every input of a spare is tied and every output is open. The spares within
 one 25 um square share a conb_1 tie cell, which keeps an empty site on each

@@ -150,7 +150,9 @@ foreach entry $far {
     set driver [odb::dbInst_create $block $master $name]
     $driver setLocation [expr {$x - [$master getWidth] / 2}] $y
     $driver setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # a net of its own name: a Verilog netlist cannot give a net and a cell
+    # one name, and sign-off read these leaves as open where they shared it
+    set net [odb::dbNet_create $block clkspare_net_${port}_$groups]
     $net setSigType CLOCK
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} { $iterm connect $parent }

@@ -5,6 +5,9 @@ source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]
 source [file dirname [info script]]/spare_moves.tcl
+# Each spare keeps a free site on each side (flow/spare_plan.py says why).
+set spare_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]
+set_placement_padding -left 1 -right 1 -instances [get_cells $spare_cells]
 
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,6 @@
 # Extraction at both corners and final reports
 
-set start_db 5_4_shift_hold.odb
+set start_db 5_5_route_limits.odb
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

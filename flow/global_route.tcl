@@ -20,6 +20,15 @@ global_route -end_incremental
 
 # antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+
+# The antenna repair's load gates come after the repair of limits, and one
+# of them (an inv_8) took a net of trial base b17 to 1.06 ns of slew at
+# sign-off. Limits are repaired once more on the global routes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_limits
+detailed_placement
+global_route -end_incremental
 check_antennas -report_file $report_dir/grt_antennas.rpt
 check_placement -verbose
 write_stage 5_1_global_route

@@ -293,11 +293,16 @@ def main():
         counts[tie] += 1
         area += widths[tie] * arguments.row_height
         for tag, master, request_x, request_y, domain, anchors in sorted(group, key=lambda request: (-widths[request[1]], request[1])):
+            # a free site on each side, so that the add-only route of a
+            # later ECO can reach the pins of neighbouring spares that it
+            # binds together (on trial base b17 it shorted branches to
+            # five abutting spares of one cluster)
             width = round(widths[master] * units / step)
-            spot = sites.place(width, request_x, request_y, 40 * sites.row_height)
+            spot = sites.place(width + 2, request_x, request_y, 40 * sites.row_height)
             if spot is None:
                 raise SystemExit(f"spare_plan: no room for {master} near ({request_x}, {request_y})")
             x, y, orient = spot
+            x += step
             kind = "flop" if "__sdf" in master else "cell"
             anchor_place = centre(anchors)
             if anchor_place is None:
