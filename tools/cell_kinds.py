@@ -26,7 +26,7 @@ import sys
 STAGES = ["2_1_floorplan", "2_2_pdn", "2_3_scan_swap", "3_1_place_first",
           "3_2_scan_stitch", "3_3_place_global", "3_4_place_repair",
           "3_5_place_detail", "4_1_cts", "5_1_global_route", "5_2_route",
-          "5_3_route_repair", "5_4_shift_hold", "6_final"]
+          "5_3_route_repair", "5_4_shift_hold", "5_5_route_limits", "6_final"]
 LIB = "sky130_fd_sc_hd__"
 # masters of one function under other names
 SAME_FUNCTION = {"clkinv": "inv", "clkinvlp": "inv", "bufinv": "inv",
