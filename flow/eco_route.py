@@ -398,8 +398,10 @@ def clear_pins(design, net, lost, kept, gains, margin, shapes):
 
 
 def propping(elements, index, other, neighbours, removed):
-    """True when an element is the last one left beside another on some layer
-    that both have shapes on."""
+    """True when an element is the last wire left beside another on some
+    layer that both have shapes on. Another via's pad does not count: on
+    eco2 of trial base b17 a met3 wire between a via3 and a via2 whose pads
+    touched went, and the two pads left broke the minimum area rule."""
     def beside(element, layer, rect):
         return any(shape_layer == layer and touch(shape, rect) for shape_layer, shape in element.shapes)
 
@@ -407,7 +409,7 @@ def propping(elements, index, other, neighbours, removed):
         if not beside(elements[index], layer, rect):
             continue
         if not any(beside(elements[live], layer, rect) for live in neighbours[other]
-                   if live != index and live not in removed):
+                   if live != index and live not in removed and elements[live].kind != "via"):
             return True
     return False
 
