@@ -88,7 +88,8 @@ take the frozen design's place below.
    20 um, for a nand4_1 of eco1). Spares that the route tool's ``blocked``
    list names for the start's DEF, a pin that other nets' metal leaves no
    contact site or no way out, are not taken.
-   A new register takes a spare flop of the same reset kind within 500 um.
+   A new register takes the spare flop of the same reset kind nearest the
+   centre of its loads, within 500 um.
    Spare flops stand on ungated leaves, and the binding traces each
    candidate's clock up through the tree's buffers to the clock port. It
    accepts a spare only if that source is the one that clocks the register
@@ -108,7 +109,14 @@ take the frozen design's place below.
    clock nets included, is held as fixed special wiring in a scratch
    design, and the new branches are routed there on met1 to met3 and
    spliced into the DEF. Antennas are cured with metal bridges on those
-   layers. ``flow/eco_read.tcl`` reads the result back into a database.
+   layers. A cut never leaves a via3's pad with less than the minimum area
+   of its layer. A slit that the cuts leave inside one held net, narrower
+   than the layer's width and bounded by the net's metal on two sides, is
+   closed with a patch in the splice; the router reports it as spacing, a
+   hole or narrow metal within that net. ``flow/eco_read.tcl`` reads the
+   result back into a database. Where the route leaves other violations,
+   the spares within 1 um of them are passed over and the edit is bound and
+   routed again, up to three rounds.
 6. ``flow/eco_spare_repair.tcl`` repairs slew, load, setup and hold on the
    ECO's own extraction, then the scan paths' hold in the shift mode, with
    every cell of the base held but the spares that the ECO took, so that

@@ -570,6 +570,28 @@ proc bind_register {standin clock} {
     set master [[$standin getMaster] getName]
     lassign [center $standin] x y
     record_standin $standin "[lindex $root 1][expr {[lindex $wanted 0] eq "gate" ? ":gated" : ""}]"
+    # The spare is sought near the register's loads, where they stand: bound
+    # at the centre of all its connections, the grain limit's registers took
+    # spares 400 um from the clamp cone that they start (eco2 on the frozen
+    # base, run r25).
+    set output_net [[$standin findITerm Q] getNet]
+    if {$output_net ne "NULL"} {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] eq $standin || ![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SCD"} continue
+            lassign [center [$iterm getInst]] load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+            incr count
+        }
+        if {$count} {
+            set x [expr {$sum_x / $count}]
+            set y [expr {$sum_y / $count}]
+        }
+    }
 
     # A spare flop of the same reset kind, on an ungated leaf of the root
     # clock. Where the new register stands behind a gate, the gate's enable

@@ -302,7 +302,7 @@ def cut_over_pins(design, net, lost, margin, shapes):
                 if any(layer in layers and overlap(rect, box) for layer, rect in element.shapes)]
         if not hits:
             continue
-        if not eco_layers(element, design) or any(propping(elements, index, other, neighbours, set())
+        if not eco_layers(element, design) or any(propping(elements, index, other, neighbours, set(), design)
                                                    for other in neighbours[index]
                                                    if not eco_layers(elements[other], design)):
             left.append((element, hits[0][0]))
@@ -397,20 +397,30 @@ def clear_pins(design, net, lost, kept, gains, margin, shapes):
             return freed, cut, dropped, left, dead, pieces
 
 
-def propping(elements, index, other, neighbours, removed):
-    """True when an element is the last wire left beside another on some
-    layer that both have shapes on. Another via's pad does not count: on
-    eco2 of trial base b17 a met3 wire between a via3 and a via2 whose pads
-    touched went, and the two pads left broke the minimum area rule."""
+def propping(elements, index, other, neighbours, removed, design):
+    """True when an element holds up the pad of a fixed via on some layer
+    that both have shapes on: it is the last wire there, or the shapes left
+    beside the pad would fall short of the layer's minimum area. Another
+    via's pad does not count as a wire: on eco2 of trial base b17 a met3 wire
+    between a via3 and a via2 whose pads touched went, and on the frozen
+    base a wire beside a via3 and a small patch went; both times the shapes
+    left broke met3's minimum area rule."""
     def beside(element, layer, rect):
         return any(shape_layer == layer and touch(shape, rect) for shape_layer, shape in element.shapes)
 
     for layer, rect in elements[other].shapes:
         if not beside(elements[index], layer, rect):
             continue
-        if not any(beside(elements[live], layer, rect) for live in neighbours[other]
-                   if live != index and live not in removed and elements[live].kind != "via"):
+        others = [live for live in neighbours[other]
+                  if live != index and live not in removed and beside(elements[live], layer, rect)]
+        if not any(elements[live].kind != "via" for live in others):
             return True
+        rules = design.library.layer(layer)
+        if rules.area:
+            shapes = [rect] + [shape for live in others for shape_layer, shape in elements[live].shapes
+                               if shape_layer == layer]
+            if union_area(shapes) < rules.area:
+                return True
     return False
 
 
@@ -453,7 +463,7 @@ def prune_net(design, net, lost_shapes, remaining_shapes, lost_all):
                 continue
             # The last shape beside a via3 or higher stays, because the via's
             # pad alone would break the minimum area rule.
-            if any(propping(elements, index, other, neighbours, removed) for other in live
+            if any(propping(elements, index, other, neighbours, removed, design) for other in live
                    if not eco_layers(elements[other], design)):
                 stopped[index] = elements[index]
                 continue
@@ -1201,6 +1211,65 @@ def own_net(sources):
     return owner if names[1] in (f"net:{owner}{BRANCH}", f"net:{owner}{JOIN}") else None
 
 
+# Kinds of violation that can lie inside the metal of one held net alone:
+# the prune's cuts can leave a slit between two of its shapes, which the
+# checker reports as spacing or a hole within the net and as narrow metal
+# at the slit's ends (eco2 on trial base b18, run r25).
+SLIT_KINDS = ("Metal Spacing", "Min Hole", "Min Width")
+
+
+def held_net(kind, sources):
+    """The held net, when a violation of a slit kind names one held net and
+    nothing else."""
+    names = [name for name in sources if name != "net:"]
+    if kind not in SLIT_KINDS or len(names) != 1 or not names[0].startswith("net:"):
+        return None
+    owner = names[0][len("net:"):]
+    if owner.endswith(BRANCH) or owner.endswith(JOIN):
+        return None
+    return owner
+
+
+def held_slits(path, design, library):
+    """The patches that close the slits in held nets: for each held net with
+    violations of slit kinds alone, the spacing and hole boxes that its metal
+    leaves open, narrower than the layer's width, each of them touching the
+    net's metal on two opposite sides. The narrow-metal boxes must then lie
+    inside a patch or beside one. Returns {net: [(layer, box)]}, or raises
+    where a violation is not such a slit."""
+    found = {}
+    for kind, sources, layer, box in router_violations(path, library):
+        owner = held_net(kind, sources)
+        if owner is not None:
+            found.setdefault(owner, []).append((kind, layer, box))
+    patches = {}
+    for owner, faults in found.items():
+        net = design.nets.get(owner)
+        if net is None:
+            raise EcoError(f"router violation at {faults[0][2]}: no net {owner}")
+        shapes = [(shape_layer, rect) for element in design.elements(net) for shape_layer, rect in element.shapes]
+        slits = []
+        for kind, layer, box in faults:
+            if kind == "Min Width":
+                continue
+            width = library.layer(layer).width
+            rects = [rect for shape_layer, rect in shapes if shape_layer == layer and touch(rect, box)]
+            if covers(rects, box) or min(box[2] - box[0], box[3] - box[1]) >= width:
+                raise EcoError(f"router violation {kind} on {layer} at {box} within {owner}: not a slit")
+            across_x = any(rect[2] <= box[0] for rect in rects) and any(rect[0] >= box[2] for rect in rects)
+            across_y = any(rect[3] <= box[1] for rect in rects) and any(rect[1] >= box[3] for rect in rects)
+            if not (across_x or across_y):
+                raise EcoError(f"router violation {kind} on {layer} at {box} within {owner}: "
+                               f"the net's metal does not close it on two sides")
+            slits.append((layer, box))
+        for kind, layer, box in faults:
+            if kind == "Min Width" and not any(slit_layer == layer and touch(grow(slit, 1), box)
+                                               for slit_layer, slit in slits):
+                raise EcoError(f"router violation {kind} on {layer} at {box} within {owner}: beside no slit")
+        patches[owner] = slits
+    return patches
+
+
 def own_violations(path, design, library):
     """Checks that every violation of the router lies between a branch and the
     held metal of its own net, and that the spliced net's metal covers it,
@@ -1209,7 +1278,19 @@ def own_violations(path, design, library):
     any wire that comes near the patch comes as near to the shapes on both
     sides of it, which the router kept at spacing."""
     lines = []
+    slits = held_slits(path, design, library)
+    for owner, boxes in slits.items():
+        net = design.nets[owner]
+        for layer, box in boxes:
+            patch = Path("ROUTED", layer)
+            patch.items = [("pt", box[0], box[1], None), ("rect", 0, 0, box[2] - box[0], box[3] - box[1])]
+            design.path_elements(patch, net, f"net {owner}")
+            net.paths = design.net_paths(net) + [patch]
+            net.edited = True
+            lines.append(f"router violation in held net {owner} on {layer} at {box}: slit closed with a patch")
     for kind, sources, layer, box in router_violations(path, library):
+        if held_net(kind, sources) in slits:
+            continue
         owner = own_net(sources)
         if owner is None:
             raise EcoError(f"router violation {kind} on {layer} at {box} between {' '.join(sources)}: "
@@ -1521,7 +1602,8 @@ def crowded(args, library):
     design = load(args.def_file, library, wiring=False)
     reach = round(args.reach * design.units)
     lines = [f"spares of {args.def_file} near the violations of {args.drc}", ""]
-    boxes = [box for kind, sources, layer, box in router_violations(args.drc, library) if own_net(sources) is None]
+    boxes = [box for kind, sources, layer, box in router_violations(args.drc, library)
+             if own_net(sources) is None and held_net(kind, sources) is None]
     near = set()
     for name, component in design.components.items():
         if not name.startswith(SPARE_PREFIX):

@@ -63,15 +63,25 @@ set violations [regexp -all -line {^\s*violation type:} $drc_text]
 # A branch meets the held metal of its own net only in the scratch design,
 # where the two are apart. Such a violation is left to the splice, which
 # checks that the net's own metal covers it in the spliced design.
+# A slit that the prune left inside the metal of one held net is left to
+# the splice too, which closes it with a patch where the net's metal bounds
+# it on two sides (eco_route.py, held_slits).
 set own_violations 0
-foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $drc_text] {
-    set names [lsort [regexp -all -inline {\S+} $sources]]
+set slit_violations 0
+foreach {block kind sources} [regexp -all -inline -line {violation type: *(.*)\n\s*srcs: *(.*)$} $drc_text] {
+    set names [lsort [lsearch -all -inline -not -exact [regexp -all -inline {\S+} $sources] net:]]
     if {[llength $names] == 2 && [string match net:* [lindex $names 0]]
         && [lindex $names 1] in [list "[lindex $names 0]__eco" "[lindex $names 0]__join"]} {
         incr own_violations
+    } elseif {[llength $names] == 1 && [string match net:* [lindex $names 0]]
+              && ![regexp {__(eco|join)$} [lindex $names 0]]
+              && [string trim $kind] in {{Metal Spacing} {Min Hole} {Min Width}}} {
+        incr slit_violations
     }
 }
-puts "eco route: $violations violations left, $own_violations of them between a branch and its own net"
+puts "eco route: $violations violations left, $own_violations of them between a branch and its own net,\
+    $slit_violations within one held net"
+set own_violations [expr {$own_violations + $slit_violations}]
 if {$violations > $own_violations} {
     puts "eco route: FAIL, the router left [expr {$violations - $own_violations}] violations, see $drc_report"
     exit 1
