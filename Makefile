@@ -298,6 +298,22 @@ eco_route = ECO_LEFS="$(call eco_lefs,$(1))" LAYOUT_TOOL=$(LAYOUT_TOOL) flow/eco
 # Binding rounds of an ECO's edit: after a route that left violations, the
 # spares near them are passed over and the edit is bound and routed again.
 ECO_BIND_ROUNDS := 3
+# um around a spare inside which a violation left by the route passes it over
+ECO_CROWDED_REACH := 3
+# $(call eco_repair_rounds,NAME,SDC,FROM,BIND,TO): a repair with spares and
+# its add-only route, in rounds as the edit's
+define eco_repair_rounds
+rm -f $($(1)_DIR)/reports/$(5)_crowded_*.rpt; blocked=$($(1)_DIR)/reports/blocked.rpt; \
+for round in $$(seq $(ECO_BIND_ROUNDS)); do \
+	SDC_FILE=$(2) ECO_BLOCKED="$$blocked" ECO_PREFIX=$(1) ECO_FROM=$(3) ECO_TO=$(4) \
+		$(call layout_in,$($(1)_DIR),flow/eco_spare_repair.tcl,$($(1)_DIR)/$(5).log); \
+	if $(call eco_route,$($(1)_DIR),$($(1)_DIR)/$(3).def,$(4),$(5)); then \
+		echo "$(1): $(5) bound and routed in round $$round"; exit 0; fi; \
+	ECO_LEFS="$(call eco_lefs,$($(1)_DIR))" python3 flow/eco_route.py crowded --reach $(ECO_CROWDED_REACH) --def $($(1)_DIR)/$(4).def \
+		--drc $($(1)_DIR)/reports/$(5)_route_drc.rpt --out $($(1)_DIR)/reports/$(5)_crowded_$$round.rpt || exit 1; \
+	blocked="$$blocked $($(1)_DIR)/reports/$(5)_crowded_$$round.rpt"; \
+done; echo "$(1): $(5) route failed in each of $(ECO_BIND_ROUNDS) rounds"; exit 1
+endef
 
 # $(call compare_masks,START_GDS,GDS,REPORT): only the lower metal masks differ
 compare_masks = klayout -zz -r scripts/compare_masks.py -rd base=$(1) -rd revision=$(2) \
@@ -343,20 +359,16 @@ $$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $$($(1)_BASE)/$$($(1)_
 			$$(call layout_in,$$($(1)_DIR),flow/eco_edit.tcl,$$($(1)_DIR)/7_1_eco_edit.log); \
 		if $$(call eco_route,$$($(1)_DIR),$$($(1)_BASE)/$$($(1)_BASE_STAGE).def,7_1_eco_bind,7_1_eco_edit); then \
 			echo "$(1): bound and routed in round $$$$round"; exit 0; fi; \
-		ECO_LEFS="$$(call eco_lefs,$$($(1)_DIR))" python3 flow/eco_route.py crowded --def $$($(1)_DIR)/7_1_eco_bind.def \
+		ECO_LEFS="$$(call eco_lefs,$$($(1)_DIR))" python3 flow/eco_route.py crowded --reach $(ECO_CROWDED_REACH) --def $$($(1)_DIR)/7_1_eco_bind.def \
 			--drc $$($(1)_DIR)/reports/7_1_eco_edit_route_drc.rpt --out $$($(1)_DIR)/reports/crowded_$$$$round.rpt || exit 1; \
 		blocked="$$$$blocked $$($(1)_DIR)/reports/crowded_$$$$round.rpt"; \
 	done; echo "$(1): route failed in each of $(ECO_BIND_ROUNDS) binding rounds"; exit 1
 
 $$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb $(ECO_STAGES)
-	ECO_BLOCKED=$$($(1)_DIR)/reports/blocked.rpt ECO_PREFIX=$(1) ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_bind \
-		$$(call layout_in,$$($(1)_DIR),flow/eco_spare_repair.tcl,$$($(1)_DIR)/7_2_eco_repair.log)
-	$$(call eco_route,$$($(1)_DIR),$$($(1)_DIR)/7_1_eco_edit.def,7_2_eco_bind,7_2_eco_repair)
+	$$(call eco_repair_rounds,$(1),$(FUNC_SDC),7_1_eco_edit,7_2_eco_bind,7_2_eco_repair)
 
 $$($(1)_DIR)/7_3_eco_shift.odb: $$($(1)_DIR)/7_2_eco_repair.odb
-	SDC_FILE=$(SHIFT_SDC) ECO_BLOCKED=$$($(1)_DIR)/reports/blocked.rpt ECO_PREFIX=$(1) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_bind \
-		$$(call layout_in,$$($(1)_DIR),flow/eco_spare_repair.tcl,$$($(1)_DIR)/7_3_eco_shift.log)
-	$$(call eco_route,$$($(1)_DIR),$$($(1)_DIR)/7_2_eco_repair.def,7_3_eco_bind,7_3_eco_shift)
+	$$(call eco_repair_rounds,$(1),$(SHIFT_SDC),7_2_eco_repair,7_3_eco_bind,7_3_eco_shift)
 
 $$($(1)_DIR)/7_4_eco_final.odb: $$($(1)_DIR)/7_3_eco_shift.odb
 	ECO_FROM=7_3_eco_shift ECO_TO=7_4_eco_final \

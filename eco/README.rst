@@ -89,7 +89,9 @@ take the frozen design's place below.
    list names for the start's DEF, a pin that other nets' metal leaves no
    contact site or no way out, are not taken.
    A new register takes the spare flop of the same reset kind nearest the
-   centre of its loads, within 500 um.
+   centre of its loads, within 500 um, and its reset from the copy of the
+   buffered reset whose driver stands nearest that spare. A ``_0`` size
+   counts as half a ``_1`` in the drive penalty.
    Spare flops stand on ungated leaves, and the binding traces each
    candidate's clock up through the tree's buffers to the clock port. It
    accepts a spare only if that source is the one that clocks the register
@@ -116,7 +118,8 @@ take the frozen design's place below.
    hole or narrow metal within that net. ``flow/eco_read.tcl`` reads the
    result back into a database. Where the route leaves other violations,
    the spares within 1 um of them are passed over and the edit is bound and
-   routed again, up to three rounds.
+   routed again, up to three rounds; the repairs with spares run in rounds
+   the same way.
 6. ``flow/eco_spare_repair.tcl`` repairs slew, load, setup and hold on the
    ECO's own extraction, then the scan paths' hold in the shift mode, with
    every cell of the base held but the spares that the ECO took, so that

@@ -115,7 +115,13 @@ proc spare_family {master} {
     regsub {__clk(buf|inv)$} $family {__\1} family
     return $family
 }
-proc spare_drive {master} { if {[regexp {_([0-9]+)$} $master -> drive]} { return $drive }; return 0 }
+# drive strength of a cell, the _0 size as half of _1 (a spare a21boi_0
+# bound without a penalty drove eco1's new registers with 7.2 ns of delay
+# on the frozen base, run r25)
+proc spare_drive {master} {
+    if {[regexp {_([0-9]+)$} $master -> drive]} { return [expr {$drive == 0 ? 0.5 : $drive}] }
+    return 0
+}
 
 # Free spares by cell, and the tie cells that hold their inputs. A cell
 # that an earlier ECO freed counts too: its outputs are open and every
@@ -562,6 +568,73 @@ proc root_source {source} {
     return $source
 }
 
+# The copy of a buffered signal whose driver stands nearest a point: nets
+# of the same value below the same root through buffers and pairs of
+# inverters. A spare flop takes its reset from such a copy near it: from the
+# stand-in's own reset leaf, 400 um away, eco1's new registers loaded a
+# clkbuf_1 of the reset tree to 2.8 ns (frozen base, run r25).
+proc buffer_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clkbuf|buf)_[0-9]+$} $master]} { return [list $inst 0] }
+        if {[regexp {__(clkinv|inv)_[0-9]+$} $master]} { return [list $inst 1] }
+        return ""
+    }
+    return ""
+}
+proc nearest_copy {net x y} {
+    # up to the root, counting inversions
+    set root $net
+    set parity 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [buffer_driver $root]
+        if {$driver eq ""} break
+        lassign $driver inst inverts
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set root [$input getNet]
+        set parity [expr {$parity ^ $inverts}]
+    }
+    # down again, through buffers and inverters
+    set best $net
+    set best_distance -1
+    set front [list [list $root 0]]
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
+        set next {}
+        foreach entry $front {
+            lassign $entry candidate level
+            if {$level == $parity && ![$candidate isSpecial]} {
+                foreach iterm [$candidate getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    lassign [center [$iterm getInst]] driver_x driver_y
+                    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                    if {$best_distance < 0 || $distance < $best_distance} {
+                        set best $candidate
+                        set best_distance $distance
+                    }
+                }
+            }
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal] || [$iterm getMTerm] eq "NULL"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set inverts [expr {[regexp {__(clkinv|inv)_[0-9]+$} $master] ? 1 : 0}]
+                if {!$inverts && ![regexp {__(clkbuf|buf)_[0-9]+$} $master]} continue
+                if {[string match spare_* [$inst getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] [expr {$level ^ $inverts}]]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $best
+}
+
 proc bind_register {standin clock} {
     set clock_net [$::block findNet [escaped $clock]]
     if {$clock_net eq "NULL"} { error "ECO: no clock net $clock for [$standin getName]" }
@@ -674,11 +747,13 @@ proc bind_register {standin clock} {
     untie_pin [$best findITerm D]
     [$best findITerm D] connect $data_net
     lappend ::eco_touched $data_net
+    lassign [center $best] spare_x spare_y
     foreach pin {RESET_B SET_B} {
         set iterm [$standin findITerm $pin]
         if {$iterm eq "NULL"} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        set net [nearest_copy $net $spare_x $spare_y]
         $iterm disconnect
         untie_pin [$best findITerm $pin]
         [$best findITerm $pin] connect $net
