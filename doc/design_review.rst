@@ -248,11 +248,17 @@ which of them have run.
        revisions are bound, routed and extracted on the candidate base
        before the base freeze.
      - the pre-freeze trial: setup at ss, hold at ff, slew and antennas of
-       each revision on sign-off's extraction. Run r24 bound eco1 and eco2
-       fully on the candidate base and routed eco2 add-only without a
-       fault. On its extraction eco2 misses setup by 3.62 ns at u_grain's
-       output register, so the pool must change before the freeze; eco1's
-       route and eco1_eco2 have not passed yet.
+       each revision on sign-off's extraction. Run r24 (first attempt)
+       bound eco1 and eco2 and routed eco2; on its extraction eco2 missed
+       setup by 3.62 ns at u_grain's output register. Run r25 (second and
+       third attempts) moved the pool with the logic it serves and added
+       parts made from the trial's own placed and sized stand-ins; after
+       binding, eco2 still misses by 1.41 ns and eco1 by 1.86 ns on
+       placement estimates (b17), and neither routed clean. Not met at the
+       base freeze (run r25). On the frozen base eco2 binds and routes and
+       its repair with spares reaches -1.384 ns on its extraction, but the
+       repair's route keeps two shorts; eco1 misses by 5.48 ns on
+       estimates; eco1_eco2 has not run.
    * - DR-18
      - high
      - The grain limit's 18 new flops and eco1's ``aw_skid_len[3]`` are
@@ -300,4 +306,5 @@ which of them have run.
        attempts would come after the base was out.
      - No fallback after the freeze. The attempts belong to the pre-freeze
        trial, where a miss changes the pool while cells can still be added.
-     - the pre-freeze trial's record (run r24 holds its first part)
+     - the pre-freeze trial's record: runs r24 and r25, three attempts,
+       then the base freeze in run r25 with the misses stated

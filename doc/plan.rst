@@ -532,25 +532,29 @@ found by ``flow/spare_plan.py``, and fixes their places. The combinational
 spares and tie nets are dont_touch; flops are left free for the tree
 builder.
 
-.. list-table:: Spare pool of the base (plan from run r24's fourth trial base)
+.. list-table:: Spare pool of the frozen base (spare plan of run r25's base b19)
    :header-rows: 1
 
    * - part
      - cells
-   * - eco1's cells, logic three times and flops twice
-     - 732
-   * - eco2's cells
+   * - eco1's cells of release 1.2, logic three times and flops twice
+     - 734
+   * - eco2's cells of release 1.2
      - 238
-   * - eco1_eco2's cells, logic three times and flops twice
-     - 627
+   * - eco1_eco2's cells of release 1.2, logic three times and flops twice
+     - 663
+   * - eco1's stand-ins of the trial (base b15), once
+     - 275
+   * - eco2's stand-ins of the trial (base b15), twice
+     - 790
    * - hold muxes and AND gates beside formerly gated flops
      - 112
-   * - general reserve, 43 clusters
+   * - general reserve
      - 860
    * - tie cells
-     - 239
-   * - all (115 of them flops)
-     - 2,808, or 23,310 um2
+     - 278
+   * - all (160 of them flops)
+     - 3,950, or 31,861 um2
 
 Size
 ~~~~

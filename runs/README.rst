@@ -278,4 +278,17 @@ taps, fill, decap and macros.
      - 4 shorts and 3 opens on eco2 after the splice
      - 2,814 spares; 244 and 226 bound by eco1 and eco2
      - not measured
+   * - `r25 base freeze <r25_base_freeze.rst>`_
+     - e9795f5 to the commit that records it
+     - release 1.3: trial attempts two and three (bases b9 to b19), base
+       freeze of b19; whole sign-off of the frozen level, SIGNOFF PASS recorded;
+       eco2 bound and routed add-only on the frozen base; no ECO level
+       signed off
+     - +0.212 (sign-off, b19)
+     - 0
+     - +0.088 (sign-off, b19)
+     - 0
+     - 0 (sign-off drc and routing, b19)
+     - 3,950 spares (31,861 um2); 114.7 mW
+     - not measured
 

@@ -1,18 +1,18 @@
 name,figure,value
 apricot_tnr,bench_tile_cycles,256
-apricot_tnr,cell_area_um2,851982
+apricot_tnr,cell_area_um2,900059
 apricot_tnr,core_area_um2,5.91411e+06
 apricot_tnr,die_area_um2,6.01379e+06
-apricot_tnr,excepted_endpoints,2745
+apricot_tnr,excepted_endpoints,2749
 apricot_tnr,exceptions,15
-apricot_tnr,hold_slack_ns,0.100897
+apricot_tnr,hold_slack_ns,0.088371
 apricot_tnr,max_delays_ns,16.9
 apricot_tnr,period_ns,11.9
-apricot_tnr,power_mw,112.616
-apricot_tnr,setup_slack_ns,0.143904
+apricot_tnr,power_mw,114.699
+apricot_tnr,setup_slack_ns,0.212287
 apricot_tnr,synth_cells,57509
-apricot_tnr,timed_endpoints,79539
-apricot_tnr,wire_length_um,4.30241e+06
+apricot_tnr,timed_endpoints,80023
+apricot_tnr,wire_length_um,4.41884e+06
 apricot_tnr_eco1,bench_tile_cycles,256
 apricot_tnr_eco1,cell_area_um2,853521
 apricot_tnr_eco1,core_area_um2,5.91411e+06
