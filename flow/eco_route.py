@@ -1132,6 +1132,21 @@ def hold(args, library):
                 anchors.append(anchor)
                 if anchor[0] == "PIN":
                     moved_pins[anchor[1]] = branch
+                else:
+                    # The net's own metal over a cell pin that anchors a branch
+                    # is left out of the held wiring, which would shut the pin
+                    # in (DRT-0073 on eco1's _052134_/D, run r25). It stays in
+                    # the spliced design, where the branch meets it as its own.
+                    # Only short pieces go, inside 0.5 um of the pin, so that
+                    # no other branch can take the room of a longer wire.
+                    pin_rects = [rect for _, rect in pruned.pin_shapes(*anchor)]
+                    room = [grow(pin, round(0.5 * pruned.units)) for pin in pin_rects]
+                    for element in elements:
+                        shapes = [rect for layer, rect in element.shapes if layer in ("li1", "mcon", "met1")]
+                        if (shapes and len(shapes) == len(element.shapes)
+                                and any(overlap(rect, pin) for rect in shapes for pin in pin_rects)
+                                and all(any(covers([area], rect) for area in room) for rect in shapes)):
+                            anchored.add(id(element))
                 lines.append(f"  anchor: pin {connection_name(anchor)} (no wire on met1 to met3 with room), "
                              f"{distance / pruned.units:.2f} um from {reference}")
             else:
@@ -1596,9 +1611,12 @@ def blocked(args, library):
 
 
 def crowded(args, library):
-    """Spare cells of the patched design that lie near a violation that the
-    router left, other than one between a branch and its own net. A binding
-    made again without them offers the router other pins."""
+    """Cells of the patched design that lie near a violation that the router
+    left, other than one between a branch and its own net or a slit in a
+    held net. A binding made again without them offers the router other
+    pins. Freed cells of the base are spares too, so every cell but fill
+    and taps is listed: on eco2's repair a freed buf_1 whose two pins took
+    new branches shorted in every round while only spare_ cells were."""
     design = load(args.def_file, library, wiring=False)
     reach = round(args.reach * design.units)
     lines = [f"spares of {args.def_file} near the violations of {args.drc}", ""]
@@ -1606,7 +1624,7 @@ def crowded(args, library):
              if own_net(sources) is None and held_net(kind, sources) is None]
     near = set()
     for name, component in design.components.items():
-        if not name.startswith(SPARE_PREFIX):
+        if re.search(r"__(fill|decap|tapvpwrvgnd)_", component.master):
             continue
         cell = library.macros.get(component.master)
         if cell is None:
@@ -1620,7 +1638,7 @@ def crowded(args, library):
             near.add(name)
     for name in sorted(near):
         lines.append(f"{name}/- (tied to -): near a violation")
-    lines.insert(1, f"{len(near)} spare cells within {args.reach} um of {len(boxes)} violations")
+    lines.insert(1, f"{len(near)} cells within {args.reach} um of {len(boxes)} violations")
     return lines
 
 

@@ -170,12 +170,23 @@ base (commits 171f6c5 and 31ab135):
   bound to spares and reached -1.384 ns (12 end points, at
   ``u_grain.o3[8]``), but the route of those branches left two shorts
   between a branch of ``_002189_`` and the repair's new net ``net44`` in
-  each of three rounds.
+  each of three rounds: both meet the pins of ``rebuffer11138``, a buf_1
+  of the base that eco2 freed and its repair took again, which the crowded
+  list then skipped, since it named ``spare_`` cells alone. With every cell
+  listed (the route tool's change after 783fd02), the second round's route
+  passed the router's check, and the splice then
+  refused a 13 nm wide piece of met3 in the held tie net
+  ``spare_tie_1827_lo`` that lies beside no slit: a fault of the prune,
+  open.
 * eco1 misses by 5.48 ns on estimates after binding: its new registers'
   data path ends on a weak spare far from them, which the improvement
-  pass does not move. Its route stops in every round with DRT-0073 at
-  ``_052134_/D``, a pin of the base whose net gains a branch and whose
-  held metal the router cannot pass.
+  pass does not move. Its route stopped in every round with DRT-0073 at
+  ``_052134_/D``, a pin of the base whose net gains a branch anchored on
+  that pin, under the net's own held metal. With that metal left out of
+  the held wiring where it lies within 0.5 um of such an anchor pin (the
+  route tool's change after 783fd02), the first round routed with 4
+  violations: two minimum-area pads in held nets and two shorts between
+  new branches.
 
 Misses at the freeze
 --------------------
@@ -194,6 +205,12 @@ Misses at the freeze
 * Since no cell can be added after the freeze, a revision that cannot
   meet timing in metal only will have to change more masks, and its
   configuration and the integration notes will name them.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone of 783fd02 with an empty HOME passed its 5
+checks in 284 s.
 
 Not run
 -------
