@@ -209,8 +209,8 @@ Misses at the freeze
 Landing checks
 --------------
 
-``.ci/run`` in a fresh clone of 783fd02 with an empty HOME passed its 5
-checks in 284 s.
+``.ci/run`` in a fresh clone with an empty HOME passed its 5 checks in
+284 s on 783fd02 and in 266 s on 312580b.
 
 Not run
 -------
