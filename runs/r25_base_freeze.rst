@@ -186,7 +186,11 @@ base (commits 171f6c5 and 31ab135):
   the held wiring where it lies within 0.5 um of such an anchor pin (the
   route tool's change after 783fd02), the first round routed with 4
   violations: two minimum-area pads in held nets and two shorts between
-  new branches.
+  new branches; the second and third rounds left one, a met1 pad of
+  0.067 um2 in the held net ``_002849_``. Two trials to patch such pads
+  were not kept: patching every via pad left alone under minimum area
+  patched stacked vias all over (3,103 faults), and patching only pads
+  beside metal that the pin cuts removed did not reach these two.
 
 Misses at the freeze
 --------------------
