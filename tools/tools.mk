@@ -11,6 +11,7 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
 
 # the layout tool's own steps, sourced by flow/setup.tcl
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+export ECO_HOOKS := $(CURDIR)/tools/eco_hooks.tcl
 
 # $(call layout,SCRIPT,LOG)
 layout = BUILD_DIR=$(BUILD_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
