@@ -291,6 +291,27 @@ ECO_START_eco1_eco2 := 7_0_base
 ECO_PATCHES_eco1_eco2 := eco/eco1.patch eco/eco2.patch eco/eco1_eco2.patch
 eco_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$(call $(1),$(2)),$($(1)_$(2)))
 
+# How a revision is made. "spares": metal-only, its logic bound to the
+# base's spares and routed add-only on met1 to met3 (the default).
+# "cells": release 1.2's ECO with new and sized cells, placed among the
+# locked old ones and routed by the router on every layer. A revision that
+# cannot close metal-only takes "cells" and names in ECO_MASKS_<name> the
+# masks it changes; its sign-off configuration's [frozen] then keeps no
+# base layers.
+ECO_METHOD = spares
+# None of the three closed metal-only on the frozen base (runs r25 and r26:
+# eco1 missed setup by 5.48 ns after binding and its route left a fault;
+# eco2 reached -1.384 ns with repairs from spares), so each is made with
+# new cells and changes every mask below via4.
+ECO_METHOD_eco1 := cells
+ECO_METHOD_eco2 := cells
+ECO_METHOD_eco1_eco2 := cells
+ECO_MASKS_CELLS := nwell pwell tap diff poly licon1 li1 mcon met1 via met2 via2 met3 via3 met4 nsdm psdm npc hvtp 236/0
+ECO_MASKS_eco1 = $(ECO_MASKS_CELLS)
+ECO_MASKS_eco2 = $(ECO_MASKS_CELLS)
+ECO_MASKS_eco1_eco2 = $(ECO_MASKS_CELLS)
+ECO_STAGES_cells := flow/eco_place.tcl flow/eco_repair.tcl flow/eco_final.tcl tools/eco_hooks.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
+
 # Add-only routing of a metal-only step: $(call eco_route,DIR,BASE_DEF,FROM,TO)
 # (flow/eco_route.sh)
 eco_lefs = $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(1)/kit/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(1)/kit/$(name).lef)
@@ -315,35 +336,42 @@ for round in $$(seq $(ECO_BIND_ROUNDS)); do \
 done; echo "$(1): $(5) route failed in each of $(ECO_BIND_ROUNDS) rounds"; exit 1
 endef
 
-# $(call compare_masks,START_GDS,GDS,REPORT): only the lower metal masks differ
+# $(call compare_masks,START_GDS,GDS,REPORT,MASKS,CELLS): only the masks
+# named differ; CELLS is keep (no cell added, removed, moved or replaced)
+# or change (the ECO method "cells")
 compare_masks = klayout -zz -r scripts/compare_masks.py -rd base=$(1) -rd revision=$(2) \
-	-rd allowed="$(ECO_MASKS)" -rd report=$(3) > $(3:.rpt=.log) 2>&1 \
+	-rd allowed="$(4)" -rd cells=$(5) -rd report=$(3) > $(3:.rpt=.log) 2>&1 \
 	&& tail -1 $(3) || { tail -3 $(3) 2>/dev/null || tail -5 $(3:.rpt=.log); false; }
-ECO_MASKS := mcon met1 via met2 via2 met3
+ECO_MASKS = mcon met1 via met2 via2 met3
 # Every region must keep free, after the last revision, as many spares of
 # each family as that revision used there.
 SPARE_RESERVE_AFTER := eco1_eco2
 
-define eco_rules
-$(1)_DIR := build/$(DESIGN)_$(1)
-$(1)_BASE := $(call eco_setting,ECO_BASE,$(1))
-$(1)_BASE_STAGE := $(call eco_setting,ECO_BASE_STAGE,$(1))
-$(1)_START := $(call eco_setting,ECO_START,$(1))
-$(1)_PATCHES := $(call eco_setting,ECO_PATCHES,$(1))
-$(1)_START_GDS := $$($(1)_BASE)/final/$(DESIGN).gds
+# $(call eco_stages_cells,NAME): the edit placed as new cells, then the
+# repair on the ECO's own extraction in each mode
+define eco_stages_cells
+$$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $$($(1)_BASE)/$$($(1)_BASE_STAGE).odb eco/cones.py eco/resubstitute.py $(ECO_STAGES_cells)
+	mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/cones
+	cp $$($(1)_BASE)/$$($(1)_BASE_STAGE).odb $$($(1)_DIR)/$$($(1)_START).odb
+	python3 eco/cones.py --frozen $$($(1)_BASE)/synth/synth.v --changed $$< --work $$($(1)_DIR)/cones --prove-end-points $(CONES_OPTIONS_$(1)) \
+		--layout $$($(1)_BASE)/$$($(1)_BASE_STAGE).v --def $$($(1)_BASE)/$$($(1)_BASE_STAGE).def \
+		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
+		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt
+	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=$$($(1)_START) ECO_TO=7_1_eco_edit \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_place.tcl,$$($(1)_DIR)/7_1_eco_edit.log)
 
-$$($(1)_DIR)/src/design.json: $$($(1)_PATCHES) $(RTL) $(wildcard tb/* tests/* tests/cases/* model/* doc/*) eco/design_json.py
-	rm -rf $$($(1)_DIR)/src
-	mkdir -p $$($(1)_DIR)/src
-	cp -r $(ECO_SOURCES) $$($(1)_DIR)/src/
-	for patch in $$($(1)_PATCHES); do patch -s -d $$($(1)_DIR)/src -p1 < $$$$patch || exit 1; done
-	cd $$($(1)_DIR)/src && python3 model/gen_cases.py --out tests/cases > /dev/null
-	python3 eco/design_json.py $$($(1)_DIR)/src/design.json $$($(1)_DIR)/src $$($(1)_DIR)/design.json
+$$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb $(ECO_STAGES_cells)
+	SDC_FILE=$(FUNC_SDC) ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_repair \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_2_eco_repair.log)
 
-$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/src/design.json tools/synth.tcl
-	mkdir -p $$(@D)
-	$$(call synthesize_copy,$$($(1)_DIR)/src,$$(@D))
+$$($(1)_DIR)/7_3_eco_shift.odb: $$($(1)_DIR)/7_2_eco_repair.odb
+	SDC_FILE=$(SHIFT_SDC) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_shift \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_3_eco_shift.log)
+endef
 
+# $(call eco_stages_spares,NAME): the edit bound to spares and routed
+# add-only, then the repairs with spares in each mode
+define eco_stages_spares
 $$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $$($(1)_BASE)/$$($(1)_BASE_STAGE).odb eco/cones.py eco/resubstitute.py $(ECO_STAGES)
 	mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/cones
 	cp $$($(1)_BASE)/$$($(1)_BASE_STAGE).odb $$($(1)_DIR)/$$($(1)_START).odb
@@ -369,6 +397,27 @@ $$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb $(ECO_STAGES)
 
 $$($(1)_DIR)/7_3_eco_shift.odb: $$($(1)_DIR)/7_2_eco_repair.odb
 	$$(call eco_repair_rounds,$(1),$(SHIFT_SDC),7_2_eco_repair,7_3_eco_bind,7_3_eco_shift)
+endef
+
+define eco_rules
+$(1)_DIR := build/$(DESIGN)_$(1)
+$(1)_BASE := $(call eco_setting,ECO_BASE,$(1))
+$(1)_BASE_STAGE := $(call eco_setting,ECO_BASE_STAGE,$(1))
+$(1)_START := $(call eco_setting,ECO_START,$(1))
+$(1)_PATCHES := $(call eco_setting,ECO_PATCHES,$(1))
+$(1)_START_GDS := $$($(1)_BASE)/final/$(DESIGN).gds
+
+$$($(1)_DIR)/src/design.json: $$($(1)_PATCHES) $(RTL) $(wildcard tb/* tests/* tests/cases/* model/* doc/*) eco/design_json.py
+	rm -rf $$($(1)_DIR)/src
+	mkdir -p $$($(1)_DIR)/src
+	cp -r $(ECO_SOURCES) $$($(1)_DIR)/src/
+	for patch in $$($(1)_PATCHES); do patch -s -d $$($(1)_DIR)/src -p1 < $$$$patch || exit 1; done
+	cd $$($(1)_DIR)/src && python3 model/gen_cases.py --out tests/cases > /dev/null
+	python3 eco/design_json.py $$($(1)_DIR)/src/design.json $$($(1)_DIR)/src $$($(1)_DIR)/design.json
+
+$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/src/design.json tools/synth.tcl
+	mkdir -p $$(@D)
+	$$(call synthesize_copy,$$($(1)_DIR)/src,$$(@D))
 
 $$($(1)_DIR)/7_4_eco_final.odb: $$($(1)_DIR)/7_3_eco_shift.odb
 	ECO_FROM=7_3_eco_shift ECO_TO=7_4_eco_final \
@@ -401,7 +450,7 @@ $(1)-checks: $(1)
 	$$(call xcheck,$$($(1)_DIR)/checks/xcheck_netlist,$$($(1)_DIR)/checks/eco.v) || status=1; \
 	python3 scripts/check_floorplan.py --def $$($(1)_DIR)/7_4_eco_final.def --settings flow/settings.tcl || status=1; \
 	( $$(call clock_check,$$($(1)_DIR),7_4_eco_final) ) || status=1; \
-	$$(call compare_masks,$$($(1)_START_GDS),$$($(1)_DIR)/final/$(DESIGN).gds,$$($(1)_DIR)/checks/compare_masks.rpt) || status=1; \
+	$$(call compare_masks,$$($(1)_START_GDS),$$($(1)_DIR)/final/$(DESIGN).gds,$$($(1)_DIR)/checks/compare_masks.rpt,$$(call eco_setting,ECO_MASKS,$(1)),$$(if $$(filter cells,$$(call eco_setting,ECO_METHOD,$(1))),change,keep)) || status=1; \
 	python3 scripts/spare_report.py --base $(FINAL_DIR)/$(DESIGN).def --revision $(1)=$$($(1)_DIR)/final/$(DESIGN).def \
 		$$(if $$(filter $(1),$(SPARE_RESERVE_AFTER)),--reserve-after $(1)) --out $$($(1)_DIR)/checks/spares.rpt || status=1; \
 	if [ $$$$status -eq 0 ]; then echo "$(1) checks: PASS"; else echo "$(1) checks: FAIL"; exit 1; fi
@@ -411,11 +460,16 @@ $(1)-views: $(1)
 	$$(call write_views,$$($(1)_DIR),7_4_eco_final,$$($(1)_DIR)/final/$(DESIGN).gds,$$($(1)_DIR)/src/doc/interface.rst)
 	@ls $$($(1)_DIR)/views
 
-$(1)-signoff: $(1)-checks
-	signoff run signoff/$(DESIGN)_$(1).toml $(SIGNOFF_ARGS)
+# the own checks and the sign-off run; both run, and either failing fails
+$(1)-signoff: $(1)
+	@status=0; \
+	$(MAKE) $(1)-checks || status=1; \
+	signoff run signoff/$(DESIGN)_$(1).toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$$$status
 endef
 
 $(foreach name,$(ECO_NAMES),$(eval $(call eco_rules,$(name))))
+$(foreach name,$(ECO_NAMES),$(eval $(call eco_stages_$(call eco_setting,ECO_METHOD,$(name)),$(name))))
 
 # Full-width workload run (run r13), outside make ci and make signoff: the
 # workload case's frames at 128 tiles a row, on the RTL at READ_LATENCY.

@@ -29,6 +29,31 @@ carries both: the grain limit made on the first revision's routed database.
        limit on the workload's last frame
      - ``signoff/apricot_tnr_eco1_eco2.toml``
 
+Two methods
+-----------
+
+A revision is made by one of two methods, set for each in the Makefile
+(``ECO_METHOD`` and ``ECO_METHOD_<name>``):
+
+* ``spares``, metal only: the changed logic is bound to the base's spare
+  cells and routed add-only on met1 to met3 (steps 4 to 6 below). No cell
+  is added, removed, sized or moved, and only mcon, met1, via, met2, via2
+  and met3 change. This is what release 1.3 set out to do.
+* ``cells``, release 1.2's method: the changed logic is placed as new cells
+  among the locked cells of the start, routed by the router on met1 to
+  met4, and repaired with new and sized cells on its own extraction
+  (``flow/eco_place.tcl``, ``flow/eco_repair.tcl``). It changes every mask
+  below via4: the base layers, met1 to met4 and their vias. Only met5 and
+  via4 stay as in the start. The spares of the base stay unused.
+
+No revision closed in metal only on the frozen base (runs r25 and r26,
+*Limits* below), so all three are now made with new cells
+(``ECO_METHOD_eco1``, ``ECO_METHOD_eco2`` and ``ECO_METHOD_eco1_eco2`` are
+``cells``). The masks that each changes are named in ``ECO_MASKS_<name>``,
+which ``make eco1-checks`` hands to the mask comparison, and in the
+``[frozen]`` table of its sign-off configuration, which keeps only met5 and
+via4 of the layers.
+
 How an ECO is made
 ------------------
 
@@ -67,7 +92,17 @@ take the frozen design's place below.
    In the first ECO the proof failed twice, at three and then one end
    point of the write control's step counter, and the gate inputs taken
    on random values in those cones were dropped.
-4. ``flow/eco_edit.tcl`` applies the edit to the base's database with
+4. With the method ``cells``, ``flow/eco_place.tcl`` applies the edit as
+   new cells, removes the logic that no longer drives anything, puts each
+   new register on the clock leaf and into the scan chain of the nearest
+   register of its clock (refusing a leaf whose clock comes from another
+   gate or port), places the new cells at the centre of what they connect
+   to, sizes up those on long nets, repairs setup on placement estimates
+   with the old cells held, legalizes with the old cells locked and routes
+   the nets that changed. ``flow/eco_repair.tcl`` then repairs setup, hold
+   and limits on the ECO's own extraction in rounds of repair, extraction
+   and route, and the scan paths' hold in the shift mode; steps 5 and 6 are
+   left out. With the method ``spares``, ``flow/eco_edit.tcl`` applies the edit to the base's database with
    stand-in cells. No cell of the base is removed, added, sized or moved:
    the logic that no longer drives anything is freed instead, its outputs
    disconnected and its inputs tied, and it counts as spare from then on.

@@ -51,6 +51,12 @@ def read_inputs():
     for name in ("base", "revision", "allowed", "report"):
         if name not in globals() or not globals()[name].strip():
             raise CheckError(f"no -rd {name}= given")
+    # -rd cells=change: a revision made with new cells (ECO method "cells")
+    global cells_may_change
+    mode = globals().get("cells", "keep")
+    if mode not in ("keep", "change"):
+        raise CheckError(f"-rd cells= takes keep or change, not {mode}")
+    cells_may_change = mode == "change"
     lyt = globals().get("lyt")
     if not lyt:
         flow_home = os.environ.get("FLOW_HOME")
@@ -172,10 +178,11 @@ def top_instances(layout, top, via_prefix, name_property):
 
 def main():
     lyt = read_inputs()
-    allowed_masks = set(allowed.split())
+    # A pair that the layer map leaves unnamed is allowed as LAYER/DATATYPE.
+    allowed_masks = {f"unnamed {word}" if re.fullmatch(r"\d+/\d+", word) else word for word in allowed.split()}
     masks, purposes, via_prefix, name_property = read_layer_map(lyt)
     known = set(masks.values())
-    unknown = sorted(allowed_masks - known)
+    unknown = sorted(mask for mask in allowed_masks - known if not mask.startswith("unnamed "))
     if unknown:
         raise CheckError(f"allowed masks missing from the layer map: {' '.join(unknown)}")
 
@@ -183,6 +190,7 @@ def main():
     say(f"base       {base}")
     say(f"revision   {revision}")
     say(f"allowed    {' '.join(sorted(allowed_masks))}")
+    say(f"cells      {'may be added, removed, moved or replaced' if cells_may_change else 'must stay as in the base'}")
     say(f"layer map  {lyt}")
 
     base_layout, base_top = read_gds(base)
@@ -393,7 +401,7 @@ def main():
     if refused:
         reasons.append(f"changed masks not allowed: {' '.join(refused)}")
     instance_changes = [f"{count} {kind}" for kind, count in counts.items() if count]
-    if instance_changes:
+    if instance_changes and not cells_may_change:
         reasons.append("instances " + ", ".join(instance_changes))
     if differing:
         reasons.append(f"{len(differing)} sub-cells differ")

@@ -19,16 +19,21 @@ lef = "build/apricot_tnr_eco1_eco2/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/apricot_tnr_eco1_eco2/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# Made with new cells (the ECO method "cells" in the Makefile): it did
+# not close in metal only on the frozen base, so it changes every mask
+# below via4 and keeps met5 and via4 only.
 [frozen]
 start = "build/apricot_tnr_eco1/final/apricot_tnr.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["met4", "via3", "met5", "via4"]
-reason = "a metal-only ECO keeps every cell, place and fill of the revision it starts from, its clock tree, pins and ports, and the upper metal; it binds its logic to spares and changes only mcon, met1, via, met2, via2 and met3"
+keep = ["clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["met5", "via4"]
+# the grain limit in its pending, committed and core copies, new sinks on existing clock leaves
+except = ["u_regs.pend_grain_limit*", "u_regs.comm_grain_limit*", "u_regs.cfg_grain_limit*"]
+reason = "an ECO with new cells keeps the macros, pins, ports, power straps and clock tree of the revision it starts from; its new flops join existing clock leaves"
 
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 0
+value = "cells_added + cells_moved"
+max = 300
 
 [[crossing]]
 scheme = "qualified"
