@@ -451,7 +451,7 @@ $(1)-checks: $(1)
 	python3 scripts/check_floorplan.py --def $$($(1)_DIR)/7_4_eco_final.def --settings flow/settings.tcl || status=1; \
 	( $$(call clock_check,$$($(1)_DIR),7_4_eco_final) ) || status=1; \
 	$$(call compare_masks,$$($(1)_START_GDS),$$($(1)_DIR)/final/$(DESIGN).gds,$$($(1)_DIR)/checks/compare_masks.rpt,$$(call eco_setting,ECO_MASKS,$(1)),$$(if $$(filter cells,$$(call eco_setting,ECO_METHOD,$(1))),change,keep)) || status=1; \
-	python3 scripts/spare_report.py --base $(FINAL_DIR)/$(DESIGN).def --revision $(1)=$$($(1)_DIR)/final/$(DESIGN).def \
+	python3 scripts/spare_report.py --base $(FINAL_DIR)/$(DESIGN).def --lef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef --revision $(1)=$$($(1)_DIR)/final/$(DESIGN).def \
 		$$(if $$(filter $(1),$(SPARE_RESERVE_AFTER)),--reserve-after $(1)) --out $$($(1)_DIR)/checks/spares.rpt || status=1; \
 	if [ $$$$status -eq 0 ]; then echo "$(1) checks: PASS"; else echo "$(1) checks: FAIL"; exit 1; fi
 

@@ -65,6 +65,22 @@ def freed_cells(base, revision):
     return freed
 
 
+def lef_sizes(paths):
+    """Width times height of each macro, in um2."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = float(words[1]) * float(words[3].rstrip(";"))
+    if paths and not sizes:
+        raise SystemExit(f"spare_report: no SIZE read from {' '.join(paths)}")
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="the base's final DEF")
@@ -73,6 +89,7 @@ def main():
     parser.add_argument("--reserve-after", help="NAME: every region must keep free as many spares of each cell as NAME used there")
     parser.add_argument("--kind", choices=("cell", "family"), default="family",
                         help="count spares by cell, or by family (nand2_1 and nand2_4 alike)")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs: the pool's cells are then listed with their area")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -99,6 +116,18 @@ def main():
         raise SystemExit(f"spare_report: {len(not_free)} spares of the base are connected, first {not_free[0]}")
 
     lines = [f"# spares of {arguments.base}: {len(base_state)}"]
+    if arguments.lef:
+        sizes = lef_sizes(arguments.lef)
+        count = Counter(master for master, x, y, free in base_state.values())
+        missing = sorted(master for master in count if master not in sizes)
+        if missing:
+            raise SystemExit(f"spare_report: no size in the LEFs for {missing[0]}")
+        lines.append(f"\n== pool by cell (tie cells not counted)")
+        lines.append(f"{'cell':24} {'count':>6} {'um2':>10}")
+        for master in sorted(count, key=lambda name: name.replace("sky130_fd_sc_hd__", "")):
+            lines.append(f"{master.replace('sky130_fd_sc_hd__', ''):24} {count[master]:6} {count[master] * sizes[master]:10.1f}")
+        total = sum(count[master] * sizes[master] for master in count)
+        lines.append(f"{'all':24} {sum(count.values()):6} {total:10.1f}")
     status = 0
     for entry in arguments.revision:
         label, path = entry.split("=", 1)
@@ -120,6 +149,15 @@ def main():
             left[(region(x, y), kind(master))] += 1
         lines.append(f"\n== {label}: {sum(used.values())} spares used, {sum(left.values())} free "
                      f"({len(freed)} of them freed cells of the base)")
+        by_kind_used = Counter()
+        by_kind_left = Counter()
+        for (place, name), number in used.items():
+            by_kind_used[name] += number
+        for (place, name), number in left.items():
+            by_kind_left[name] += number
+        lines.append(f"{'all':8} {'cell':18} {'used':>5} {'free':>5}")
+        for name in sorted(set(by_kind_used) | set(by_kind_left)):
+            lines.append(f"{'all':8} {name:18} {by_kind_used[name]:5} {by_kind_left[name]:5}")
         lines.append(f"{'region':8} {'cell':18} {'used':>5} {'free':>5}")
         for key in sorted(set(used) | set(left)):
             lines.append(f"{key[0]:8} {key[1]:18} {used[key]:5} {left[key]:5}")
