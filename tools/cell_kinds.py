@@ -252,6 +252,12 @@ def main():
                   "GPL-0107/1013: repair inside global_placement -timing_driven")
         elif kind_prefix in ("input", "output") or name.startswith(("scan_en_port_buffer", "test_mode_port_buffer")):
             count("port buffers", master, "buffer_ports, insert_buffer (repair.tcl)")
+        elif name.startswith("spare_") and master == LIB + "conb_1":
+            count("spare cells: ties of their inputs", master, "spares.tcl, spare_ties.tcl")
+        elif name.startswith("spare_"):
+            count("spare cells", master, "spares.tcl (flow/spare_plan.py)")
+        elif name.startswith("clkspare_"):
+            count("clock leaf buffers of spare flops", master, "cts.tcl, prefix clkspare")
         elif master == LIB + "conb_1":
             count("tie cells", master, "RSZ-9912: ties split by repair_design, named after their loads")
         elif stage == "4_1_cts" and name.startswith("clkbuf"):
@@ -308,7 +314,8 @@ def main():
              "clock tree inverters", "clock gate copies",
              "hold buffers, func mode (4_1_cts)", "hold buffers, func mode (5_1_global_route)",
              "hold buffers, func mode (5_3_route_repair)", "hold buffers, shift mode (5_4_shift_hold)",
-             "antenna diodes", "antenna repeaters", "antenna load gates (open output)", "unexplained",
+             "antenna diodes", "antenna repeaters", "antenna load gates (open output)",
+             "spare cells", "spare cells: ties of their inputs", "clock leaf buffers of spare flops", "unexplained",
              "taps (physical)", "decap and fill (physical)", "macros (SRAM)"]
     kinds = collections.OrderedDict([(k, kinds[k]) for k in order if k in kinds]
                                     + [(k, v) for k, v in kinds.items() if k not in order])
