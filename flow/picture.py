@@ -67,7 +67,11 @@ with open(def_file) as design:
 # Synthesis flattens the hierarchy, so only registers and instances
 # kept by name carry their unit as the first part of their name. The
 # rest (logic, buffers, clock tree) have no unit and are drawn neutral.
+# Spare cells (spare_*, clkspare_*) are drawn as one more unit.
 def unit_of(name):
+    # the spare pool of the base, drawn as a unit of its own
+    if name.startswith(("spare_", "clkspare_")):
+        return "spares"
     parts = re.split(r"[./]", name, maxsplit=1)
     return parts[0] if len(parts) > 1 else None
 
