@@ -42,7 +42,9 @@ with open(table_file) as table:
         name, cell = fields[0], fields[1]
         watts = float(fields[total_column])
         match = re.match(r"(u_[a-z0-9_]+)\.", name)
-        if match:
+        if name.startswith(("spare_", "clkspare_")):
+            unit = "spares, ties, leaf buffers"
+        elif match:
             unit = match[1]
         elif re.search(r"__(clkbuf|clkinv|clkdlybuf|dlygate|dlymetal)", cell):
             unit = "clock, delay and hold buffers"
