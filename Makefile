@@ -545,10 +545,12 @@ handoff: views $(addsuffix -views,$(ECO_NAMES)) scripts/read_views.tcl scripts/r
 	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "LEF pins of $(call revision_dir,$(revision))/views"; \
 		$(call check_lef_pins,$(call revision_dir,$(revision))/views/$(DESIGN).lef,$(HANDOFF_DIR)/$(notdir $(call revision_dir,$(revision)))/check_lef_pins.log,$(call lef_ref,$(revision))) || status=1;) \
 	exit $$status
-	@$(foreach revision,$(HANDOFF_REVISIONS),echo "clock trees of $(call revision_dir,$(revision))"; \
-		$(call clock_check,$(call revision_dir,$(revision)),$(call revision_stage,$(revision)));)
+	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "clock trees of $(call revision_dir,$(revision))"; \
+		( $(call clock_check,$(call revision_dir,$(revision)),$(call revision_stage,$(revision))) ) || status=1;) \
 	python3 scripts/release_files.py --run $(HANDOFF_RUN) --readback $(HANDOFF_DIR) --out $(HANDOFF_DIR)/release_files.rst \
-		$(foreach revision,$(HANDOFF_REVISIONS),$(notdir $(call revision_dir,$(revision)))=$(call revision_dir,$(revision)))
+		$(foreach revision,$(HANDOFF_REVISIONS),$(notdir $(call revision_dir,$(revision)))=$(call revision_dir,$(revision))) || status=1; \
+	if [ $$status -ne 0 ]; then echo "handoff: the views are listed, but a clock tree misses its target"; fi; \
+	exit $$status
 
 # Load-enable activity of the register groups on the workload, and power
 # by part and unit from a sign-off run's power check
