@@ -11,9 +11,9 @@ R2-6, and the first integration runs gave R3-1 to R3-3. The plan of release
 1.2 (clock gating and a clock tree built around its gates) was reviewed in
 the same way and gave DR-12 to DR-16, and the plan of release 1.3 (spare
 cells in the base and both late changes as metal-only ECOs) gave DR-17 to
-DR-21. Runs are named as in ``runs/README.rst``. Release 1.3 is in
-progress, so its rows name the checks that cover each finding and say
-which of them have run.
+DR-21. Runs are named as in ``runs/README.rst``. Release 1.3's release run
+is r26; its rows name the checks that cover each finding and what they
+found.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,9 @@ which of them have run.
        base freeze (run r25). On the frozen base eco2 binds and routes and
        its repair with spares reaches -1.384 ns on its extraction, but the
        repair's route keeps two shorts; eco1 misses by 5.48 ns on
-       estimates; eco1_eco2 has not run.
+       estimates; eco1_eco2 was not tried in metal only. **Not met**:
+       release 1.3's three ECO revisions are made with new cells and change
+       every mask below via4 (run r26, where each meets setup at ss).
    * - DR-18
      - high
      - The grain limit's 18 new flops and eco1's ``aw_skid_len[3]`` are
@@ -273,8 +275,11 @@ which of them have run.
        bound eco1 netlist with the gates read as enables (both run r24);
        ``grain_passing_check`` in the eco2 bench, which passes on the patched
        RTL of eco2 and eco1_eco2 and fails on an RTL copy that loads the
-       pending limit on any frame for register 0x09; at gate level by the
-       sign-off bench of eco2 and eco1_eco2 (not run yet)
+       pending limit on any frame for register 0x09; at gate level it
+       passed in the sign-off bench (``gatesim``) of eco2 and eco1_eco2
+       (run r26). Those revisions are made with new cells, whose new flops
+       sit on the gates' own leaves, so the fold itself is not in a
+       released netlist.
    * - DR-19
      - medium
      - With met4 and via3 held, a long ECO run stays on met3 and cannot be
@@ -285,7 +290,9 @@ which of them have run.
        repeaters; the router cures antennas with metal bridges on met1 to
        met3 alone; the repair with spares binds inserted diodes and
        buffers.
-     - sign-off's antenna check on each revision (not run yet)
+     - sign-off's antenna check on each revision: passed on release 1.3's
+       revisions (run r26), which are made with new cells and route on
+       met1 to met4, so the metal-only case was not signed off
    * - DR-20
      - medium
      - The ECO edit rerouted every net that gained or lost a pin, and the
@@ -298,7 +305,10 @@ which of them have run.
        met3; the new branches are routed on met1 to met3 and spliced in.
      - sign-off's frozen check (base layers, met4, via3, met5 and via4) and
        ``scripts/compare_masks.py`` at each ECO level, and hold at ff at
-       each level (not run yet on a metal-only revision)
+       each level. The add-only route ran on the metal-only trials (runs
+       r24 and r25); release 1.3's revisions are made with new cells and
+       routed by the router, and their frozen check holds met5 and via4
+       only (run r26)
    * - DR-21
      - low
      - The plan let a change use met4 after three failed routing attempts,
@@ -307,4 +317,7 @@ which of them have run.
      - No fallback after the freeze. The attempts belong to the pre-freeze
        trial, where a miss changes the pool while cells can still be added.
      - the pre-freeze trial's record: runs r24 and r25, three attempts,
-       then the base freeze in run r25 with the misses stated
+       then the base freeze in run r25 with the misses stated. No revision
+       uses met4 for a metal-only change; the revisions that missed
+       changed more masks instead, and their configurations and the
+       integration notes name them (run r26)

@@ -93,46 +93,95 @@ Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
 Revisions
 ---------
 
-The abstract is the same file in all four revisions, and so are the pins,
-outline, power grid and clock tree. Its pins and supply straps are also
-those of release 1.1, so the block drops into the same place (run r23).
-What differs is listed below (cells from the sign-off and chain lengths
-from the scan shift of run r23, netlist instances from its read-back).
+Release 1.3 is built on a frozen base that carries a pool of spare cells
+(``doc/plan.rst``, section *Spare cells*). Its abstract's pins and supply
+shapes equal release 1.2's in all four revisions (``make handoff`` with
+``LEF_REF_DIR``), so the block drops into the same place, and the outline,
+pins, power grid and clock tree are the base's in all four. The two late
+changes were meant to be made in metal only, on the spares, but neither
+closed that way (runs r25 and r26), so all three ECO revisions of release
+1.3 are made with new cells, as in release 1.2. What differs is listed
+below (cells from sign-off's frozen check, chain lengths from the scan
+shift of ``make eco1-checks`` and the frozen level's own checks; run r26).
 
 .. list-table::
    :header-rows: 1
 
    * - revision
      - interface description
-     - scan chains 0 to 6, chain 7
+     - scan chains 0 to 7
      - cells added or moved (limit 300)
-     - netlist instances
+     - masks changed against its start
    * - frozen
      - the released one
-     - 1950 flops each, chain 6 1945; 1511
+     - 1964 flops each in chains 0 to 5, 1960, 1572
      - n/a
-     - 76,699
+     - n/a
    * - eco1
      - clean records and output pixels go in bursts of 8 beats, at
        ``CLEAN_BASE`` or ``OUT_BASE`` + 512 t + 128 h (h = 0 to 3), and the
        register map is unchanged
-     - chain 4 1949, chain 5 1951, chain 6 1953, the others 1950; 1511
-     - 247
-     - 76,866
+     - chain 4 1971, chain 5 1965, the others as frozen
+     - 253
+     - every mask below via4
    * - eco2
      - ``GRAIN`` bits 13:8 are ``GRAIN_LIMIT`` (reserved before), in steps
        of 8, 0 for none
-     - chains 4 and 5 1953, chain 6 1945, the others 1950; 1523
-     - 241
-     - 76,879
+     - chain 4 1970, chain 7 1584, the others as frozen
+     - 297
+     - every mask below via4
    * - eco1_eco2
      - both of the above
-     - chain 4 1952, chain 5 1954, chain 6 1953, the others 1950; 1523
-     - 220 against eco1
-     - 77,021
+     - chains 4 and 5 1971, chain 7 1584, the others as frozen
+     - 248 against eco1; 501 against the frozen design (492
+       added, 9 moved; 135 removed, 5 resized)
+     - every mask below via4, against eco1 and against the frozen design
 
 The chip's scan patterns must be generated for the revision that is placed,
 since the chains of the ECOs are longer.
+
+Masks
+~~~~~
+
+All four revisions share the masks of met5 and via4 (the power straps
+and the block's supply pins) and the masks that no changed cell draws
+(dnwell, tap, hvtp and the identification layers); mask comparison of each
+revision's GDS with its start's (``scripts/compare_masks.py``, run r26)
+found them unchanged. Every other mask differs between any two revisions:
+nwell, pwell, diff, poly, licon1, li1, mcon, met1, via, met2, via2, met3,
+via3, met4, nsdm, psdm and npc, since each ECO adds, removes and sizes
+cells and the router rebuilt the nets that changed on met1 to met4. A chip
+that switches from one revision to another therefore re-spins all of
+those masks, not only the lower metal that the spare pool was planned
+for. The ECO configurations name them (``ECO_MASKS_<name>`` in the
+Makefile, and ``[frozen]`` in each revision's sign-off configuration,
+which holds met5 and via4 only).
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+The frozen base holds 3,950 spare cells: 3,672 logic cells and flops
+(30,817 um2) and 278 tie cells for their inputs (1,044 um2), plus 17
+clock-leaf buffers for spare flops. The pool by cell, and the spares
+used and free in each region of a 4 x 4 grid over the core, are in each
+revision's ``checks/spares.rpt`` (``scripts/spare_report.py``). Since all
+three ECOs were made with new cells, none of them took a spare: each
+revision leaves all 3,672 free, among them 160 scan flops (106 with reset,
+54 without) on ungated leaves of both clocks and in the scan chains, 385
+buffers and 40 clock buffers, 86 delay cells for hold, 86 antenna diodes,
+136 mux2 cells for hold muxes and 157 AND2 cells to fold clock-gate
+enables, and the logic kinds of release 1.2's two ECOs at their places.
+
+A later fix can use the pool in any of the four revisions with the
+binding method of the Makefile (``ECO_METHOD_<name> = spares``,
+``eco/README.rst``): it binds the fix's logic to spares near its loads,
+folds a clock gate's enable into a spare flop's load where the register
+was gated, routes add-only on met1 to met3 and changes only mcon, met1,
+via, met2, via2 and met3. Runs r24 to r26 found its limits: a spare is
+where the pool put it, so a path that crosses the block between spares
+misses setup by one to five nanoseconds at ss, and the add-only route
+can leave faults in the held metal. Such a fix suits slow logic, control
+and ties; a fast datapath change needs new cells.
 
 Timing models and constraints
 -----------------------------

@@ -454,6 +454,12 @@ moved later, so the pool must hold every kind that an ECO needs, near where
 it needs it, including the cells that timing repair, hold and antenna
 fixing would otherwise add.
 
+Outcome (runs r25 and r26): the pool is in the frozen base, but neither
+change closed in metal only on it, so release 1.3's three ECO revisions
+are made with new cells and change every mask below via4
+(``eco/README.rst``, section *Limits*). The pool stays in the base, unused,
+for a later fix (``doc/integration.rst``, section *Spare inventory*).
+
 The pool has two parts. The first follows release 1.2's routed and
 repaired ECO layouts (run r23): every cell that eco1, eco2 and eco1_eco2
 added there, of the same kind and drive strength and at the same place,

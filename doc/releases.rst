@@ -1,15 +1,113 @@
 Releases
 ========
 
-Apricot-TNR has had three releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1)
-and 1.2 (6b83743), each built from a clean clone in a release run and
-signed off at every revision. A release is a commit of this repository,
+Apricot-TNR has had four releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
+1.2 (6b83743) and 1.3 (6e729f1), each built from a clean clone in a
+release run; releases 1.0 to 1.2 are signed off at every revision, and
+release 1.3 as its release run r26 records. A release is a commit of this repository,
 named by its hash. Changes of behaviour after the RTL freeze are ECOs on a
 routed database (``eco/``), each a patch of the RTL and its tests that
 ``make`` applies to a copy, with its own sign-off configuration
 (``eco/README.rst``). The README holds the targets table with release
-1.2's signed-off figures (section *Targets*) and the commands that rebuild
+1.3's figures (section *Targets*) and the commands that rebuild
 each release (section *Rebuilding a release*).
+
+Release 1.3
+-----------
+
+Release 1.3 is built from commit 6e729f1 in the release run r26
+(``runs/r26_release.rst``). Its RTL (``rtl/`` equal to 3d4eb65),
+constraints, outline, pins and pin order, macro placement and power grid
+are release 1.2's, and each revision's abstract has release 1.2's pins and
+supply shapes (``make handoff`` with ``LEF_REF_DIR``, run r26).
+
+The base carries a pool of 3,950 spare cells, made after the first global
+placement by ``flow/spares.tcl`` and planned in ``doc/plan.rst`` (section
+*Spare cells*): 3,672 logic cells and flops of 30,817 um2 and 278 tie
+cells of 1,044 um2, with 17 buffers for the leaves of spare flops. Part of
+the pool is derived from release 1.2's routed and repaired ECO netlists
+and stands where those ECOs placed their cells, beside u_wr, u_stage,
+u_regs, u_ring and u_grain; the rest is a reserve spread with the logic
+of each placement region. It holds 160 scan flops (106 with reset) on
+ungated leaves of both clocks and in the scan chains, 385 buffers and 40
+clock buffers, 86 delay cells, 86 antenna diodes, 157 AND2 cells for
+folding gate enables, 136 mux2 cells and the logic kinds of the two
+changes' cones. The pool by cell is in each ECO's ``checks/spares.rpt``.
+
+The pool was trialled before the base freeze in three attempts (runs r24
+and r25): all three revisions were to be bound to spares, routed add-only
+on met1 to met3 and extracted on each candidate base. None met setup at
+ss in that trial, and the base was frozen at b19 with the misses stated
+(run r25, DR-17 and DR-21). After the freeze the metal-only revisions
+still missed (eco2 -1.384 ns at ss after repair with spares, eco1 -5.48 ns
+after binding), so release 1.3 makes all three ECO revisions with new
+cells, as release 1.2 did, and they change every mask below via4
+(``doc/integration.rst``, section *Masks*).
+
+.. list-table:: Revisions of release 1.3 (run r26, commit 6e729f1)
+   :header-rows: 1
+
+   * - revision
+     - change
+     - sign-off
+     - cells added or moved (limit 300)
+     - setup at ss
+     - hold
+     - power
+   * - apricot_tnr, the frozen base
+     - none (RTL frozen at 3d4eb65), spare pool
+     - SIGNOFF PASS, 30 checks
+     - n/a
+     - +0.212 ns
+     - +0.088 ns
+     - 114.70 mW
+   * - apricot_tnr_eco1
+     - write bursts of eight beats
+     - SIGNOFF PASS, 30 checks
+     - 253
+     - +0.233 ns
+     - +0.089 ns
+     - 114.82 mW
+   * - apricot_tnr_eco2
+     - grain limit in ``GRAIN`` bits 13:8
+     - SIGNOFF PASS, 30 checks
+     - 297
+     - +0.253 ns
+     - +0.089 ns
+     - 114.76 mW
+   * - apricot_tnr_eco1_eco2
+     - both, the grain limit on eco1's database
+     - SIGNOFF PASS, 30 checks
+     - 248 against apricot_tnr_eco1, 501 against the frozen base
+     - +0.232
+     - +0.088
+     - 114.86
+
+Release 1.3's own targets, and how each came out (run r26 unless named):
+
+* SIGNOFF PASS at all four levels with ``lock`` and ``goals``: SIGNOFF PASS at apricot_tnr, apricot_tnr_eco1, apricot_tnr_eco2 and apricot_tnr_eco1_eco2, each with 30 checks passed, ``lock`` and ``goals`` among them
+* Power at most 130 mW at every level: met, 114.70 to 114.86 mW, against
+  release 1.2's 112.62 mW. The pool's share, its 3,672 spares, 278 ties
+  and 17 leaf buffers, is 0.70 mW at the frozen level: 0.445 mW in the
+  160 clocked spare flops and 0.254 mW in their 17 leaf buffers, while the
+  tied logic spares read 0.000 mW (``make report-power`` on run r26's
+  sign-off). The rest of the 2.08 mW rise lies in the base's other cells,
+  whose placement, tree and repair differ from release 1.2's.
+* Setup at ss and hold at every corner at least 0 in both modes at every
+  level: met (table above).
+* core_clk and ring_clk insertion within 6.0 ns and spread within 0.6 ns:
+  **missed** for core_clk insertion, 6.123 ns at ss on the frozen base and
+  6.124 ns at the ECO levels (release 1.2: 5.574 ns); spread 0.493 ns at
+  ss, and ring_clk 4.614 to 4.626 ns with 0.25 ns of spread (release 1.2:
+  4.137 ns, 0.134 ns).
+* The base's IR drop within 3% per rail: 0.042%.
+* Metal-only ECOs (0 cells added, removed, resized or moved; only mcon to
+  met3 changed; add-only routing): **missed**; each revision changes every
+  mask below via4 and is held to release 1.2's limit of 300 cells.
+* After eco1_eco2 every region keeps the reserve: met, trivially, as no
+  revision uses a spare.
+* The locked bench passes bit for bit with ``FIGURE tile_cycles`` 256.00 at
+  every level: ``FIGURE tile_cycles`` 256.00 and the bench passed at every level (``bench_tile_cycles`` 256)
 
 Release 1.2
 -----------
@@ -217,15 +315,15 @@ Each release run was one ``make signoff SIGNOFF_ARGS=--record`` and one
 limits, on the default 8 layout threads. It rebuilt the frozen design from
 the RTL, the two ECOs on its routed database, the fourth revision on the
 first ECO's, and every own check, and passed ``lock`` and ``goals`` at each
-level. The release runs are r16 for release 1.0, r18 for release 1.1 and
-r23 for release 1.2 (``runs/r16_release.rst``, ``runs/r18_release.rst``,
-``runs/r23_release.rst``). The commands that rebuild a release from its
+level. The release runs are r16 for release 1.0, r18 for release 1.1,
+r23 for release 1.2 and r26 for release 1.3 (``runs/r16_release.rst``,
+``runs/r18_release.rst``, ``runs/r23_release.rst``,
+``runs/r26_release.rst``). The commands that rebuild a release from its
 commit are in the README (section *Rebuilding a release*).
 
-``signoff lock`` passes on a clone of 1fa64e3 and of a7723f1 beside the
-locked files, so releases 1.0 and 1.1 stay buildable from their commits.
-The commits after 6b83743 change documents and run records, and add the
-abstracts' pin check (``scripts/check_lef_pins.py``) to ``make handoff``.
+``signoff lock`` passes on clones of 1fa64e3, a7723f1, 6b83743 and
+6e729f1 beside the locked files (run r26), so every release stays
+buildable from its commit.
 Sign-off holds each ECO to 300 cells against the revision it starts from.
 The figures of release 1.2 are in ``runs/signoff.csv``.
 
@@ -267,6 +365,10 @@ runs it on the views as they stand.
 
 Open points
 -----------
+
+Of release 1.3: see the README (section *Open points*). In short, no
+revision is made in metal only, core_clk insertion misses the project's
+6.0 ns, and the fourth revision takes 501 cells against the frozen base.
 
 Of release 1.2:
 

@@ -181,8 +181,59 @@ floorplan and the clock trees.
 Results
 -------
 
-The figures below are release 1.1's (runs r17 and r18), made with new
-cells on the routed database.
+Release 1.3 (run r26), on the frozen base with its spare pool, with new
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - cells added, edit and repair
+     - removed as unloaded
+     - cells added or moved (sign-off)
+     - nets rerouted (sign-off)
+     - setup at ss
+     - hold
+   * - eco1
+     - 203 and 70
+     - 73
+     - 253
+     - 882
+     - +0.233 ns
+     - +0.089 ns
+   * - eco2
+     - 201 and 23
+     - 59
+     - 297
+     - 700
+     - +0.253 ns
+     - +0.089 ns
+   * - eco1_eco2, against eco1
+     - 198 and 4
+     - 61
+     - 248
+     - 602
+     - +0.232 ns
+     - +0.088 ns
+
+Against the frozen design the fourth revision adds 492 cells, moves 9,
+removes 135 and resizes 5 (501 added or moved), and reroutes 1,481 nets
+(sign-off's frozen check with the frozen DEF as its start, run r26). Its
+masks differ from the frozen design's in every layer below via4, as each
+step's do.
+
+The metal-only method's best figures on the frozen base (run r25) were:
+eco2 bound and routed add-only, and its repair with spares reached
+-1.384 ns at ss on its own extraction (12 end points, the worst
+``u_grain.o3[8]``), with 160 buffers bound, but the route of that repair
+stopped in the splice on a 13 nm met3 piece that the cut-back left in a
+held tie net; eco1 missed setup by 5.48 ns on placement estimates after
+binding, its data path ending on a weak spare far from the new registers,
+and its route left one fault, a 0.067 um2 met1 pad in a held net, after
+three binding rounds. eco1_eco2 was not made that way.
+
+Release 1.1's figures (runs r17 and r18), made with new cells on the
+routed database:
 
 .. list-table::
    :header-rows: 1
@@ -241,19 +292,24 @@ synthesis.
 Limits
 ------
 
-From release 1.3 every ECO is made in metal only. It adds, removes, sizes
-and moves no cell against the revision it starts from, fill included, and
-changes only the masks mcon, met1, via, met2, via2 and met3. The sign-off
-configuration of each ECO includes the block's limits and adds a
-``[frozen]`` table against its start's final DEF that keeps the base
-layers, the clock tree, pins, pin order, outline and ports, and holds met4,
-via3, met5 and via4, and a goal that the cells added, removed, resized and
-moved sum to 0. ``make eco1-checks`` compares the revision's GDS with its
-start's mask by mask (``scripts/compare_masks.py``) and lists the spares
-used and left by region (``scripts/spare_report.py``). After eco1_eco2,
-every region must keep free at least as many spares of each family as
-eco1_eco2 used there. Releases 1.0 to 1.2 made their ECOs with new cells
-(at most 300 against the start), and their figures are in the table above.
+Release 1.3 set out to make every ECO in metal only: no cell added,
+removed, sized or moved against the revision it starts from, fill
+included, and only mcon, met1, via, met2, via2 and met3 changed, with a
+``[frozen]`` table that keeps the base layers, clock tree, pins, pin
+order, outline and ports, holds met4, via3, met5 and via4, and a goal of 0
+cells. No revision met that on the frozen base (*Results*), and the base
+could not change after its freeze, so each revision is made with new cells
+(method ``cells``). Its configuration's ``[frozen]`` table keeps the clock
+tree, pins, pin order, outline and ports and holds met5 and via4, with the
+new registers allowed as new sinks on existing leaves, and its goal allows
+at most 300 cells added or moved, as in releases 1.0 to 1.2. ``make
+eco1-checks`` compares the revision's GDS with its start's mask by mask
+(``scripts/compare_masks.py``), allowing the masks that
+``ECO_MASKS_<name>`` names and, for the method ``cells``, changed cells,
+and lists the spares used and left by region (``scripts/spare_report.py``).
+After eco1_eco2, every region must keep free at least as many spares of
+each family as eco1_eco2 used there, which holds trivially when it used
+none.
 
 The cone builder holds ``scan_en`` and ``test_mode`` at 0, as the
 equivalence check does, so two nets that differ only in test mode look

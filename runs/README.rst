@@ -292,3 +292,16 @@ taps, fill, decap and macros.
      - 3,950 spares (31,861 um2); 114.7 mW
      - not measured
 
+   * - `r26 release run <r26_release.rst>`_
+     - 6e729f1
+     - make signoff with the lock compared and make handoff; release 1.3,
+       the three ECO revisions made with new cells (not metal-only);
+       SIGNOFF PASS at all four levels; make signoff FAIL on the own clock check (core_clk insertion 6.123 ns)
+     - +0.212, +0.233, +0.253, +0.232
+     - 0
+     - +0.088, +0.089, +0.089, +0.088
+     - 0
+     - 0
+     - 82,355 placed (3,967 spare pool); 253, 297 and 248 added or moved;
+       114.70 to 114.86 mW
+     - 46.8% final (floorplan check)
