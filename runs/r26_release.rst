@@ -152,6 +152,27 @@ revision with its start (``checks/compare_masks.rpt``):
 met5 and via4 are unchanged in all three, and sign-off's frozen check held
 them (``layers``).
 
+Changed nets with met4 or via3 shapes
+-------------------------------------
+
+``scripts/changed_nets.py`` counts, from the frozen base's DEF, the nets
+whose connections a revision changes and which of them already carry met4
+or via3 shapes there (7,845 of the base's 80,391 nets do). For the
+metal-only method it reads the bound DEFs of run r25's trial on the frozen
+base (before any route), for the revisions made with new cells their final
+DEFs (``runs/r26_changed_nets.txt``):
+
+.. code-block:: text
+
+   eco1 bound to spares: 473 nets of the base changed, 29 of them carry met4 or via3 in the base; 208 new nets
+   eco2 bound to spares: 241 nets of the base changed, 25 of them carry met4 or via3 in the base; 228 new nets
+   eco1 (new cells):     404 nets of the base changed, 43 of them carry met4 or via3 in the base; 247 new nets
+   eco2 (new cells):     199 nets of the base changed, 38 of them carry met4 or via3 in the base; 297 new nets
+
+A metal-only revision keeps those nets' upper shapes and adds branches
+below them; the add-only route held them in runs r24 and r25. The count
+fails on a DEF it cannot read (seen with ``/dev/null`` as the revision).
+
 The fourth revision against the frozen base
 -------------------------------------------
 
@@ -401,3 +422,9 @@ Misses and weaknesses
   three times the sinks' worst (0.199 ns).
 * The frozen level's power rose by 2.08 mW over release 1.2's, of which
   the pool takes 0.70 mW.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone of ac17674 (the commit that records this run)
+with an empty HOME: ``checks: 5 passed, 0 failed`` in 300 s.
