@@ -162,9 +162,11 @@ Spare inventory
 
 The frozen base holds 3,950 spare cells: 3,672 logic cells and flops
 (30,817 um2) and 278 tie cells for their inputs (1,044 um2), plus 17
-clock-leaf buffers for spare flops. The pool by cell, and the spares
-used and free in each region of a 4 x 4 grid over the core, are in each
-revision's ``checks/spares.rpt`` (``scripts/spare_report.py``). Since all
+clock-leaf buffers for spare flops. The pool by cell with its area, and
+the spares used and free by each revision over the core and in each region
+of a 4 x 4 grid, are in ``runs/r26_spares.txt`` (``scripts/spare_report.py
+--lef`` on run r26's final DEFs; ``make eco1-checks`` writes the same to
+each revision's ``checks/spares.rpt``). Since all
 three ECOs were made with new cells, none of them took a spare: each
 revision leaves all 3,672 free, among them 160 scan flops (106 with reset,
 54 without) on ungated leaves of both clocks and in the scan chains, 385

@@ -32,7 +32,7 @@ of each placement region. It holds 160 scan flops (106 with reset) on
 ungated leaves of both clocks and in the scan chains, 385 buffers and 40
 clock buffers, 86 delay cells, 86 antenna diodes, 157 AND2 cells for
 folding gate enables, 136 mux2 cells and the logic kinds of the two
-changes' cones. The pool by cell is in each ECO's ``checks/spares.rpt``.
+changes' cones. The pool by cell is in ``runs/r26_spares.txt``.
 
 The pool was trialled before the base freeze in three attempts (runs r24
 and r25): all three revisions were to be bound to spares, routed add-only

@@ -309,8 +309,9 @@ of delay cells). The slowest clock input in the tree is that of the
 spares' leaf buffer ``clkspare_core_clk_6``, 0.507 ns at ss, within the
 design's 1.0 ns.
 
-The pool by kind (families, all sizes together; ``checks/spares.rpt`` of
-each ECO lists every cell and size): 160 scan flops (106 ``sdfrtp`` with
+The pool by kind (families, all sizes together; ``runs/r26_spares.txt``
+lists every cell and size with its area, and each revision's spares used
+and free by region, from this run's final DEFs): 160 scan flops (106 ``sdfrtp`` with
 reset, 54 ``sdfxtp``), 385 buffers and 40 clock buffers, 498 inverters,
 86 delay cells, 86 diodes, 157 and2, 136 mux2, and the rest logic kinds of
 release 1.2's ECO cones (nand, nor, and-or and or-and gates, xor and xnor,
