@@ -1140,6 +1140,53 @@ module apricot_tnr_tb;
     start_frame(2);
     finish_frame(2);
     check_status(1'b0, 1'b0, 4'h0);
+
+    // seq_start held high through a core reset, in mid-frame and with seq_done high: no frame
+    // until it falls and rises again
+    for (int held = 0; held < 2; held++) begin
+      start_frame(2);
+      if (held == 0) while (aw_taken < 2) @(posedge core_clk);
+      else wait_done(2);
+      @(posedge core_clk);
+      #(2.0);
+      core_rst_n = 1'b0;
+      repeat (4) @(posedge core_clk);
+      #(2.0);
+      core_rst_n = 1'b1;
+      frames_since_reset = 0;
+      done_allowed = 0;
+      frame_open = 0;
+      axi_quiet = 1;
+      repeat (2000) @(posedge core_clk);
+      axi_quiet = 0;
+      seq_start <= 1'b0;
+      repeat (2) @(posedge core_clk);
+      start_frame(2);
+      finish_frame(2);
+      check_status(1'b0, 1'b0, 4'h0);
+    end
+
+    // STATUS keeps the last finished frame's value through a core reset, after an odd and an
+    // even number of frames, and the next frame shows FRAMES 1
+    for (int count = 1; count <= 2; count++) begin
+      core_reset_pulse();
+      for (int f = 0; f < count; f++) begin
+        error_read_id = (f == count - 1) ? 3 : -1;
+        error_read_nth = 1;
+        start_frame(2);
+        finish_frame(2);
+        if (f == count - 1) check_status(1'b1, 1'b0, 4'd3);
+        else check_status(1'b0, 1'b0, 4'h0);
+      end
+      error_read_id = -1;
+      core_reset_pulse();
+      ring_idle_cycles(16);
+      ring_read(REG_STATUS);
+      ring_wait_idle();
+      start_frame(2);
+      finish_frame(2);
+      check_status(1'b0, 1'b0, 4'h0);
+    end
   endtask
 
   task automatic test_ring_reset();
