@@ -133,8 +133,8 @@ found.
      - medium
      - After a core reset with ``seq_start`` high the block either hangs or
        runs a frame nobody requested.
-     - The block starts only after it has seen ``seq_start`` low; the
-       sequencer lowers it during a core reset.
+     - The block starts only after it has seen ``seq_start`` low, in the
+       core reset or after it; the sequencer lowers it during a core reset.
      - ``core_reset``
    * - R2-5
      - medium

@@ -61,6 +61,7 @@ module apricot_tnr (
     // resets
     wire core_rst_sync_n;
     wire ring_rst_sync_n;
+    wire ring_rst_core_n;
 
     // pipeline control
     wire         run;
@@ -218,6 +219,15 @@ module apricot_tnr (
         .rst_out_n (ring_rst_sync_n)
     );
 
+    // the ring reset released in the core domain, for the core-side flops
+    // of the crossings that a core reset must leave alone
+    tnr_reset_sync u_ring_rst_core (
+        .clk       (core_clk),
+        .rst_in_n  (ring_rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (ring_rst_core_n)
+    );
+
     // register ring node
     tnr_ring u_ring (
         .clk            (ring_clk),
@@ -243,6 +253,7 @@ module apricot_tnr (
         .reg_rdata       (reg_rdata),
         .clk             (core_clk),
         .rst_n           (core_rst_sync_n),
+        .ring_rst_core_n (ring_rst_core_n),
         .scan_en         (scan_en),
         .cfg_req         (cfg_req),
         .cfg_ack         (cfg_ack),
@@ -268,33 +279,34 @@ module apricot_tnr (
 
     // tile sequencer
     tnr_seq u_seq (
-        .clk           (core_clk),
-        .rst_n         (core_rst_sync_n),
-        .scan_en       (scan_en),
-        .seq_start     (seq_start),
-        .seq_done      (seq_done),
-        .cfg_req       (cfg_req),
-        .cfg_ack       (cfg_ack),
-        .cfg_tiles_x   (cfg_tiles_x),
-        .cfg_tiles_y   (cfg_tiles_y),
-        .frame_begin   (frame_begin),
-        .status_valid  (status_valid),
-        .run           (run),
-        .phase         (phase),
-        .period_next   (period_next),
-        .tile_valid    (tile_valid),
-        .tile_x        (tile_x),
-        .tile_y        (tile_y),
-        .tile_num      (tile_num),
-        .tile_mod5     (tile_mod5),
-        .early_done    (early_done),
-        .dstrip_done   (dstrip_done),
-        .strip_done    (strip_done),
-        .ctile_full    (ctile_full),
-        .blend_wait    (blend_wait),
-        .tiles_drained (tiles_drained),
-        .dclean_ready  (dclean_ready),
-        .wr_idle       (wr_idle)
+        .clk             (core_clk),
+        .rst_n           (core_rst_sync_n),
+        .ring_rst_core_n (ring_rst_core_n),
+        .scan_en         (scan_en),
+        .seq_start       (seq_start),
+        .seq_done        (seq_done),
+        .cfg_req         (cfg_req),
+        .cfg_ack         (cfg_ack),
+        .cfg_tiles_x     (cfg_tiles_x),
+        .cfg_tiles_y     (cfg_tiles_y),
+        .frame_begin     (frame_begin),
+        .status_valid    (status_valid),
+        .run             (run),
+        .phase           (phase),
+        .period_next     (period_next),
+        .tile_valid      (tile_valid),
+        .tile_x          (tile_x),
+        .tile_y          (tile_y),
+        .tile_num        (tile_num),
+        .tile_mod5       (tile_mod5),
+        .early_done      (early_done),
+        .dstrip_done     (dstrip_done),
+        .strip_done      (strip_done),
+        .ctile_full      (ctile_full),
+        .blend_wait      (blend_wait),
+        .tiles_drained   (tiles_drained),
+        .dclean_ready    (dclean_ready),
+        .wr_idle         (wr_idle)
     );
 
     // AXI read engine

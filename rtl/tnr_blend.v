@@ -691,7 +691,7 @@ module tnr_blend (
         end
     end
 
-    // stage 1: operands and grain deviation
+    // stage 1: operands and grain threshold
     always @(posedge pipe_clk) begin
         tag1 <= {px_half, px_group, pixel[2:1], px_pair, pixel[0]};
         c1 <= sel_c;

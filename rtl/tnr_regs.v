@@ -19,6 +19,7 @@ module tnr_regs (
 
     input             clk,
     input             rst_n,
+    input             ring_rst_core_n,
     input             scan_en,
 
     input             cfg_req,
@@ -97,6 +98,7 @@ module tnr_regs (
     reg  [3:0]  frame_err_id;
     reg  [7:0]  frame_count;
     reg  [15:0] status_held;
+    reg         status_load;
     reg         status_toggle;
     wire        status_clk;
     wire        toggle_ring;
@@ -245,10 +247,14 @@ module tnr_regs (
 
     // Core side of the copy handshake. The acknowledge must have been seen
     // low since the last load, because after a core reset it can still be
-    // high from the abandoned request.
+    // high from the abandoned request. Its synchronizer is reset with the
+    // ring side, whose reset clears the acknowledge, and not by the core
+    // reset, so that ack_low_seen is set only by a real sample. The core
+    // reset holds cfg_req low for more than two ring_clk cycles, so the ring
+    // side sees the abandoned request end and lowers the acknowledge.
     tnr_sync u_ack_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (ring_rst_core_n),
         .d     (ack_ring),
         .q     (ack_core)
     );
@@ -353,10 +359,16 @@ module tnr_regs (
         end
     end
 
-    // status hand-over, held until the next frame ends
+    // Status hand-over. The word is loaded at the end of a frame and the
+    // toggle flips one cycle later. The core reset changes neither: STATUS
+    // keeps the last finished frame's word through it, and the next frame
+    // shows FRAMES 1. Both are reset with the ring side, whose reset clears
+    // STATUS. A core reset that comes at the load can leave the word torn,
+    // but status_load is reset with the core, so the toggle then does not
+    // flip and the ring side does not take that word.
     tnr_clock_gate u_status_gate (
         .clk         (clk),
-        .enable      (status_valid | ~rst_n),
+        .enable      (status_valid | ~rst_n | ~ring_rst_core_n),
         .test_enable (scan_en),
         .gated_clk   (status_clk)
     );
@@ -364,11 +376,31 @@ module tnr_regs (
     always @(posedge status_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_count <= 8'd0;
-            status_held <= 16'd0;
-            status_toggle <= 1'b0;
-        end else begin
+        end else if (status_valid) begin
             frame_count <= frame_count + 8'd1;
+        end
+    end
+
+    always @(posedge status_clk or negedge ring_rst_core_n) begin
+        if (!ring_rst_core_n) begin
+            status_held <= 16'd0;
+        end else if (status_valid) begin
             status_held <= {frame_count + 8'd1, frame_err_id, 2'd0, frame_wr_err, frame_rd_err};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_load <= 1'b0;
+        end else begin
+            status_load <= status_valid;
+        end
+    end
+
+    always @(posedge clk or negedge ring_rst_core_n) begin
+        if (!ring_rst_core_n) begin
+            status_toggle <= 1'b0;
+        end else if (status_load) begin
             status_toggle <= ~status_toggle;
         end
     end

@@ -9,6 +9,7 @@
 module tnr_seq (
     input             clk,
     input             rst_n,
+    input             ring_rst_core_n,
     input             scan_en,
 
     input             seq_start,
@@ -50,7 +51,8 @@ module tnr_seq (
     reg  [2:0]  state;
     reg         start_q;
     reg         start_armed;
-    reg         start_low_in_reset;
+    reg         start_low_any;
+    reg  [3:0]  start_low_last;
     reg         reset_left;
 
     // settings copy and frame size
@@ -102,21 +104,30 @@ module tnr_seq (
 
     integer i;
 
-    // The sequencer lowers seq_start during a core reset and may raise it in
-    // the first cycle after, while our synchronized reset is still low. This
-    // flop has no reset, so it keeps sampling seq_start through the reset and
-    // arms the first start only if seq_start was low there.
+    // seq_start as sampled at every edge, in the core reset as well. No
+    // reset value stands in for a sample: start_q has no reset, and the two
+    // records of a low seq_start in the reset are cleared outside it.
+    // start_low_any keeps a low seen at any edge of the reset; a ring reset,
+    // which also defines it at power-up, holds it at 0. start_low_last keeps
+    // the last four edges of the reset, which the minimum reset length fills,
+    // so a low just before the release also counts when both resets end
+    // together.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            start_low_in_reset <= ~seq_start;
+        start_q <= seq_start;
+        if (rst_n) begin
+            start_low_last <= 4'd0;
+        end else begin
+            start_low_last <= {start_low_last[2:0], ~seq_start};
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            start_q <= 1'b0;
+    always @(posedge clk or negedge ring_rst_core_n) begin
+        if (!ring_rst_core_n) begin
+            start_low_any <= 1'b0;
+        end else if (rst_n) begin
+            start_low_any <= 1'b0;
         end else begin
-            start_q <= seq_start;
+            start_low_any <= start_low_any | ~seq_start;
         end
     end
 
@@ -137,7 +148,7 @@ module tnr_seq (
 
             case (state)
                 IDLE: begin
-                    if (!start_q || (reset_left && start_low_in_reset)) begin
+                    if (!start_q || (reset_left && (start_low_any || start_low_last != 4'd0))) begin
                         start_armed <= 1'b1;
                     end
 

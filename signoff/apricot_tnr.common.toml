@@ -26,7 +26,7 @@ reason = "bit 0 of a response only tells EXOKAY from OKAY and SLVERR from DECERR
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets released through their own synchronizers"
+reason = "asynchronous resets released through their own synchronizers; the ring reset has a second one on core_clk for the core-side flops of the crossings, which the core reset leaves alone"
 
 
 # The SRAM Liberty limits address and mask pins to 0.04 ns, which no
@@ -84,7 +84,7 @@ reason = "the committed set is held while the ring side acknowledges, and the co
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_held"]
-reason = "the status word is held from the frame end, and the ring side takes it after the synchronized toggle"
+reason = "the status word is loaded at a frame end and held until the next one, and the core reset leaves it alone; the toggle flips a cycle after the load, and the ring side takes the word after the synchronized toggle. The ring reset clears the word and the ring side together"
 
 # Power and its parts are recorded with every run, without bounds: the
 # release targets are judged in the run records.
