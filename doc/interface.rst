@@ -111,7 +111,7 @@ Frame handshake
 The handshake is four-phase: the sequencer raises ``seq_start``, the block
 runs one frame and raises ``seq_done`` once every write of the frame has had
 its response, the sequencer lowers ``seq_start``, and the block lowers
-``seq_done``. A frame starts on the first cycle in which ``seq_start`` is
+``seq_done`` within two core_clk cycles. A frame starts on the first cycle in which ``seq_start`` is
 seen high after it was seen low, so after a core reset the block waits for
 ``seq_start`` low before it accepts a start. The sequencer must lower
 ``seq_start`` while ``core_rst_n`` is low. The block samples ``seq_start``
@@ -162,9 +162,9 @@ four cycles of its transfer.
 Writes carry three streams. For each tile, in tile order, the block writes
 the clean records, the output pixels and the decimated clean tile. An AW is
 issued only when all beats of its burst are staged, and W beats follow AW
-order. ``wvalid`` is low only while the staging buffer has no staged beat
-for the next burst, because the block reads one 32-bit word a cycle and a
-beat takes four.
+order. After a burst's AW and the previous beat, ``wvalid`` is low in at
+most 8 cycles before the burst's first beat and in at most 4 between its
+beats, because the block reads the staging buffer one 32-bit word a cycle.
 
 .. list-table:: Write bursts, for tile t = (tx, ty)
    :header-rows: 1
@@ -237,9 +237,11 @@ ends it:
 
 A node sends each frame on ``ring_out_valid`` and ``ring_out_data`` as six
 consecutive bytes followed by at least one idle cycle, and keeps up with
-frames that arrive with one idle cycle between them. A node leaving ring
-reset ignores its input until it has seen one idle cycle, so it never takes
-the tail of a passing frame as a new one.
+frames that arrive with one idle cycle between them. A node starts sending
+a frame at most three ring_clk cycles after the idle cycle that ends it. A
+node leaving ring reset ignores its input for four ring_clk cycles after
+``ring_rst_n`` rises, and then until it has seen one idle cycle, so it never
+takes the tail of a passing frame as a new one.
 
 Registers
 ---------
@@ -301,10 +303,12 @@ set.
      - 0
      - read
      - errors of the last finished frame, the ID of its first error
-       response, frames finished since the core reset (modulo 256)
+       response (0 when the frame had none), frames finished from the core
+       reset to that frame's end (modulo 256). A core reset leaves STATUS
+       unchanged until the next frame ends, which shows FRAMES 1.
    * - 0x40 to 0x7F
      - GRAIN_TABLE[0..63]
-     - 7:0: grain deviation for density index ``c >> 6``
+     - 7:0: change threshold for density index ``c >> 6``
      - 0x00000008
      - read, write
      - grain table
@@ -337,6 +341,10 @@ Requests that meet
      - flag and first ID recorded; data used; the frame completes
    * - seq_start raised before a commit since ring reset
      - the frame waits for the commit
+   * - STATUS read as a frame ends
+     - a read whose frame ends four or more ring_clk cycles after
+       ``seq_done`` rises returns the finished frame's status; an earlier
+       one may return the previous frame's
 
 Resets
 ------
@@ -354,13 +362,14 @@ Resets
        frame in progress is abandoned; the ring and all registers keep
        working
      - the block waits for ``seq_start`` low before it accepts a start;
-       ``FRAMES`` restarts from 0
+       STATUS is unchanged until the next frame ends, which shows FRAMES 1
    * - ring_rst_n alone
      - 4 ring_clk cycles
      - ``ring_out_valid`` is low, input is ignored, registers return to
        their reset values and COMMITTED is cleared; a frame in progress
        completes with its copied settings
-     - input is ignored until an idle cycle is seen; a frame start waits
+     - input is ignored for four ring_clk cycles after ``ring_rst_n``
+       rises, and then until an idle cycle is seen; a frame start waits
        for a commit
    * - both
      - as above for each

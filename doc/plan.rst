@@ -25,7 +25,10 @@ The block finishes one tile every 256 core cycles in steady state. A full
 frame then needs 12,544 x 256 = 3,211,264 cycles, plus four periods to fill
 and drain the tile pipeline, which is 38.2 ms at 11.9 ns, or 26.2 frames/s.
 The 24 frames/s target allows 41.7 ms, so 8.3% of the frame time is left for
-memory stalls.
+memory stalls. From the cycle in which ``seq_start`` is seen high to
+``seq_done``, a frame of ``N`` tiles takes ``N + 4`` periods and at most 64
+core cycles more, at a read latency of up to 48 cycles and with write
+responses within 16 cycles.
 
 Every image in memory is tiled. The 256 pixels of a tile take 256 16-bit
 slots (512 bytes, 32 beats of 128 bits) and tiles follow in raster order, so
@@ -41,7 +44,7 @@ tile ``t`` of a frame starts at ``BASE + 512 t``.
      - byte offset of pixel (x, y) in its tile
    * - current frame
      - ``CUR_BASE``
-     - pixel in bits 11:0
+     - pixel in bits 11:0, bits 15:12 ignored
      - column order (a beat is eight vertically adjacent pixels)
      - ``32 x + 2 y``
    * - prior clean frame
@@ -142,8 +145,11 @@ Blend
 For each pixel (x, y) of tile t the blend reads the current pixel ``c`` and
 the prior record at ``(16 tx + x + vx, 16 ty + y + vy)``: clean pixel ``p``
 and variance state ``s`` (0 to 15). The grain table ``G`` has 64 entries of
-8 bits; entry ``G[c >> 6]`` is the standard deviation of the grain, in pixel
-steps, expected at the density of ``c``.
+8 bits; entry ``G[c >> 6]`` is the difference, in pixel steps, beyond which
+the blend takes a pixel of density ``c`` as changed; for grain of standard
+deviation σ at that density it is about 2σ. ``MATCH_SHIFT`` is set so that
+the mean absolute difference of a still tile, shifted right by it, is at
+most 1.
 
 #. Tile match level: ``m = min(3, (best_sad >> 8) >> MATCH_SHIFT)``, where
    ``best_sad >> 8`` is the mean absolute difference of the tile and
