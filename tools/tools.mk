@@ -26,6 +26,9 @@ scan_check = tools/scan_check.sh $(1) $(2) $(3)
 # $(call xcheck,WORK_DIR,SOURCES)
 xcheck = tools/xcheck.sh $(1) $(2)
 
+# $(call reset_unit,WORK_DIR)
+reset_unit = tools/reset_unit.sh $(1)
+
 # $(call synthesize_copy,SOURCE_DIR,OUT_DIR): synthesis of a patched copy, from inside it
 synthesize_copy = cd $(1) && $(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl $(abspath $(2)) > $(abspath $(2))/synth.log 2>&1 \
 	|| { tail -20 $(abspath $(2))/synth.log; exit 1; }
