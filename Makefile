@@ -239,6 +239,12 @@ xcheck: $(call if_missing,$(SYNTH_NETLIST))
 	$(call xcheck,$(CHECK_DIR)/xcheck_synth,$(SYNTH_NETLIST)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "xcheck: PASS"; else echo "xcheck: FAIL"; exit 1; fi
 
+# resets against the frame handshake and STATUS, on the sequencer and register file
+.PHONY: reset-unit
+reset-unit:
+	@mkdir -p $(CHECK_DIR)/reset_unit
+	@$(call reset_unit,$(CHECK_DIR)/reset_unit)
+
 # landing checks, the README's test command
 .PHONY: ci signoff
 ci:
@@ -250,7 +256,7 @@ ci:
 SIGNOFF_ARGS ?=
 signoff: final
 	@status=0; \
-	$(MAKE) -k equiv scan-check xcheck PLACED_DB=$(BUILD_DIR)/6_final.odb CHECK_DIR=build/checks/final || status=1; \
+	$(MAKE) -k equiv scan-check xcheck reset-unit PLACED_DB=$(BUILD_DIR)/6_final.odb CHECK_DIR=build/checks/final || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_STAGE=6_final || status=1; \
 	$(MAKE) check-clock || status=1; \
 	signoff run signoff/apricot_tnr.toml $(SIGNOFF_ARGS) || status=1; \

@@ -37,6 +37,7 @@ verdict() {
 
 check function verdict "$out/function.txt" \
     signoff run signoff/apricot_tnr.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function"
+check resets make reset-unit CHECK_DIR=build/ci/checks
 check layout make ci-flow
 check equivalence make equiv PLACED_DB=build/apricot_tnr/3_3_place_global.odb CHECK_DIR=build/ci/checks
 check early verdict "$out/early.txt" \
