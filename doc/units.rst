@@ -208,10 +208,12 @@ Both crossings must survive a core reset while the ring side keeps running.
 The core-side flops that hold crossing state, the status word and its
 toggle and the acknowledge synchronizer, are therefore reset by the ring
 reset, released on ``core_clk`` by its own ``tnr_reset_sync``, and not by
-the core reset. The status word is loaded at ``status_valid`` and its
-toggle flips a cycle later, from a flop that the core reset clears, so a
-core reset that meets the load keeps the ring side from taking a word that
-the reset may have torn. u_seq samples ``seq_start`` in every cycle of a
+the core reset. Nothing on the way into the status word and its toggle has
+an asynchronous core reset either: ``status_valid`` and the frame's flags
+and count have none (the flags are cleared at ``frame_begin``, the count at
+the first ``frame_begin`` after a core reset), so a core reset cannot tear
+the word as it is loaded. A frame whose ``seq_done`` has risen is handed
+over whatever reset follows. u_seq samples ``seq_start`` in every cycle of a
 core reset as well. It remembers a low seen at any edge of the reset and,
 for a ring reset at the same time, a low in the last four edges, and arms
 the first start after the reset from those records.
@@ -233,8 +235,8 @@ logic. None comes from an input port or from SRAM read data, so no enable
 had to be moved a cycle earlier and no latency was added.
 
 Five gates (u_regs' copy and status gates and its pending set, u_seq's two
-gates) are also open while their domain's reset is asserted, and the status
-gate while either reset is. The flops
+gates) are also open while their domain's reset is asserted, the status gate
+while the ring reset is. The flops
 behind them have asynchronous resets, and a two-state simulator that starts
 with the reset already low sees no reset edge, so it loads the reset value
 only on a clock edge. Opening the gate during reset gives those flops the

@@ -97,8 +97,8 @@ module tnr_regs (
     reg         frame_wr_err;
     reg  [3:0]  frame_err_id;
     reg  [7:0]  frame_count;
+    reg         count_restart;
     reg  [15:0] status_held;
-    reg         status_load;
     reg         status_toggle;
     wire        status_clk;
     wire        toggle_ring;
@@ -330,13 +330,13 @@ module tnr_regs (
         cfg_grain_table <= comm_table;
     end
 
-    // frame status, first error ID of either channel
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            frame_rd_err <= 1'b0;
-            frame_wr_err <= 1'b0;
-            frame_err_id <= 4'd0;
-        end else if (frame_begin) begin
+    // Frame status. Nothing on the way into status_held and status_toggle
+    // has an asynchronous core reset, so a core reset never changes them
+    // between the frame end and the load, or while the ring side takes the
+    // word. The flags are cleared at the frame start, and the frame count
+    // at the first frame start after a core reset.
+    always @(posedge clk) begin
+        if (frame_begin) begin
             frame_rd_err <= 1'b0;
             frame_wr_err <= 1'b0;
             frame_err_id <= 4'd0;
@@ -359,48 +359,36 @@ module tnr_regs (
         end
     end
 
-    // Status hand-over. The word is loaded at the end of a frame and the
-    // toggle flips one cycle later. The core reset changes neither: STATUS
-    // keeps the last finished frame's word through it, and the next frame
-    // shows FRAMES 1. Both are reset with the ring side, whose reset clears
-    // STATUS. A core reset that comes at the load can leave the word torn,
-    // but status_load is reset with the core, so the toggle then does not
-    // flip and the ring side does not take that word.
-    tnr_clock_gate u_status_gate (
-        .clk         (clk),
-        .enable      (status_valid | ~rst_n | ~ring_rst_core_n),
-        .test_enable (scan_en),
-        .gated_clk   (status_clk)
-    );
-
-    always @(posedge status_clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            count_restart <= 1'b1;
+        end else if (frame_begin) begin
+            count_restart <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_begin && count_restart) begin
             frame_count <= 8'd0;
         end else if (status_valid) begin
             frame_count <= frame_count + 8'd1;
         end
     end
 
+    // status hand-over, reset with the ring side
+    tnr_clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (status_valid | ~ring_rst_core_n),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
     always @(posedge status_clk or negedge ring_rst_core_n) begin
         if (!ring_rst_core_n) begin
             status_held <= 16'd0;
-        end else if (status_valid) begin
-            status_held <= {frame_count + 8'd1, frame_err_id, 2'd0, frame_wr_err, frame_rd_err};
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            status_load <= 1'b0;
-        end else begin
-            status_load <= status_valid;
-        end
-    end
-
-    always @(posedge clk or negedge ring_rst_core_n) begin
-        if (!ring_rst_core_n) begin
             status_toggle <= 1'b0;
-        end else if (status_load) begin
+        end else begin
+            status_held <= {frame_count + 8'd1, frame_err_id, 2'd0, frame_wr_err, frame_rd_err};
             status_toggle <= ~status_toggle;
         end
     end

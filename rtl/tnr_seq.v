@@ -140,10 +140,8 @@ module tnr_seq (
             seq_done <= 1'b0;
             cfg_req <= 1'b0;
             frame_begin <= 1'b0;
-            status_valid <= 1'b0;
         end else begin
             frame_begin <= 1'b0;
-            status_valid <= 1'b0;
             reset_left <= 1'b0;
 
             case (state)
@@ -175,7 +173,6 @@ module tnr_seq (
 
                 RUN: begin
                     if (frame_end) begin
-                        status_valid <= 1'b1;
                         seq_done <= 1'b1;
                         state <= DONE;
                     end
@@ -189,6 +186,13 @@ module tnr_seq (
                 end
             endcase
         end
+    end
+
+    // The status hand-over must not see the core reset as an asynchronous
+    // change, so status_valid has no reset. The reset holds the state in
+    // IDLE, so it falls at the first edge of the reset.
+    always @(posedge clk) begin
+        status_valid <= state == RUN && frame_end;
     end
 
     // The frame size, the tile generator and the period counter share one

@@ -84,7 +84,7 @@ reason = "the committed set is held while the ring side acknowledges, and the co
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_held"]
-reason = "the status word is loaded at a frame end and held until the next one, and the core reset leaves it alone; the toggle flips a cycle after the load, and the ring side takes the word after the synchronized toggle. The ring reset clears the word and the ring side together"
+reason = "the status word is loaded at a frame end and held until the next one, and nothing on its way in has an asynchronous core reset, so a core reset never changes it; the ring side takes it after the synchronized toggle, which flips with the load. The ring reset clears the word and the ring side together"
 
 # Power and its parts are recorded with every run, without bounds: the
 # release targets are judged in the run records.
