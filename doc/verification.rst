@@ -35,10 +35,71 @@ patched RTL and the routed netlist.
      - ``scan-check``
    * - a four-state run, with no unknown control output after reset
      - ``xcheck``
+   * - the sequencer and register file against core and ring resets
+       (``tests/reset_unit_tb.sv``, below)
+     - ``reset-unit``
    * - the floorplan targets (``scripts/check_floorplan.py``)
      - ``check-floorplan``
    * - the clock-tree targets (``scripts/clock_tree.tcl``)
      - ``check-clock``
+
+Resets
+------
+
+The bench's ``core_reset`` run covers the core reset at the ports: a start
+held through it, in mid-frame and with ``seq_done`` high, runs no frame, and
+STATUS keeps the last finished frame's value across it after one frame and
+after two. The reset unit test (``make reset-unit``) drives ``tnr_seq`` and
+``tnr_regs`` alone, with their reset synchronizers, through the cases that
+the bench cannot place to the cycle. It runs one-tile frames in under a
+second.
+
+.. list-table:: Reset unit test
+   :header-rows: 1
+
+   * - check
+     - case
+     - must hold
+   * - a
+     - ``seq_start`` high through a 6-cycle core reset, in mid-frame and in
+       the done state
+     - no request for 500 cycles; a fall and rise then starts a frame
+   * - b
+     - ``seq_start`` low early in a 20-cycle core reset and high again
+       before its end
+     - a frame starts after the release
+   * - c
+     - ``seq_start`` low in the reset and raised in the first cycle after
+       ``core_rst_n`` rises, alone and with ``ring_rst_n`` released in the
+       same cycle
+     - a frame starts
+   * - d
+     - power-up from unknown state with both resets low for 8 cycles, with
+       ``seq_start`` high and with it low
+     - no unknown request, ``seq_done`` or STATUS; no frame with it high, a
+       frame with it low and raised
+   * - e
+     - core resets of 4 to 12 cycles at nine points from mid-frame to 300
+       cycles after ``status_valid``, then a ring reset
+     - STATUS holds the last finished frame's word (for a reset in the
+       cycle of ``status_valid``, that or the one before, never a mix); the
+       next frame shows FRAMES 1; the ring reset clears STATUS
+   * - f
+     - 4-cycle core resets while the ring side acknowledges a copy
+     - the core loads its copy only after the acknowledge was seen low
+       since the last load and the last core reset
+
+Each check was seen to fail on a copy of the RTL with one fix taken out:
+``start_q`` reset to 0 (a and d), the status word and toggle on the core
+reset (e), the acknowledge synchronizer on the core reset (f), and either
+record of a low ``seq_start`` left out (b, or c and d).
+
+The unit test does not cover a core reset whose assertion meets a clock
+edge of the status load or of the arming, where only the reasoning in the
+RTL comments holds (no flop on the way into the status word has an
+asynchronous core reset; the arming records are cleared outside the
+reset), because a simulation without timing cannot place an asynchronous
+edge inside a flop's setup window.
 
 Planted bugs
 ------------
@@ -51,7 +112,7 @@ fails with the patch, printing the expected line. The clock-tree check
 failed as it should with its spread target set to 0.1 ns
 (``flow/README.rst``).
 
-.. list-table:: Planted bugs (``signoff run --only faults``, 9 of 9 caught, 134 s)
+.. list-table:: Planted bugs (``signoff run --only faults``)
    :header-rows: 1
 
    * - patch
@@ -85,6 +146,11 @@ failed as it should with its spread target set to 0.1 ns
    * - ``gate_changed``: a NAND near the outputs becomes a NOR
      - equivalence, ``equiv``
      - the placed netlist differs from the RTL
+   * - ``start_low_from_reset``: the sampled ``seq_start`` takes its reset
+       value 0 as a low seen in the core reset
+     - reset unit test, ``reset-unit``
+     - checks a and d fail (a start held through a core reset or a
+       power-up runs a frame)
 
 Before the SDC typo was planted, the landing check counted a query as
 unmatched only when the whole list matched nothing, so the typo showed only

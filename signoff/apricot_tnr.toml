@@ -84,3 +84,9 @@ patch = "tests/faults/gate_changed.patch"
 command = "make equiv PLACED_DB=build/apricot_tnr/3_3_place_global.odb CHECK_DIR=build/fault_checks"
 says = "equiv place: FAIL"
 needs = ["build/apricot_tnr/3_3_place_global.odb", "build/apricot_tnr/synth/synth.v"]
+
+[[fault]]
+name = "start_low_from_reset"
+patch = "tests/faults/start_low_from_reset.patch"
+command = "make reset-unit CHECK_DIR=build/fault_checks"
+says = "reset_unit: FAIL (checks a, d"
