@@ -297,21 +297,16 @@ ECO_START_eco1_eco2 := 7_0_base
 ECO_PATCHES_eco1_eco2 := eco/eco1.patch eco/eco2.patch eco/eco1_eco2.patch
 eco_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$(call $(1),$(2)),$($(1)_$(2)))
 
-# How a revision is made. "spares": metal-only, its logic bound to the
-# base's spares and routed add-only on met1 to met3 (the default).
-# "cells": release 1.2's ECO with new and sized cells, placed among the
-# locked old ones and routed by the router on every layer. A revision that
-# cannot close metal-only takes "cells" and names in ECO_MASKS_<name> the
-# masks it changes; its sign-off configuration's [frozen] then keeps no
-# base layers.
-ECO_METHOD = spares
-# None of the three closed metal-only on the frozen base (runs r25 and r26:
-# eco1 missed setup by 5.48 ns after binding and its route left a fault;
-# eco2 reached -1.384 ns with repairs from spares), so each is made with
-# new cells and changes every mask below via4.
-ECO_METHOD_eco1 := cells
-ECO_METHOD_eco2 := cells
-ECO_METHOD_eco1_eco2 := cells
+# How a revision is made. "cells": release 1.2's ECO with new and sized
+# cells, placed among the locked old ones and routed by the router on every
+# layer; its masks are named in ECO_MASKS_<name>, and its sign-off
+# configuration's [frozen] keeps no base layers. "spares": metal-only, the
+# logic bound to the base's spares and routed add-only on met1 to met3. No
+# revision closed that way on release 1.3's base (runs r25 and r26), so
+# every revision takes "cells". The metal-only steps stay for a later
+# revision, outside make signoff and CI; they last ran at 59360bd, on base
+# b19 (run r25).
+ECO_METHOD = cells
 ECO_MASKS_CELLS := nwell pwell tap diff poly licon1 li1 mcon met1 via met2 via2 met3 via3 met4 nsdm psdm npc hvtp 236/0
 ECO_MASKS_eco1 = $(ECO_MASKS_CELLS)
 ECO_MASKS_eco2 = $(ECO_MASKS_CELLS)
