@@ -121,6 +121,7 @@ foreach entry $spare_flops {
 # groups of the far spares, each on a leaf of its own
 set groups 0
 set grouped [dict create]
+set own_leaves {}
 foreach entry $far {
     lassign $entry seed port
     if {[dict exists $grouped [$seed getName]]} continue
@@ -159,6 +160,10 @@ foreach entry $far {
         if {[$iterm isOutputSignal]} { $iterm connect $net }
     }
     foreach inst $members { [$inst findITerm CLK] connect $net }
+    lappend own_leaves $driver
+    foreach iterm [$parent getITerms] {
+        if {[regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} { lappend own_leaves [$iterm getInst] }
+    }
     incr groups
 }
 global_connect
@@ -169,6 +174,32 @@ puts [format "clock tree: %d spare flops joined %d ungated leaves, %d more in %d
 # the SDC is read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# The own leaves, the drivers of the nets that feed them and the other
+# leaves on those nets are sized up until their loads see the builder's
+# sink slew. On base b22 a leaf of 19 ring_clk spares on a clkbuf_4 read
+# 215 ps at tt, against sign-off's 150 ps, and the leaves beside own leaves
+# read up to 166 ps.
+set own_leaves [lsort -unique $own_leaves]
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set sized 0
+    foreach inst $own_leaves {
+        set worst 0.0
+        set net [[$inst findITerm X] getNet]
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set slew [get_property $pin slew_max_rise]
+            if {$slew > $worst} { set worst $slew }
+        }
+        set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$worst <= $clock_sink_slew || $index < 0 || $index == [llength $clock_buffers] - 1} continue
+        replace_cell [$inst getName] [lindex $clock_buffers [expr {$index + 1}]]
+        incr sized
+    }
+    puts "own leaves, sizing pass $pass: $sized drivers sized up"
+    if {!$sized} break
+}
 
 estimate_parasitics -placement
 repair_clock_nets
