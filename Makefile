@@ -307,7 +307,8 @@ eco_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$(call $(1),$(2)),$($
 # revision, outside make signoff and CI; they last ran at 59360bd, on base
 # b19 (run r25).
 ECO_METHOD = cells
-ECO_MASKS_CELLS := nwell pwell tap diff poly licon1 li1 mcon met1 via met2 via2 met3 via3 met4 nsdm psdm npc hvtp 236/0
+# areaid: the marker shapes of antenna diodes that an ECO's repair adds
+ECO_MASKS_CELLS := nwell pwell tap diff poly licon1 li1 mcon met1 via met2 via2 met3 via3 met4 nsdm psdm npc hvtp areaid 236/0
 ECO_MASKS_eco1 = $(ECO_MASKS_CELLS)
 ECO_MASKS_eco2 = $(ECO_MASKS_CELLS)
 ECO_MASKS_eco1_eco2 = $(ECO_MASKS_CELLS)
