@@ -525,7 +525,11 @@ driver of the kind of the nearest ungated leaf driver, fed from the net
 that feeds that driver, so that it stands at the leaves' level. Joined to
 the leaf of the nearest sink, or to the nearest leaf at any distance,
 spares hung at the far ends of long wires and broke the clock slew limit at
-tt on 37 and 111 pins (runs r24 and r25). A used spare flop is therefore
+tt on 37 and 111 pins (runs r24 and r25). Each such driver, the driver of
+the net that feeds it and the other leaves on that net are then sized up
+through the clock buffers until their loads see the tree's sink slew,
+because a group of 19 ring_clk spares on a clkbuf_4, and the leaves beside
+such groups, broke the limit at tt on 37 pins of a later base (run r27). A used spare flop is therefore
 already clocked and scanned, and a spare flop never sits on a gated leaf.
 
 Every input of a spare is tied and every output is open. The spares within

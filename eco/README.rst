@@ -32,8 +32,8 @@ carries both: the grain limit made on the first revision's routed database.
 Two methods
 -----------
 
-A revision is made by one of two methods, set for each in the Makefile
-(``ECO_METHOD`` and ``ECO_METHOD_<name>``):
+A revision is made by one of two methods, set in the Makefile
+(``ECO_METHOD``, or ``ECO_METHOD_<name>`` for one revision):
 
 * ``spares``, metal only: the changed logic is bound to the base's spare
   cells and routed add-only on met1 to met3 (steps 4 to 6 below). No cell
@@ -46,10 +46,12 @@ A revision is made by one of two methods, set for each in the Makefile
   below via4: the base layers, met1 to met4 and their vias. Only met5 and
   via4 stay as in the start. The spares of the base stay unused.
 
-No revision closed in metal only on the frozen base (runs r25 and r26,
-*Limits* below), so all three are now made with new cells
-(``ECO_METHOD_eco1``, ``ECO_METHOD_eco2`` and ``ECO_METHOD_eco1_eco2`` are
-``cells``). The masks that each changes are named in ``ECO_MASKS_<name>``,
+No revision closed in metal only on release 1.3's base (runs r25 and r26,
+*Limits* below), so all three are made with new cells (``ECO_METHOD`` is
+``cells``). The metal-only steps stay in the tree for a later revision,
+outside ``make signoff`` and CI. They last ran at commit 59360bd, on base
+b19 (run r25), and have not been run on the current base. The masks that
+each changes are named in ``ECO_MASKS_<name>``,
 which ``make eco1-checks`` hands to the mask comparison, and in the
 ``[frozen]`` table of its sign-off configuration, which keeps only met5 and
 via4 of the layers.

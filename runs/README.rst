@@ -305,3 +305,16 @@ taps, fill, decap and macros.
      - 82,355 placed (3,967 spare pool); 253, 297 and 248 added or moved;
        114.70 to 114.86 mW
      - 46.8% final (floorplan check)
+   * - `r27 core reset <r27_core_reset.rst>`_
+     - b55e5f2 to 40c1342
+     - the core reset mended in the RTL; bases b20 to b24 laid out from
+       synthesis; the clock tree's own leaves sized to the sink slew;
+       whole sign-off of b22 stopped after ``rtl`` with ``clocks`` failed
+       (tt clock slew 215 ps on 37 ring_clk pins); no ECO level signed off
+     - +0.008 (flow, b24)
+     - 0
+     - +0.119 (flow, b24)
+     - 0
+     - not run on b24
+     - not counted
+     - not measured
