@@ -440,7 +440,7 @@ $(1): $$($(1)_DIR)/final/$(DESIGN).gds
 # own checks of the ECO's netlist and layout: equivalence with the patched
 # RTL, a shift through the chains, the four-state reset run of the patched
 # RTL and the routed netlist, the floorplan and the clock trees
-$(1)-checks: $(1)
+$(1)-checks: $(1) $$($(1)_START_GDS)
 	@mkdir -p $$($(1)_DIR)/checks/equiv $$($(1)_DIR)/checks/scan
 	@NETLIST_DB=$$($(1)_DIR)/7_4_eco_final.odb NETLIST_OUT=$$($(1)_DIR)/checks/eco.v \
 		$$(call layout_in,$$($(1)_DIR),scripts/write_netlist.tcl,$$($(1)_DIR)/checks/write_netlist.log)
