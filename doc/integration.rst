@@ -38,7 +38,7 @@ DEF and every abstract's pins against the pin file (run r23, section
    * - revision
      - change
      - folder
-   * - frozen design (release 1.2 freeze at 3d4eb65)
+   * - base (release 1.4, commit 579a0b9)
      - none
      - ``build/apricot_tnr/views``
    * - first revision, eco1
@@ -85,6 +85,8 @@ same coordinates, so the two line up as they are.
 The GDS is streamed without the time of writing in its headers, so the
 same layout always gives the same file and its SHA-256 in the file list can
 be compared between builds. Until run r15 the headers carried that time.
+Release 1.4's final DEFs are ``a6d06bad...`` (base), ``3a84bb39...`` (eco1), ``799ba667...`` (eco2)
+and ``0dcb2d68...`` (eco1_eco2) in run r28.
 Release 1.2's final DEFs are ``4c32fcdb...`` (frozen), ``dc03f68c...``
 (eco1), ``85f0c373...`` (eco2) and ``a0b8f1be...`` (eco1_eco2) in run r23.
 Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
@@ -93,16 +95,17 @@ Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
 Revisions
 ---------
 
-Release 1.3 is built on a frozen base that carries a pool of spare cells
+Release 1.4 is built on a base that carries a pool of spare cells
 (``doc/plan.rst``, section *Spare cells*). Its abstract's pins and supply
-shapes equal release 1.2's in all four revisions (``make handoff`` with
-``LEF_REF_DIR``), so the block drops into the same place, and the outline,
-pins, power grid and clock tree are the base's in all four. The two late
-changes were meant to be made in metal only, on the spares, but neither
-closed that way (runs r25 and r26), so all three ECO revisions of release
-1.3 are made with new cells, as in release 1.2. What differs is listed
-below (cells from sign-off's frozen check, chain lengths from the scan
-shift of ``make eco1-checks`` and the frozen level's own checks; run r26).
+shapes equal release 1.3's in all four revisions (``make handoff`` with
+``LEF_REF_DIR``, run r28), so the block
+drops into the same place, and the outline, pins, power grid and clock tree
+are the base's in all four. Its placement, clock trees and routing are new,
+since the core reset's RTL changed and the block was laid out again from
+synthesis (run r27). The two late changes are made with new cells, as in
+releases 1.2 and 1.3. What differs is listed below (cells from sign-off's
+frozen check, chain lengths from the scan shift of ``make eco1-checks``
+and the base level's own checks; run r28).
 
 .. list-table::
    :header-rows: 1
@@ -112,31 +115,30 @@ shift of ``make eco1-checks`` and the frozen level's own checks; run r26).
      - scan chains 0 to 7
      - cells added or moved (limit 300)
      - masks changed against its start
-   * - frozen
+   * - base
      - the released one
-     - 1964 flops each in chains 0 to 5, 1960, 1572
+     - 1964 flops each in chains 0 to 6, 1574 in chain 7
      - n/a
      - n/a
    * - eco1
      - clean records and output pixels go in bursts of 8 beats, at
        ``CLEAN_BASE`` or ``OUT_BASE`` + 512 t + 128 h (h = 0 to 3), and the
        register map is unchanged
-     - chain 4 1971, chain 5 1965, the others as frozen
-     - 253
+     - chain 5 1972, the others as the base
+     - 242
      - every mask below via4
    * - eco2
      - ``GRAIN`` bits 13:8 are ``GRAIN_LIMIT`` (reserved before), in steps
        of 8, 0 for none
-     - chain 4 1970, chain 7 1584, the others as frozen
-     - 297
+     - chain 5 1970, chain 7 1586, the others as the base
+     - 309, over the limit
      - every mask below via4
    * - eco1_eco2
      - both of the above
-     - chains 4 and 5 1971, chain 7 1584, the others as frozen
-     - 248 against eco1; 501 against the frozen design (492
-       added, 9 moved; 135 removed, 5 resized)
-     - every mask below via4, against eco1 and against the frozen design
-
+     - chain 5 1978, chain 7 1586, the others as the base
+     - 300 against eco1; 542 against the base (493 added, 49 moved; 135
+       removed, 13 resized)
+     - every mask below via4, against eco1 and against the base
 The chip's scan patterns must be generated for the revision that is placed,
 since the chains of the ECOs are longer.
 
@@ -145,12 +147,14 @@ Masks
 
 All four revisions share the masks of met5 and via4 (the power straps
 and the block's supply pins) and the masks that no changed cell draws
-(dnwell, tap, hvtp and the identification layers); mask comparison of each
-revision's GDS with its start's (``scripts/compare_masks.py``, run r26)
-found them unchanged. Every other mask differs between any two revisions:
-nwell, pwell, diff, poly, licon1, li1, mcon, met1, via, met2, via2, met3,
-via3, met4, nsdm, psdm and npc, since each ECO adds, removes and sizes
-cells and the router rebuilt the nets that changed on met1 to met4. A chip
+(dnwell, tap, hvtp and the identification layers but the antenna diodes'
+marker); mask comparison of each revision's GDS with its start's
+(``scripts/compare_masks.py``, run r28) found them unchanged. Every other
+mask differs between any two revisions: nwell, pwell, diff, poly, licon1,
+li1, mcon, met1, via, met2, via2, met3, via3, met4, nsdm, psdm and npc,
+since each ECO adds, removes and sizes cells and the router rebuilt the
+nets that changed on met1 to met4. The antenna diodes that the ECOs'
+repairs add also change the marker layer areaid.diode. A chip
 that switches from one revision to another therefore re-spins all of
 those masks, not only the lower metal that the spare pool was planned
 for. The ECO configurations name them (``ECO_MASKS_<name>`` in the
@@ -160,19 +164,17 @@ which holds met5 and via4 only).
 Spare inventory
 ~~~~~~~~~~~~~~~
 
-The frozen base holds 3,950 spare cells: 3,672 logic cells and flops
-(30,817 um2) and 278 tie cells for their inputs (1,044 um2), plus 17
-clock-leaf buffers for spare flops. The pool by cell with its area, and
-the spares used and free by each revision over the core and in each region
-of a 4 x 4 grid, are in ``runs/r26_spares.txt`` (``scripts/spare_report.py
---lef`` on run r26's final DEFs; ``make eco1-checks`` writes the same to
-each revision's ``checks/spares.rpt``). Since all
-three ECOs were made with new cells, none of them took a spare: each
-revision leaves all 3,672 free, among them 160 scan flops (106 with reset,
-54 without) on ungated leaves of both clocks and in the scan chains, 385
-buffers and 40 clock buffers, 86 delay cells for hold, 86 antenna diodes,
-136 mux2 cells for hold muxes and 157 AND2 cells to fold clock-gate
-enables, and the logic kinds of release 1.2's two ECOs at their places.
+The base holds 4,076 spare cells: 3,652 logic cells and flops
+(30,624 um2) and 424 tie cells for their inputs (1,592 um2), plus 29
+clock-leaf buffers for spare flops. The pool follows its plan, but the
+kinds and counts placed with each anchor follow the placement, so they
+differ from release 1.3's (3,672 and 278). The pool by cell with its area,
+and the spares used and free by each revision over the core and in each
+region of a 4 x 4 grid, are in ``runs/r28_spares.txt``
+(``scripts/spare_report.py --lef`` on run r28's final DEFs; ``make
+eco1-checks`` writes the same to each revision's ``checks/spares.rpt``).
+Since all three ECOs were made with new cells, none of them took a spare:
+each revision leaves all 3,652 free.
 
 A later fix can use the pool in any of the four revisions with the
 binding method of the Makefile (``ECO_METHOD_<name> = spares``,
@@ -182,7 +184,9 @@ was gated, routes add-only on met1 to met3 and changes only mcon, met1,
 via, met2, via2 and met3. Runs r24 to r26 found its limits: a spare is
 where the pool put it, so a path that crosses the block between spares
 misses setup by one to five nanoseconds at ss, and the add-only route
-can leave faults in the held metal. Such a fix suits slow logic, control
+can leave faults in the held metal. On release 1.4's base, eco2 by this
+method left route faults and then found no free spare of one of its cells
+near its cone (run r28). Such a fix suits slow logic, control
 and ties; a fast datapath change needs new cells.
 
 Timing models and constraints
@@ -377,7 +381,10 @@ Resets, test and scan
 ---------------------
 
 Both resets are asynchronous and active low, and each must stay low for at
-least four cycles of its own clock. ``test_mode`` is 0 in operation. In
+least four cycles of its own clock. A core reset leaves the registers and
+STATUS as they are: the core-side flops of the register crossings are
+reset with the ring, through a reset synchronizer of ``ring_rst_n`` on
+``core_clk``. ``test_mode`` is 0 in operation. In
 test, ``test_mode`` at 1 holds the resets and SRAM selects inactive, and
 ``scan_en`` shifts eight chains at up to 25 MHz, seven on ``core_clk`` and
 chain 7 on ``ring_clk`` (lengths under Revisions). No chain ends on a

@@ -1,16 +1,119 @@
 Releases
 ========
 
-Apricot-TNR has had four releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
-1.2 (6b83743) and 1.3 (6e729f1), each built from a clean clone in a
-release run; releases 1.0 to 1.2 are signed off at every revision, and
-release 1.3 as its release run r26 records. A release is a commit of this repository,
+Apricot-TNR has had five releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
+1.2 (6b83743), 1.3 (6e729f1) and 1.4 (579a0b9), each built from a clean
+clone in a release run; releases 1.0 to 1.2 are signed off at every
+revision, and releases 1.3 and 1.4 as their release runs r26 and r28
+record. A release is a commit of this repository,
 named by its hash. Changes of behaviour after the RTL freeze are ECOs on a
 routed database (``eco/``), each a patch of the RTL and its tests that
 ``make`` applies to a copy, with its own sign-off configuration
 (``eco/README.rst``). The README holds the targets table with release
-1.3's figures (section *Targets*) and the commands that rebuild
+1.4's figures (section *Targets*) and the commands that rebuild
 each release (section *Rebuilding a release*).
+
+Release 1.4
+-----------
+
+Release 1.4 is built from commit 579a0b9 in the release run r28
+(``runs/r28_release.rst``). It changes the RTL of the core reset in
+``tnr_seq``, ``tnr_regs`` and the top level, and nothing else of the
+design:
+
+* A start held high through a core reset no longer runs a frame. The
+  sampled ``seq_start`` has no reset, and two records, cleared outside the
+  reset, keep a low seen at any edge of it and in its last four edges. The
+  second counts a low just before the release when the ring reset ends in
+  the same cycle, since the ring reset holds the first at 0.
+* STATUS keeps the last finished frame's word through a core reset, and the
+  next frame shows FRAMES 1. The status word and its toggle are reset with
+  the ring side, by a third ``tnr_reset_sync`` that releases ``ring_rst_n``
+  on core_clk, and nothing on the word's way in has an asynchronous core
+  reset, so a core reset can neither clear nor tear it.
+* The acknowledge synchronizer of the settings copy is reset with the ring
+  side too, so after a core reset the core waits for a real low
+  acknowledge, as it was meant to.
+
+The interface description now states these, and what it left open at the
+ports: the grain table's meaning and how to set ``MATCH_SHIFT``, the ring
+node's delays after ring reset and per frame, ``ERR_ID`` without an error,
+a STATUS read as a frame ends, the fall of ``seq_done``, the frame time
+with the settings copy, the W timing and the current frame's upper bits.
+
+The block was laid out again from synthesis (run r27). Constraints,
+outline, pins, macro placement, power grid and the spare pool's plan are
+release 1.3's. Two layout changes came with it: the clock step sizes the
+spare flops' own leaves, the nets that feed them and the leaves beside
+them to the tree's sink slew (a far group of 19 ring_clk spares had broken
+sign-off's tt clock slew limit on 37 pins), and the ECO mask list names the
+antenna diodes' marker layer. The three ECO revisions are made on the new
+base with new cells, as in release 1.3.
+
+.. list-table:: Revisions of release 1.4 (run r28, commit 579a0b9)
+   :header-rows: 1
+
+   * - revision
+     - change
+     - sign-off
+     - cells added or moved (limit 300)
+     - setup at ss
+     - hold
+     - power
+   * - apricot_tnr, the base
+     - none (core reset mended), spare pool
+     - SIGNOFF PASS, 30 checks
+     - n/a
+     - +0.031 ns
+     - +0.110 ns
+     - 115.58 mW
+   * - apricot_tnr_eco1
+     - write bursts of eight beats
+     - not complete: killed for memory after ``routing``, with 24 groups
+       passed
+     - 242
+     - +0.177 ns
+     - +0.110 ns
+     - not measured
+   * - apricot_tnr_eco2
+     - grain limit in ``GRAIN`` bits 13:8
+     - not complete (killed for memory after ``placement``); ``goals``
+       fails on 309 cells
+     - 309
+     - +0.140 ns
+     - +0.110 ns
+     - not measured
+   * - apricot_tnr_eco1_eco2
+     - both, the grain limit on eco1's database
+     - 28 checks passed; ``frozen`` and ``goals`` could not read eco1's
+       DEF, which that make target left unbuilt; ``frozen`` passed when run
+       again alone on the same DEF (300 cells)
+     - 300 against apricot_tnr_eco1, 542 against the base
+     - +0.177 ns
+     - +0.110 ns
+     - 115.75 mW
+
+The ECO levels' setup and hold and eco1's and eco2's cell counts are those
+of partial sign-off runs (``frozen``, ``electrical``, ``slack``,
+``clocks``) on run r27's working builds, whose final DEFs equal the release
+run's bit for bit.
+
+Release 1.4's own targets, and how each came out (run r28 unless named):
+
+* The locked bench, with its core reset cases, passes at every level:
+  met where the bench ran (base, eco1, eco2 and eco1_eco2 in run r28,
+  ``bench`` 16 of 16 each).
+* Every clock tree within 6.0 ns of insertion and 0.6 ns of spread at ss
+  and ff at every level: met, core_clk 4.607 to 5.152 ns at ss on the base
+  (release 1.3: 5.630 to 6.123 ns) and ring_clk 4.421 to 4.641 ns
+  (ring_clk up to 4.656 ns and core_clk up to 5.153 ns at the ECO levels, spread at most 0.545 ns).
+* Setup at ss and hold at every corner at least 0 in both modes at every
+  level: met (table above). The base's setup slack is +0.031 ns against
+  release 1.3's +0.212 ns.
+* Power at most 130 mW at every level: met, 115.58 mW at the base and 115.75 mW at eco1_eco2 (release 1.3: 114.70 mW); eco1 and eco2 not measured.
+* Each ECO within 300 cells added or moved: **missed** by eco2 (309);
+  eco1 242, eco1_eco2 300.
+* Metal-only ECOs: **missed**, as in release 1.3 (README, *Open points*).
 
 Release 1.3
 -----------
@@ -316,16 +419,18 @@ limits, on the default 8 layout threads. It rebuilt the frozen design from
 the RTL, the two ECOs on its routed database, the fourth revision on the
 first ECO's, and every own check, and passed ``lock`` and ``goals`` at each
 level. The release runs are r16 for release 1.0, r18 for release 1.1,
-r23 for release 1.2 and r26 for release 1.3 (``runs/r16_release.rst``,
-``runs/r18_release.rst``, ``runs/r23_release.rst``,
-``runs/r26_release.rst``). The commands that rebuild a release from its
+r23 for release 1.2, r26 for release 1.3 and r28 for release 1.4
+(``runs/r16_release.rst``, ``runs/r18_release.rst``,
+``runs/r23_release.rst``, ``runs/r26_release.rst``,
+``runs/r28_release.rst``). The commands that rebuild a release from its
 commit are in the README (section *Rebuilding a release*).
 
-``signoff lock`` passes on clones of 1fa64e3, a7723f1, 6b83743 and
-6e729f1 beside the locked files (run r26), so every release stays
-buildable from its commit.
+``signoff lock`` passes on a clone of 579a0b9 beside the locked files (run
+r28). On the commits of releases 1.0 to 1.3 it fails on
+``tb/apricot_tnr_tb.sv`` alone, since the locked testbench now holds the
+core reset cases that their RTL fails (run r28).
 Sign-off holds each ECO to 300 cells against the revision it starts from.
-The figures of release 1.2 are in ``runs/signoff.csv``.
+The figures of release 1.4 are in ``runs/signoff.csv``.
 
 Hand-off
 --------
@@ -366,9 +471,14 @@ runs it on the views as they stand.
 Open points
 -----------
 
-Of release 1.3: see the README (section *Open points*). In short, no
-revision is made in metal only, core_clk insertion misses the project's
-6.0 ns, and the fourth revision takes 501 cells against the frozen base.
+Of release 1.4: see the README (section *Open points*). In short, no
+revision is made in metal only, eco2 takes 309 cells against the limit of
+300, the ECO levels' whole sign-off runs are not all complete, and the
+fourth revision takes 542 cells against the base.
+
+Of release 1.3: no revision is made in metal only, core_clk insertion
+missed the project's 6.0 ns (6.123 ns at ss), and the fourth revision took
+501 cells against the frozen base (run r26).
 
 Of release 1.2:
 

@@ -318,3 +318,18 @@ taps, fill, decap and macros.
      - not run on b24
      - not counted
      - not measured
+   * - `r28 release run <r28_release.rst>`_
+     - 579a0b9
+     - make signoff with the lock compared and make handoff; release 1.4;
+       SIGNOFF PASS at the base level; every own check passed at all four
+       levels; ECO levels' whole sign-offs killed for memory (eco1, eco2)
+       or failing on a start file that the make target left unbuilt
+       (eco1_eco2, 28 groups passed); eco2 over its 300 cells (309)
+     - +0.031, +0.177, +0.140, +0.177
+     - 0
+     - +0.110 at every level
+     - 0
+     - 0 (base and eco1_eco2)
+     - 82,162 placed (4,105 spare pool); 242, 309 and 300 added or moved;
+       115.58 mW (base)
+     - 46.6% final (floorplan check)
