@@ -69,8 +69,8 @@ base with new cells, as in release 1.3.
      - 115.58 mW
    * - apricot_tnr_eco1
      - write bursts of eight beats
-     - not complete: killed for memory after ``routing``, with 24 groups
-       passed
+     - not complete: 26 groups passed, ``rtl``, ``lvs``, ``drc`` and
+       ``goals`` not run
      - 242
      - +0.177 ns
      - +0.110 ns

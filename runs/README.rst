@@ -322,9 +322,10 @@ taps, fill, decap and macros.
      - 579a0b9
      - make signoff with the lock compared and make handoff; release 1.4;
        SIGNOFF PASS at the base level; every own check passed at all four
-       levels; ECO levels' whole sign-offs killed for memory (eco1, eco2)
-       or failing on a start file that the make target left unbuilt
-       (eco1_eco2, 28 groups passed); eco2 over its 300 cells (309)
+       levels; ECO levels not signed off: eco1 stopped after 26 passed
+       groups, eco2 killed for memory, eco1_eco2 28 groups passed and two
+       failed on a start file that its make target left unbuilt; eco2 over
+       its 300 cells (309)
      - +0.031, +0.177, +0.140, +0.177
      - 0
      - +0.110 at every level

@@ -18,9 +18,14 @@ machine's 47 GB: the kernel killed the first clone's sign-off of eco1
 after its ``routing`` group and that of eco2 after its ``placement``
 group (``Out of memory: Killed process ... (python3)``, about 15 GB
 each). The first clone's make call was then stopped, and eco1's sign-off
-ran there again, alone (``make eco1-signoff SIGNOFF_ARGS=--record``).
-eco2's whole sign-off was not run again (*Not run*). All own checks of
-all four levels ran in the first clone and passed.
+ran there again (``make eco1-signoff SIGNOFF_ARGS=--record``), with eco2's
+beside it and the kernel told to take eco2's first
+(``oom_score_adj`` 1000). eco2's was killed again after ``structure``.
+eco1's passed 26 groups, ``frozen``, ``clocks``, ``power``, ``ir`` and
+``routing`` among them, and was stopped unfinished, before ``rtl``,
+``lvs``, ``drc`` and ``goals``, so that the session could end with its
+results committed (*Not run*). All own checks of all four levels ran in
+the first clone and passed.
 
 Both clones rebuilt the same layouts: each final DEF of the two clones and
 of the working builds of run r27 is bit for bit the same (MD5
@@ -46,7 +51,11 @@ Sign-off
    PASS  drc          3 of 3 items passed, 5967 s
    figures: ... power_mw=115.75 period_ns=11.9 setup_slack_ns=0.17749 hold_slack_ns=0.11015 ...
    SIGNOFF FAIL apricot_tnr_eco1_eco2 (not signed off): 28 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults, record
-   (eco1, run again alone in the first clone: not finished when this record was written)
+   eco1 checks: PASS                         (eco1, run again in the first clone)
+   PASS  frozen ... PASS  ir ... PASS  routing      6 of 6 items passed, 1455 s
+                                             (26 groups passed, stopped before rtl, lvs, drc and goals)
+   PASS  structure    7 of 7 items passed, 117 s
+   Killed                                    (eco2, run again beside it)
 
 At the base level every group passed, ``lock`` and ``goals`` among them,
 and the ten planted faults were each caught (``faults``). In the second
@@ -197,6 +206,9 @@ Its timing was not reached. eco1 and eco1_eco2 were not tried that way.
 Not run, or not read
 --------------------
 
+* eco1's whole sign-off: stopped after 26 groups; ``rtl``, ``lvs``,
+  ``drc`` and ``goals`` were not run on it, and its power figure was not
+  read.
 * eco2's whole sign-off: killed for memory after ``placement``; ``rtl``,
   ``lvs``, ``drc``, ``power``, ``ir``, ``routing``, ``frozen``, ``clocks``,
   ``exceptions``, ``constrained``, ``sdc`` and ``goals`` were not run on
