@@ -312,6 +312,15 @@ ECO_MASKS_CELLS := nwell pwell tap diff poly licon1 li1 mcon met1 via met2 via2 
 ECO_MASKS_eco1 = $(ECO_MASKS_CELLS)
 ECO_MASKS_eco2 = $(ECO_MASKS_CELLS)
 ECO_MASKS_eco1_eco2 = $(ECO_MASKS_CELLS)
+# 1: the old cells stay locked through the repairs of the method "cells",
+# not only through its legalization, so no old cell moves (eco2)
+ECO_KEEP_PLACES = 0
+ECO_KEEP_PLACES_eco2 := 1
+# setup margin of the repair on the routed ECO, in ns; empty: the flow's
+# route_setup_margin. eco2 repairs only what misses, to stay within the
+# cells that sign-off allows.
+ECO_SETUP_MARGIN =
+ECO_SETUP_MARGIN_eco2 := 0
 ECO_STAGES_cells := flow/eco_place.tcl flow/eco_repair.tcl flow/eco_final.tcl tools/eco_hooks.tcl $(LAYOUT_SETUP) $(SHIFT_SDC)
 
 # Add-only routing of a metal-only step: $(call eco_route,DIR,BASE_DEF,FROM,TO)
@@ -360,14 +369,17 @@ $$($(1)_DIR)/7_1_eco_edit.odb: $$($(1)_DIR)/synth/synth.v $$($(1)_BASE)/$$($(1)_
 		--liberty $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lef $(ECO_LEFS) \
 		--prefix $(1) --tcl $$($(1)_DIR)/edit.tcl --report $$($(1)_DIR)/reports/cones.rpt
 	ECO_PREFIX=$(1) ECO_EDIT=$$($(1)_DIR)/edit.tcl ECO_FROM=$$($(1)_START) ECO_TO=7_1_eco_edit \
+		ECO_KEEP_PLACES=$$(call eco_setting,ECO_KEEP_PLACES,$(1)) \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_place.tcl,$$($(1)_DIR)/7_1_eco_edit.log)
 
 $$($(1)_DIR)/7_2_eco_repair.odb: $$($(1)_DIR)/7_1_eco_edit.odb $(ECO_STAGES_cells)
-	SDC_FILE=$(FUNC_SDC) ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_repair \
+	SDC_FILE=$(FUNC_SDC) ECO_FROM=7_1_eco_edit ECO_TO=7_2_eco_repair ECO_KEEP_PLACES=$$(call eco_setting,ECO_KEEP_PLACES,$(1)) \
+		ECO_SETUP_MARGIN=$$(call eco_setting,ECO_SETUP_MARGIN,$(1)) \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_2_eco_repair.log)
 
 $$($(1)_DIR)/7_3_eco_shift.odb: $$($(1)_DIR)/7_2_eco_repair.odb
-	SDC_FILE=$(SHIFT_SDC) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_shift \
+	SDC_FILE=$(SHIFT_SDC) ECO_FROM=7_2_eco_repair ECO_TO=7_3_eco_shift ECO_KEEP_PLACES=$$(call eco_setting,ECO_KEEP_PLACES,$(1)) \
+		ECO_SETUP_MARGIN=$$(call eco_setting,ECO_SETUP_MARGIN,$(1)) \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_repair.tcl,$$($(1)_DIR)/7_3_eco_shift.log)
 endef
 

@@ -104,7 +104,17 @@ take the frozen design's place below.
    the nets that changed. ``flow/eco_repair.tcl`` then repairs setup, hold
    and limits on the ECO's own extraction in rounds of repair, extraction
    and route, and the scan paths' hold in the shift mode; steps 5 and 6 are
-   left out. With the method ``spares``, ``flow/eco_edit.tcl`` applies the edit to the base's database with
+   left out. Two settings of the Makefile may differ by revision. With
+   ``ECO_KEEP_PLACES_<name>`` at 1 the old cells stay locked through both
+   repairs as well, so the rebuilt, sized and new cells take free sites
+   and no old cell moves or changes size; at 0 the placement step's repair
+   may shift an old neighbour by a site, and the routed repair may size an
+   old cell and move it. ``ECO_SETUP_MARGIN_<name>`` sets the setup
+   margin of the routed repair in ns (the flow's ``route_setup_margin``,
+   0.1 ns, where it is unset). eco2 takes 1 and 0 ns, so that it stays
+   within the 300 cells that sign-off allows a step; eco1 and eco1_eco2
+   take the defaults.
+   With the method ``spares``, ``flow/eco_edit.tcl`` applies the edit to the base's database with
    stand-in cells. No cell of the base is removed, added, sized or moved:
    the logic that no longer drives anything is freed instead, its outputs
    disconnected and its inputs tied, and it counts as spare from then on.

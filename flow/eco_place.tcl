@@ -474,6 +474,21 @@ foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} { lappend kept [$inst getName] }
 }
 set touched_names [lsort -unique [lmap net $::eco_touched { $net getName }]]
+# With ECO_KEEP_PLACES set (a revision's ECO_KEEP_PLACES in the Makefile),
+# the old cells are locked through the repair too: its rebuilt and resized
+# cells then find room without moving an old one.
+set keep_places [expr {[info exists ::env(ECO_KEEP_PLACES)] && $::env(ECO_KEEP_PLACES)}]
+set locked {}
+proc lock_old_cells {} {
+    set ::locked {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked $inst
+        }
+    }
+}
+if {$keep_places} { lock_old_cells }
 set_dont_touch [get_cells $kept]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options eco_repair_timing] -skip_buffering
@@ -489,13 +504,7 @@ foreach name $touched_names {
 }
 
 # legalization with the old cells locked
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+if {!$keep_places} { lock_old_cells }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

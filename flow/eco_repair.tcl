@@ -7,6 +7,11 @@
 set start_db $::env(ECO_FROM).odb
 source [file dirname [info script]]/setup.tcl
 source $::env(ECO_HOOKS)
+# A revision may repair its routed setup to a margin of its own, in ns
+# (ECO_SETUP_MARGIN_<name> in the Makefile); by default route_setup_margin.
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set route_setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set mode [file rootname [file tail $sdc_file]]
@@ -27,9 +32,21 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# With ECO_KEEP_PLACES set, the old cells are locked through the repair.
+set locked {}
+if {[info exists ::env(ECO_KEEP_PLACES)] && $::env(ECO_KEEP_PLACES)} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+
 # Hold is repaired only where the ECO's paths miss it: the repair's own
 # padding of narrow hold ends would touch the whole design.
 repair_routed_eco $mode $rules_dir/rules.openrcx.sky130A.max.calibre
+foreach inst $locked { $inst setPlacementStatus PLACED }
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose
