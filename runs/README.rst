@@ -334,3 +334,16 @@ taps, fill, decap and macros.
      - 82,162 placed (4,105 spare pool); 242, 309 and 300 added or moved;
        115.58 mW (base)
      - 46.6% final (floorplan check)
+   * - `r29 release 1.5 <r29_release.rst>`_
+     - c7c6cec, 685b46b, 10b0db0
+     - eco2 made again with its old cells locked through both repairs and
+       its routed setup repaired to 0 ns (309 to 294 cells); whole
+       sign-offs of eco1 (c7c6cec), eco2 and eco1_eco2 (10b0db0), one at a
+       time: SIGNOFF PASS at each, 30 checks; make handoff; release 1.5
+     - +0.177, +0.031, +0.177
+     - 0
+     - +0.110, +0.110, +0.110
+     - 0
+     - 0 at every ECO level
+     - 242, 294 and 300 added or moved
+     - 46.7% final (floorplan check, eco2)
