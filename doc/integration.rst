@@ -28,7 +28,10 @@ default of 8, that of the release runs, is kept. In the release run r23
 of release 1.2 it took 114 s after ``make signoff`` had built the layouts,
 and its file list is the run record "Hand-off files, run r23", which gives
 every file of release 1.2 with its size and SHA-256. Release 1.1's files
-are listed in "Hand-off files, run r18". Every GDS is read back against its
+are listed in "Hand-off files, run r18", release 1.4's in "Hand-off files,
+run r28" and release 1.5's in "Hand-off files, run r29" (``make handoff``
+at 10b0db0, 6 min 26 s with the layouts built; the base's, eco1's and
+eco1_eco2's views are byte for byte those of run r28). Every GDS is read back against its
 DEF and every abstract's pins against the pin file (run r23, section
 *Hand-off*).
 
@@ -38,7 +41,7 @@ DEF and every abstract's pins against the pin file (run r23, section
    * - revision
      - change
      - folder
-   * - base (release 1.4, commit 579a0b9)
+   * - base (releases 1.4 and 1.5)
      - none
      - ``build/apricot_tnr/views``
    * - first revision, eco1
@@ -85,8 +88,9 @@ same coordinates, so the two line up as they are.
 The GDS is streamed without the time of writing in its headers, so the
 same layout always gives the same file and its SHA-256 in the file list can
 be compared between builds. Until run r15 the headers carried that time.
-Release 1.4's final DEFs are ``a6d06bad...`` (base), ``3a84bb39...`` (eco1), ``799ba667...`` (eco2)
-and ``0dcb2d68...`` (eco1_eco2) in run r28.
+Release 1.5's final DEFs are ``a6d06bad...`` (base), ``3a84bb39...``
+(eco1), ``673c4e62...`` (eco2) and ``0dcb2d68...`` (eco1_eco2) in run r29;
+release 1.4's were the same but for eco2's ``799ba667...`` (run r28).
 Release 1.2's final DEFs are ``4c32fcdb...`` (frozen), ``dc03f68c...``
 (eco1), ``85f0c373...`` (eco2) and ``a0b8f1be...`` (eco1_eco2) in run r23.
 Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
@@ -95,7 +99,7 @@ Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
 Revisions
 ---------
 
-Release 1.4 is built on a base that carries a pool of spare cells
+Releases 1.4 and 1.5 are built on a base that carries a pool of spare cells
 (``doc/plan.rst``, section *Spare cells*). Its abstract's pins and supply
 shapes equal release 1.3's in all four revisions (``make handoff`` with
 ``LEF_REF_DIR``, run r28), so the block
@@ -105,7 +109,7 @@ since the core reset's RTL changed and the block was laid out again from
 synthesis (run r27). The two late changes are made with new cells, as in
 releases 1.2 and 1.3. What differs is listed below (cells from sign-off's
 frozen check, chain lengths from the scan shift of ``make eco1-checks``
-and the base level's own checks; run r28).
+and the base level's own checks; run r28, and run r29 for eco2).
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +135,7 @@ and the base level's own checks; run r28).
      - ``GRAIN`` bits 13:8 are ``GRAIN_LIMIT`` (reserved before), in steps
        of 8, 0 for none
      - chain 5 1970, chain 7 1586, the others as the base
-     - 309, over the limit
+     - 294 (none of the base's cells moved or resized)
      - every mask below via4
    * - eco1_eco2
      - both of the above
@@ -139,6 +143,7 @@ and the base level's own checks; run r28).
      - 300 against eco1; 542 against the base (493 added, 49 moved; 135
        removed, 13 resized)
      - every mask below via4, against eco1 and against the base
+
 The chip's scan patterns must be generated for the revision that is placed,
 since the chains of the ECOs are longer.
 
@@ -263,119 +268,110 @@ estimate, so these drops are estimates too.
 Clocks
 ------
 
-Release 1.2 builds its trees around 54 clock gates, so its clock arrivals
-differ from release 1.1's. The footprint stays the same (outline, pins and
-their order, macros and power grid), so the block drops into the same
-place, but a chip balanced for release 1.1 would clock the block's
-registers late: the chip's tree must balance the arrivals below.
+Release 1.4 laid the block out again from synthesis, and release 1.5
+keeps that base, so the clock arrivals differ from those of release 1.3
+and earlier. The footprint stays the same (outline, pins and their order,
+macros and power grid), so the block drops into the same place, but a chip
+balanced for an earlier release must balance the block's clock pins again
+to the arrivals below.
 
-Each revision's clock trees were measured again on its final layout by the
-hand-off of run r23 (latest arrival at every register and SRAM clock pin,
-one corner at a time, with the block's 5% derate and the ``buf_2`` driver
-of its SDC). Arrivals are in ns, earliest to latest, with the spread in
-parentheses.
+Each revision's clock trees were measured on its final layout by the
+project's clock check (``make eco1-checks`` and the base level's own
+checks: latest arrival at every register and SRAM clock pin, one corner at
+a time, with the block's 5% derate and the ``buf_2`` driver of its SDC).
+Arrivals are in ns, earliest to latest, with the spread in parentheses.
 
-.. list-table:: Clock insertion delay, release 1.2, run r23
+.. list-table:: Clock insertion delay, release 1.5 (run r28; eco2 run r29)
    :header-rows: 1
 
    * - clock
      - corner
-     - frozen
+     - base
      - eco1
      - eco2
      - eco1_eco2
    * - core_clk
      - ss_100C_1v60
-     - 5.115 to 5.573 (0.458)
-     - 5.115 to 5.574 (0.458)
-     - 5.115 to 5.574 (0.459)
-     - 5.115 to 5.574 (0.458)
+     - 4.607 to 5.152 (0.545)
+     - 4.608 to 5.153 (0.545)
+     - 4.607 to 5.153 (0.545)
+     - 4.608 to 5.153 (0.545)
    * - core_clk
      - ff_n40C_1v95
-     - 1.833 to 2.019 (0.186)
-     - 1.833 to 2.019 (0.186)
-     - 1.833 to 2.019 (0.186)
-     - 1.833 to 2.019 (0.186)
+     - 1.680 to 1.860 (0.180)
+     - 1.680 to 1.860 (0.180)
+     - 1.680 to 1.860 (0.180)
+     - 1.680 to 1.860 (0.180)
    * - ring_clk
      - ss_100C_1v60
-     - 3.995 to 4.119 (0.124)
-     - 3.996 to 4.120 (0.123)
-     - 4.002 to 4.133 (0.131)
-     - 4.003 to 4.137 (0.134)
+     - 4.421 to 4.641 (0.220)
+     - 4.421 to 4.647 (0.226)
+     - 4.430 to 4.648 (0.219)
+     - 4.428 to 4.656 (0.228)
    * - ring_clk
      - ff_n40C_1v95
-     - 1.428 to 1.497 (0.069)
-     - 1.428 to 1.498 (0.069)
-     - 1.430 to 1.500 (0.071)
-     - 1.430 to 1.502 (0.072)
-
-Release 1.1 read ``core_clk`` 4.663 to 5.147 ns at ss_100C_1v60 and 1.710 to
-1.894 ns at ff_n40C_1v95, and ``ring_clk`` 2.899 to 3.004 ns and 1.051 to
-1.104 ns over its four revisions (runs r15 and r18).
+     - 1.580 to 1.656 (0.076)
+     - 1.580 to 1.657 (0.077)
+     - 1.581 to 1.659 (0.078)
+     - 1.581 to 1.660 (0.079)
 
 The port budgets of the specification (AXI4 7.7 ns outside, handshake
-5.4 ns, ring 20 ns) count from the clock arrival at the reference register
-(``u_blend.c3[11]`` for ``core_clk`` and ``u_ring.hold_byte[2][4]`` for
-``ring_clk`` in release 1.2), which the models' SDC carry. The figures below
-are midway between the early arrival, which the models' SDC add to the
-minimum budgets, and the late one, added to the maximum budgets
-(``m_axi_arready`` and ``ring_in_data[0]`` read in each revision's SDC at
-each corner):
+5.4 ns, ring 20 ns) count from the clock arrival at a reference register,
+``u_rd.g_land[2].land_data[1][19]`` for ``core_clk`` and
+``u_regs.pend_grain_scale[1]`` for ``ring_clk``, which the models' SDC
+carry. The figures below are midway between the early arrival, which the
+models' SDC add to the minimum budgets, and the late one, added to the
+maximum budgets: each is a port delay of ``m_axi_arready`` or
+``ring_in_data[0]`` in the model's SDC of that corner less its budget in
+the block's SDC.
 
-.. list-table:: Arrival at the reference register in ns, midway between early and late, run r23
+.. list-table:: Arrival at the reference register in ns, midway between early and late (views of runs r28 and r29)
    :header-rows: 1
 
    * - clock
      - corner
-     - frozen
+     - base
      - eco1
      - eco2
      - eco1_eco2
-     - release 1.1
    * - core_clk
      - ss_100C_1v60
-     - 5.026
-     - 5.028
-     - 5.036
-     - 5.037
-     - 4.836
+     - 4.649
+     - 4.650
+     - 4.650
+     - 4.650
    * - core_clk
      - ff_n40C_1v95
-     - 1.820
-     - 1.821
-     - 1.823
-     - 1.823
-     - 1.795
+     - 1.682
+     - 1.682
+     - 1.682
+     - 1.682
    * - ring_clk
      - ss_100C_1v60
-     - 3.895
-     - 3.896
-     - 3.909
-     - 3.910
-     - 2.778 to 2.801
+     - 4.332
+     - 4.332
+     - 4.252
+     - 4.254
    * - ring_clk
      - ff_n40C_1v95
-     - 1.399
-     - 1.399
-     - 1.403
-     - 1.403
-     - 1.014 to 1.022
+     - 1.549
+     - 1.549
+     - 1.522
+     - 1.523
 
 The chip's tree must balance each clock pin of the block as a sink with
-that insertion delay, so it delivers ``core_clk`` to the pin earlier than to
-the fabric's registers by 5.03 to 5.04 ns at ss_100C_1v60 and 1.82 ns at
-ff_n40C_1v95, and ``ring_clk`` earlier by 3.90 to 3.91 ns and 1.40 ns. That
-is 0.2 ns more for ``core_clk`` and 1.1 ns more for ``ring_clk`` at
-ss_100C_1v60 than release 1.1 needed; ``ring_clk`` grew most, since three
-gates now sit in its tree. Sign-off's mean arrivals agree: ``core_clk``
-5.196, 2.861 and 1.891 ns at ss, tt and ff, ``ring_clk`` 3.934, 2.182 and
-1.440 ns, against 4.639, 2.588 and 1.721 ns and 2.858, 1.596 and 1.059 ns
-in release 1.1 (runs r23 and r18). The spread of the block's own tree, up to
-0.459 ns, is inside the block's timing and needs nothing from the chip.
-Where the chip's tree cannot deliver the pin that early, the difference
-comes out of the port budgets. The models carry the trees as clock tree
-path arcs, which come out lower than the figures above because they leave
-out the derate and the driver's slope.
+that insertion delay, so it delivers ``core_clk`` to the pin earlier than
+to the fabric's registers by about 4.65 ns at ss_100C_1v60 and 1.68 ns at
+ff_n40C_1v95, and ``ring_clk`` earlier by 4.25 to 4.33 ns and 1.52 to
+1.55 ns, by revision. Sign-off's mean arrivals at the base agree:
+``core_clk`` 4.786, 2.650 and 1.758 ns at ss, tt and ff, ``ring_clk``
+4.331, 2.374 and 1.564 ns (run r28; eco1 within 2 ps, run r29). The
+spread of the block's own tree, up to 0.545 ns, is inside the block's
+timing and needs nothing from the chip. Where the chip's tree cannot
+deliver the pin that early, the difference comes out of the port budgets.
+The models carry the trees as clock tree path arcs, which come out lower
+than the figures above because they leave out the derate and the driver's
+slope.
 
 Resets, test and scan
 ---------------------

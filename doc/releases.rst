@@ -1,17 +1,74 @@
 Releases
 ========
 
-Apricot-TNR has had five releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
-1.2 (6b83743), 1.3 (6e729f1) and 1.4 (579a0b9), each built from a clean
-clone in a release run; releases 1.0 to 1.2 are signed off at every
-revision, and releases 1.3 and 1.4 as their release runs r26 and r28
-record. A release is a commit of this repository,
-named by its hash. Changes of behaviour after the RTL freeze are ECOs on a
+Apricot-TNR has had six releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
+1.2 (6b83743), 1.3 (6e729f1), 1.4 (579a0b9) and 1.5 (10b0db0). Releases
+1.0 to 1.4 were each built from a clean clone in a release run; releases
+1.0 to 1.3 and 1.5 are signed off at every revision, and release 1.4 at
+its base only, as its release run r28 records. Release 1.5 was signed off
+level by level on working builds (run r29). A release is a commit of this
+repository, named by its hash. Changes of behaviour after the RTL freeze are ECOs on a
 routed database (``eco/``), each a patch of the RTL and its tests that
 ``make`` applies to a copy, with its own sign-off configuration
 (``eco/README.rst``). The README holds the targets table with release
-1.4's figures (section *Targets*) and the commands that rebuild
+1.5's figures (section *Targets*) and the commands that rebuild
 each release (section *Rebuilding a release*).
+
+Release 1.5
+-----------
+
+Release 1.5 is built from commit 10b0db0 (run r29, ``runs/r29_release.rst``).
+Its RTL, constraints, base layout, eco1 and eco1_eco2 are release 1.4's;
+the base's, eco1's and eco1_eco2's final DEFs are bit for bit those of
+run r28. Only eco2 is made again. In release 1.4 it took 309 cells against
+sign-off's 300: its placement step's timing repair shifted 19 old cells by
+a site or so beside the grain limit's rebuilt cones, and its routed repair
+sized and moved 11 more (one an antenna diode, which sign-off does not
+count). eco2 now keeps every cell of its start
+locked through both repairs, and its routed repair aims at a setup margin
+of 0 ns in place of the flow's 0.1 ns, since with the cells locked that
+margin cost 10 buffers on paths that already met
+(``ECO_KEEP_PLACES_eco2`` and ``ECO_SETUP_MARGIN_eco2``,
+``eco/README.rst``).
+
+.. list-table:: Revisions of release 1.5 (run r29 unless named)
+   :header-rows: 1
+
+   * - revision
+     - sign-off, commit
+     - cells added or moved (limit 300)
+     - setup at ss
+     - hold
+     - power
+   * - apricot_tnr, the base
+     - SIGNOFF PASS, 30 checks, 579a0b9 (run r28)
+     - n/a
+     - +0.031 ns
+     - +0.110 ns
+     - 115.58 mW
+   * - apricot_tnr_eco1
+     - SIGNOFF PASS, 30 checks, c7c6cec
+     - 242
+     - +0.177 ns
+     - +0.110 ns
+     - 115.69 mW
+   * - apricot_tnr_eco2
+     - SIGNOFF PASS, 30 checks, 10b0db0
+     - 294 (none of the base's moved or resized)
+     - +0.031 ns
+     - +0.110 ns
+     - 115.64 mW
+   * - apricot_tnr_eco1_eco2
+     - SIGNOFF PASS, 30 checks, 10b0db0
+     - 300 against apricot_tnr_eco1, 542 against the base
+     - +0.177 ns
+     - +0.110 ns
+     - 115.75 mW
+
+Release 1.5's own target, and how it came out:
+
+* Every level signed off, each ECO within 300 cells added or moved: met
+  (table above).
 
 Release 1.4
 -----------
@@ -417,20 +474,23 @@ Each release run was one ``make signoff SIGNOFF_ARGS=--record`` and one
 ``make handoff`` in a clean clone beside a checkout that holds the locked
 limits, on the default 8 layout threads. It rebuilt the frozen design from
 the RTL, the two ECOs on its routed database, the fourth revision on the
-first ECO's, and every own check, and passed ``lock`` and ``goals`` at each
-level. The release runs are r16 for release 1.0, r18 for release 1.1,
-r23 for release 1.2, r26 for release 1.3 and r28 for release 1.4
-(``runs/r16_release.rst``, ``runs/r18_release.rst``,
+first ECO's, and every own check. The release runs are r16 for release
+1.0, r18 for release 1.1, r23 for release 1.2, r26 for release 1.3 and r28
+for release 1.4 (``runs/r16_release.rst``, ``runs/r18_release.rst``,
 ``runs/r23_release.rst``, ``runs/r26_release.rst``,
-``runs/r28_release.rst``). The commands that rebuild a release from its
+``runs/r28_release.rst``); those up to r26 passed ``lock`` and ``goals``
+at each level, and r28 at the base only. Release 1.5 had no such run: its
+ECO levels were signed off one by one on working builds in run r29
+(``runs/r29_release.rst``). The commands that rebuild a release from its
 commit are in the README (section *Rebuilding a release*).
 
-``signoff lock`` passes on a clone of 579a0b9 beside the locked files (run
-r28). On the commits of releases 1.0 to 1.3 it fails on
+``signoff lock`` passes at 10b0db0 (run r29) and on a clone of 579a0b9
+beside the locked files (run r28). On the commits of releases 1.0 to 1.3 it fails on
 ``tb/apricot_tnr_tb.sv`` alone, since the locked testbench now holds the
 core reset cases that their RTL fails (run r28).
 Sign-off holds each ECO to 300 cells against the revision it starts from.
-The figures of release 1.4 are in ``runs/signoff.csv``.
+The figures of releases 1.4 and 1.5 are in ``runs/signoff.csv``: eco2's
+rows are release 1.5's alone, and the other levels' hold for both.
 
 Hand-off
 --------
@@ -471,10 +531,14 @@ runs it on the views as they stand.
 Open points
 -----------
 
-Of release 1.4: see the README (section *Open points*). In short, no
-revision is made in metal only, eco2 takes 309 cells against the limit of
-300, the ECO levels' whole sign-off runs are not all complete, and the
-fourth revision takes 542 cells against the base.
+Of release 1.5: see the README (section *Open points*). In short, no
+revision is made in metal only, eco2 takes 294 cells of its 300, the
+four levels were signed off at three commits on working builds rather than
+in one release run, and the fourth revision takes 542 cells against the
+base.
+
+Of release 1.4, mended in release 1.5: eco2 took 309 cells against the
+limit of 300, and no ECO level's whole sign-off was complete (run r28).
 
 Of release 1.3: no revision is made in metal only, core_clk insertion
 missed the project's 6.0 ns (6.123 ns at ss), and the fourth revision took
