@@ -117,8 +117,15 @@ seen high after it was seen low, so after a core reset the block waits for
 ``seq_start`` while ``core_rst_n`` is low. The block samples ``seq_start``
 during the reset as well, so a sequencer that lowers it there may raise it
 again in the first cycle after the reset ends; one that holds it high
-through the reset gets no frame until it lowers and raises it. A rise of ``seq_start`` while a
+through the reset gets no frame until it lowers and raises it. A low seen
+at any core_clk edge of the core reset counts, whether or not
+``ring_rst_n`` is low at the same time. A rise of ``seq_start`` while a
 frame runs, or before ``seq_done`` has fallen, is not a request.
+
+The block has no record of ``seq_start`` at power-up until it sees it low
+in the reset. A sequencer that breaks the rule above and holds
+``seq_start`` high through the whole power-up reset may therefore get a
+frame without lowering it first, or may not.
 
 At the start of a frame the core takes the committed register set (see
 below). If no commit has been made since the last ring reset, the frame

@@ -214,9 +214,10 @@ and count have none (the flags are cleared at ``frame_begin``, the count at
 the first ``frame_begin`` after a core reset), so a core reset cannot tear
 the word as it is loaded. A frame whose ``seq_done`` has risen is handed
 over whatever reset follows. u_seq samples ``seq_start`` in every cycle of a
-core reset as well. It remembers a low seen at any edge of the reset and,
-for a ring reset at the same time, a low in the last four edges, and arms
-the first start after the reset from those records.
+core reset as well. One flop without a reset remembers a low seen at any
+edge of the reset, and the first start after the reset is armed from it.
+No reset touches that record, so a ring reset in the same cycles cannot
+clear it, and it is cleared at every edge outside the core reset.
 
 Clock gating
 ------------

@@ -66,8 +66,11 @@ second.
      - no request for 500 cycles; a fall and rise then starts a frame
    * - b
      - ``seq_start`` low early in a 20-cycle core reset and high again
-       before its end
-     - a frame starts after the release
+       before its end, alone and with ``ring_rst_n`` low for the same 20
+       cycles (``seq_start`` low from the assertion and raised after 1, 4,
+       7, 10, 13 or 16 cycles)
+     - a frame starts after the release and completes (with the ring
+       reset, once the settings are committed again)
    * - c
      - ``seq_start`` low in the reset and raised in the first cycle after
        ``core_rst_n`` rises, alone and with ``ring_rst_n`` released in the
@@ -76,8 +79,9 @@ second.
    * - d
      - power-up from unknown state with both resets low for 8 cycles, with
        ``seq_start`` high and with it low
-     - no unknown request, ``seq_done`` or STATUS; no frame with it high, a
-       frame with it low and raised
+     - no unknown request, ``seq_done`` or STATUS. With it high, a fall and
+       rise ahead of the first commit gives exactly one frame, whether or
+       not the reset left a request. With it low and raised, a frame starts.
    * - e
      - core resets of 4 to 12 cycles at nine points from mid-frame to 300
        cycles after ``status_valid``, then a ring reset
@@ -90,16 +94,19 @@ second.
        since the last load and the last core reset
 
 Each check was seen to fail on a copy of the RTL with one fix taken out:
-``start_q`` reset to 0 (a and d), the status word and toggle on the core
-reset (e), the acknowledge synchronizer on the core reset (f), and either
-record of a low ``seq_start`` left out (b, or c and d).
+``start_q`` reset to 0 by the core reset (a), ``start_low`` reset to 0 by
+the core reset (b, c, d and f), the status word and toggle on the core
+reset (e), and the acknowledge synchronizer on the core reset (f). The
+cases of b with both resets also fail when the ring reset clears the
+record of a low ``seq_start`` and a second record keeps only the last four
+edges of the core reset, because the low then falls outside both.
 
 The unit test does not cover a core reset whose assertion meets a clock
 edge of the status load or of the arming, where only the reasoning in the
 RTL comments holds (no flop on the way into the status word has an
-asynchronous core reset; the arming records are cleared outside the
-reset), because a simulation without timing cannot place an asynchronous
-edge inside a flop's setup window.
+asynchronous core reset; the record of a low ``seq_start`` has no reset
+and is cleared outside the core reset), because a simulation without
+timing cannot place an asynchronous edge inside a flop's setup window.
 
 Planted bugs
 ------------
@@ -149,8 +156,7 @@ failed as it should with its spread target set to 0.1 ns
    * - ``start_low_from_reset``: the sampled ``seq_start`` takes its reset
        value 0 as a low seen in the core reset
      - reset unit test, ``reset-unit``
-     - checks a and d fail (a start held through a core reset or a
-       power-up runs a frame)
+     - check a fails (a start held through a core reset runs a frame)
 
 Before the SDC typo was planted, the landing check counted a query as
 unmatched only when the whole list matched nothing, so the typo showed only

@@ -281,7 +281,6 @@ module apricot_tnr (
     tnr_seq u_seq (
         .clk             (core_clk),
         .rst_n           (core_rst_sync_n),
-        .ring_rst_core_n (ring_rst_core_n),
         .scan_en         (scan_en),
         .seq_start       (seq_start),
         .seq_done        (seq_done),

@@ -9,7 +9,6 @@
 module tnr_seq (
     input             clk,
     input             rst_n,
-    input             ring_rst_core_n,
     input             scan_en,
 
     input             seq_start,
@@ -51,8 +50,7 @@ module tnr_seq (
     reg  [2:0]  state;
     reg         start_q;
     reg         start_armed;
-    reg         start_low_any;
-    reg  [3:0]  start_low_last;
+    reg         start_low;
     reg         reset_left;
 
     // settings copy and frame size
@@ -105,29 +103,16 @@ module tnr_seq (
     integer i;
 
     // seq_start as sampled at every edge, in the core reset as well. No
-    // reset value stands in for a sample: start_q has no reset, and the two
-    // records of a low seq_start in the reset are cleared outside it.
-    // start_low_any keeps a low seen at any edge of the reset; a ring reset,
-    // which also defines it at power-up, holds it at 0. start_low_last keeps
-    // the last four edges of the reset, which the minimum reset length fills,
-    // so a low just before the release also counts when both resets end
-    // together.
+    // reset value stands in for a sample, so neither flop has a reset:
+    // start_low keeps a low seen at any edge of the core reset, whatever the
+    // ring reset does meanwhile, and is cleared at the edges outside it. At
+    // power-up it is undefined until the first low in the reset.
     always @(posedge clk) begin
         start_q <= seq_start;
         if (rst_n) begin
-            start_low_last <= 4'd0;
+            start_low <= 1'b0;
         end else begin
-            start_low_last <= {start_low_last[2:0], ~seq_start};
-        end
-    end
-
-    always @(posedge clk or negedge ring_rst_core_n) begin
-        if (!ring_rst_core_n) begin
-            start_low_any <= 1'b0;
-        end else if (rst_n) begin
-            start_low_any <= 1'b0;
-        end else begin
-            start_low_any <= start_low_any | ~seq_start;
+            start_low <= start_low | ~seq_start;
         end
     end
 
@@ -146,7 +131,7 @@ module tnr_seq (
 
             case (state)
                 IDLE: begin
-                    if (!start_q || (reset_left && (start_low_any || start_low_last != 4'd0))) begin
+                    if (!start_q || (reset_left && start_low)) begin
                         start_armed <= 1'b1;
                     end
 

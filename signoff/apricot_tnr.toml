@@ -89,4 +89,4 @@ needs = ["build/apricot_tnr/3_3_place_global.odb", "build/apricot_tnr/synth/synt
 name = "start_low_from_reset"
 patch = "tests/faults/start_low_from_reset.patch"
 command = "make reset-unit CHECK_DIR=build/fault_checks"
-says = "reset_unit: FAIL (checks a, d"
+says = "reset_unit: FAIL (checks a"

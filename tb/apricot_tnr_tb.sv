@@ -1266,6 +1266,33 @@ module apricot_tnr_tb;
       run_frame(0);
     end
     run_frame(1);
+
+    // seq_start low in the first 2 or 8 cycles of both resets and raised inside them: once the
+    // set is committed after the release, the frame runs, as after a core reset alone
+    for (int low = 2; low <= 8; low += 6) begin
+      @(posedge core_clk);
+      #(2.0);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      seq_start <= 1'b0;
+      ring_send_queue.delete();
+      ring_expect_queue.delete();
+      reset_pending();
+      repeat (low) @(posedge core_clk);
+      open_frame(1);
+      seq_start <= 1'b1;
+      start_cycle = cycle;
+      repeat (20 - low) @(posedge core_clk);
+      #(2.0);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      frames_since_reset = 0;
+      done_allowed = 1;
+      ring_settle();
+      program_frame(1, 1);
+      finish_frame(1);
+      check_status(1'b0, 1'b0, 4'h0);
+    end
   endtask
 
   task automatic test_commit();

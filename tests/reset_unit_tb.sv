@@ -54,7 +54,7 @@ module reset_unit_block (
   // Every input that can stall the run is tied to its ready value, so a
   // frame of 1 x 1 tiles runs its five periods of 256 cycles straight.
   tnr_seq u_seq (
-    .clk(core_clk), .rst_n(core_rst_sync_n), .ring_rst_core_n(ring_rst_core_n), .scan_en(1'b0),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(1'b0),
     .seq_start(seq_start), .seq_done(seq_done),
     .cfg_req(cfg_req), .cfg_ack(cfg_ack), .cfg_tiles_x(cfg_tiles_x), .cfg_tiles_y(cfg_tiles_y),
     .frame_begin(frame_begin), .status_valid(status_valid),
@@ -151,7 +151,7 @@ module reset_unit_tb;
   function automatic string check_name(input int index);
     case (index)
       CHECK_HELD: return "a (seq_start held high through a core reset)";
-      CHECK_LOW_EARLY: return "b (seq_start low early in a long core reset)";
+      CHECK_LOW_EARLY: return "b (seq_start low early in a long core reset, alone and with the ring reset)";
       CHECK_LOW_LATE: return "c (seq_start raised just after the release)";
       CHECK_POWER_UP: return "d (power-up)";
       CHECK_STATUS: return "e (STATUS through core and ring resets)";
@@ -189,6 +189,22 @@ module reset_unit_tb;
       ack_low_since_load <= 1'b1;
       ack_low_reset <= core_resets;
     end
+  end
+
+  // frame_begin pulses of the first unit
+  int frame_begins = 0;
+
+  always @(posedge core_clk) begin
+    if (frame_begin === 1'b1) frame_begins++;
+  end
+
+  // ring_clk edges in the last ring reset
+  int ring_reset_edges = 0;
+
+  always @(negedge ring_rst_n) ring_reset_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0) ring_reset_edges++;
   end
 
   // STATUS model
@@ -358,7 +374,6 @@ module reset_unit_tb;
   initial begin
     bit seen;
     int unknown_cycle;
-    int request_cycle;
     int powerup_req_cycle;
     string failed;
 
@@ -375,7 +390,6 @@ module reset_unit_tb;
     ring_rst_n = 1'b1;
 
     unknown_cycle = -1;
-    request_cycle = -1;
     powerup_req_cycle = -1;
     for (int cycle = 1; cycle <= QUIET_CYCLES; cycle++) begin
       core_cycles(1);
@@ -385,26 +399,29 @@ module reset_unit_tb;
         fail($sformatf("X %0d core cycles after power-up: cfg_req %b seq_done %b STATUS %h, second unit cfg_req %b",
                        cycle, cfg_req, seq_done, reg_rdata, powerup_req));
       end
-      if (cfg_req === 1'b1 && request_cycle < 0) begin
-        request_cycle = cycle;
-        fail($sformatf("cfg_req %0d core cycles after power-up with seq_start held high", cycle));
-      end
       if (powerup_req === 1'b1 && powerup_req_cycle < 0) powerup_req_cycle = cycle;
     end
     if (powerup_req_cycle < 0 || powerup_req_cycle > START_CYCLES) begin
       fail($sformatf("second unit: no cfg_req within %0d core cycles of the power-up release", START_CYCLES));
     end
 
-    configure();
-    core_cycles(1);
-    wait_high("powerup_done", FRAME_CYCLES + BEGIN_CYCLES, seen);
-    powerup_start = 1'b0;
-
+    // With seq_start high through the power-up reset, the first unit may or
+    // may not have requested a frame. Either way the request waits for the
+    // commit, so a fall and rise ahead of it must give exactly one frame.
+    frame_begins = 0;
     seq_start = 1'b0;
     core_cycles(3);
-    new_frame(4'd1);
+    seq_start = 1'b1;
+    expect_start();
+    configure();
+    core_cycles(1);
+    begin_frame(4'd1);
     finish_frame();
     end_frame();
+    if (frame_begins != 1) fail($sformatf("%0d frames after one fall and rise of seq_start", frame_begins));
+
+    wait_high("powerup_done", FRAME_CYCLES + BEGIN_CYCLES, seen);
+    powerup_start = 1'b0;
 
     // a: held high through a 6-cycle reset, in mid-frame and in DONE
     check = CHECK_HELD;
@@ -436,6 +453,26 @@ module reset_unit_tb;
     finish_frame();
     end_frame();
 
+    // the same with the ring reset, which clears the commit, and seq_start
+    // low from the assertion
+    for (int high_at = 1; high_at <= 16; high_at += 3) begin
+      new_frame(4'(high_at));
+      core_cycles(200);
+      core_reset(20, 0, high_at, 1'b1);
+      if (ring_reset_edges < 4) fail($sformatf("ring reset of %0d ring_clk cycles, 4 at least", ring_reset_edges));
+      expect_start();
+
+      // The register file leaves its reset two ring_clk edges after
+      // ring_rst_n rises and drops a write before then. The ring ignores
+      // its input for four cycles after the reset, so the test waits as long.
+      ring_cycles(4);
+      configure();
+      core_cycles(1);
+      begin_frame(4'(high_at + 1));
+      finish_frame();
+      end_frame();
+    end
+
     // c: low at the end of the reset, high in the first cycle after it
     check = CHECK_LOW_LATE;
     new_frame(4'd7);
@@ -452,6 +489,7 @@ module reset_unit_tb;
     core_cycles(200);
     core_reset(16, 15, 17, 1'b1);
     expect_start();
+    ring_cycles(4);
     configure();
     core_cycles(1);
     begin_frame(4'd10);
