@@ -58,7 +58,7 @@ $(BUILD_DIR)/3_5_place_detail.odb: $(BUILD_DIR)/3_4_place_repair.odb flow/detail
 	$(call layout,flow/detail_place.tcl,$(BUILD_DIR)/3_5_place_detail.log)
 
 # clock tree
-$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_5_place_detail.odb flow/cts.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_5_place_detail.odb flow/cts.tcl flow/clock_tree.tcl $(LAYOUT_SETUP)
 	$(call layout,flow/cts.tcl,$(BUILD_DIR)/4_1_cts.log)
 
 # routing

@@ -122,9 +122,11 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # stock: one call of the tree builder. gated: the trees behind the gates
 # first, then the trunks (flow/README.rst, Clock trees).
 set clock_tree_builder gated
-# The builder leaves 0.3 to 0.4 ns of skew on estimates whatever this limit,
-# but with 0.15 the routed core_clk spread came to 0.71 ns, with 0.05 to 0.42.
-set clock_max_skew 0.05
+# The builder keeps back about 0.5 ns of this limit for what legalizing and
+# routing may add. Below that it padded the core_clk trunk to 15 to 21
+# levels and 6.2 ns on estimates (base b25), so the limit is the spread
+# target, and the trim below evens out the leaves.
+set clock_max_skew 0.6
 # The limit is 0.15 ns at every corner and binds at tt, where the same tree
 # shows about 1/1.55 of its slew at ss. Sinks aim at 0.21 ns at ss.
 set clock_sink_slew 0.21
@@ -136,7 +138,10 @@ set clock_macro_driver sky130_fd_sc_hd__clkbuf_16
 # at ss.
 set clock_trim_cell sky130_fd_sc_hd__clkbuf_4
 set clock_trim_delay 0.21
-set clock_trim_margin 0.10
+# Routing widens the spread by about 0.15 ns over the estimates, so the
+# margin is tight. Each pass takes the mean anew, and the mean climbs as
+# leaves are trimmed (790 cells on base b26).
+set clock_trim_margin 0.05
 # A spare flop joins an ungated leaf whose driver is within this many um;
 # spares farther out get leaves of their own, one to a group of spares
 # within the group reach of each other (flow/cts.tcl).
