@@ -1,18 +1,18 @@
 name,figure,value
 apricot_tnr,bench_tile_cycles,256
-apricot_tnr,cell_area_um2,888971
+apricot_tnr,cell_area_um2,899723
 apricot_tnr,core_area_um2,5.91411e+06
 apricot_tnr,die_area_um2,6.01379e+06
-apricot_tnr,excepted_endpoints,2751
+apricot_tnr,excepted_endpoints,2756
 apricot_tnr,exceptions,15
-apricot_tnr,hold_slack_ns,0.110152
+apricot_tnr,hold_slack_ns,0.098265
 apricot_tnr,max_delays_ns,16.9
 apricot_tnr,period_ns,11.9
-apricot_tnr,power_mw,115.581
-apricot_tnr,setup_slack_ns,0.030813
-apricot_tnr,synth_cells,57380
-apricot_tnr,timed_endpoints,80033
-apricot_tnr,wire_length_um,4.44561e+06
+apricot_tnr,power_mw,115.143
+apricot_tnr,setup_slack_ns,0.280476
+apricot_tnr,synth_cells,57682
+apricot_tnr,timed_endpoints,80020
+apricot_tnr,wire_length_um,4.4239e+06
 apricot_tnr_eco1,bench_tile_cycles,256
 apricot_tnr_eco1,cell_area_um2,890265
 apricot_tnr_eco1,core_area_um2,5.91411e+06
