@@ -139,3 +139,13 @@ Each level's whole sign-off ran alone, one after the other, with
 The base's sign-off took 95 minutes. Setup at ss is +0.280 ns against
 release 1.5's +0.031 ns, hold +0.098 ns against +0.110 ns, and power
 115.14 mW against 115.58 mW, the 790 trim cells included.
+
+eco2, the next level, took 100 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  lvs          11 of 11 items passed, 3474 s
+   PASS  drc          3 of 3 items passed, 5935 s
+   figures: ... power_mw=115.19 setup_slack_ns=0.229 hold_slack_ns=0.098 clock_slew_ps=148.4 ...
+   SIGNOFF PASS apricot_tnr_eco2: 30 passed; not applicable: rebuilt, levels, faults, record

@@ -44,17 +44,17 @@ apricot_tnr_eco1_eco2,synth_cells,57660
 apricot_tnr_eco1_eco2,timed_endpoints,80183
 apricot_tnr_eco1_eco2,wire_length_um,4.48893e+06
 apricot_tnr_eco2,bench_tile_cycles,256
-apricot_tnr_eco2,cell_area_um2,890792
+apricot_tnr_eco2,cell_area_um2,901324
 apricot_tnr_eco2,core_area_um2,5.91411e+06
 apricot_tnr_eco2,die_area_um2,6.01379e+06
-apricot_tnr_eco2,eco_cells,294
-apricot_tnr_eco2,excepted_endpoints,2775
+apricot_tnr_eco2,eco_cells,271
+apricot_tnr_eco2,excepted_endpoints,2780
 apricot_tnr_eco2,exceptions,15
-apricot_tnr_eco2,hold_slack_ns,0.110152
+apricot_tnr_eco2,hold_slack_ns,0.098265
 apricot_tnr_eco2,max_delays_ns,16.9
 apricot_tnr_eco2,period_ns,11.9
-apricot_tnr_eco2,power_mw,115.644
-apricot_tnr_eco2,setup_slack_ns,0.030811
-apricot_tnr_eco2,synth_cells,57713
-apricot_tnr_eco2,timed_endpoints,80135
-apricot_tnr_eco2,wire_length_um,4.4674e+06
+apricot_tnr_eco2,power_mw,115.191
+apricot_tnr_eco2,setup_slack_ns,0.229225
+apricot_tnr_eco2,synth_cells,57651
+apricot_tnr_eco2,timed_endpoints,80122
+apricot_tnr_eco2,wire_length_um,4.44293e+06
