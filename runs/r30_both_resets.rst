@@ -149,3 +149,22 @@ eco2, the next level, took 100 minutes:
    PASS  drc          3 of 3 items passed, 5935 s
    figures: ... power_mw=115.19 setup_slack_ns=0.229 hold_slack_ns=0.098 clock_slew_ps=148.4 ...
    SIGNOFF PASS apricot_tnr_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+eco1 followed in 95 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 2971 s
+   PASS  drc          3 of 3 items passed, 5667 s
+   figures: ... power_mw=115.27 setup_slack_ns=0.284 hold_slack_ns=0.068 clock_slew_ps=146.8 ...
+   SIGNOFF PASS apricot_tnr_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Not run
+-------
+
+* eco1_eco2's whole sign-off. Its own checks, its hand-off views and
+  sign-off's ``frozen`` check run alone (262 cells against eco1) passed,
+  but the fourth whole run of 95 to 100 minutes did not fit after the
+  other three.
+* No level was signed off in one ``make signoff`` from an empty folder.
+* The metal-only ECO steps were not run on b26.

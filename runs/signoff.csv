@@ -14,20 +14,20 @@ apricot_tnr,synth_cells,57682
 apricot_tnr,timed_endpoints,80020
 apricot_tnr,wire_length_um,4.4239e+06
 apricot_tnr_eco1,bench_tile_cycles,256
-apricot_tnr_eco1,cell_area_um2,890265
+apricot_tnr_eco1,cell_area_um2,901142
 apricot_tnr_eco1,core_area_um2,5.91411e+06
 apricot_tnr_eco1,die_area_um2,6.01379e+06
-apricot_tnr_eco1,eco_cells,242
-apricot_tnr_eco1,excepted_endpoints,2751
+apricot_tnr_eco1,eco_cells,265
+apricot_tnr_eco1,excepted_endpoints,2756
 apricot_tnr_eco1,exceptions,15
-apricot_tnr_eco1,hold_slack_ns,0.110152
+apricot_tnr_eco1,hold_slack_ns,0.067527
 apricot_tnr_eco1,max_delays_ns,16.9
 apricot_tnr_eco1,period_ns,11.9
-apricot_tnr_eco1,power_mw,115.695
-apricot_tnr_eco1,setup_slack_ns,0.177371
-apricot_tnr_eco1,synth_cells,57498
-apricot_tnr_eco1,timed_endpoints,80081
-apricot_tnr_eco1,wire_length_um,4.46838e+06
+apricot_tnr_eco1,power_mw,115.266
+apricot_tnr_eco1,setup_slack_ns,0.284103
+apricot_tnr_eco1,synth_cells,57988
+apricot_tnr_eco1,timed_endpoints,80068
+apricot_tnr_eco1,wire_length_um,4.45269e+06
 apricot_tnr_eco1_eco2,bench_tile_cycles,256
 apricot_tnr_eco1_eco2,cell_area_um2,891792
 apricot_tnr_eco1_eco2,core_area_um2,5.91411e+06
