@@ -29,9 +29,9 @@ of release 1.2 it took 114 s after ``make signoff`` had built the layouts,
 and its file list is the run record "Hand-off files, run r23", which gives
 every file of release 1.2 with its size and SHA-256. Release 1.1's files
 are listed in "Hand-off files, run r18", release 1.4's in "Hand-off files,
-run r28" and release 1.5's in "Hand-off files, run r29" (``make handoff``
-at 10b0db0, 6 min 26 s with the layouts built; the base's, eco1's and
-eco1_eco2's views are byte for byte those of run r28). Every GDS is read back against its
+run r28", release 1.5's in "Hand-off files, run r29" and release 1.6's in
+"Hand-off files, run r30" (``make handoff`` at 3680d19, 5 min 19 s with the
+layouts built). Every GDS is read back against its
 DEF and every abstract's pins against the pin file (run r23, section
 *Hand-off*).
 
@@ -41,7 +41,7 @@ DEF and every abstract's pins against the pin file (run r23, section
    * - revision
      - change
      - folder
-   * - base (releases 1.4 and 1.5)
+   * - base (release 1.6)
      - none
      - ``build/apricot_tnr/views``
    * - first revision, eco1
@@ -88,9 +88,11 @@ same coordinates, so the two line up as they are.
 The GDS is streamed without the time of writing in its headers, so the
 same layout always gives the same file and its SHA-256 in the file list can
 be compared between builds. Until run r15 the headers carried that time.
-Release 1.5's final DEFs are ``a6d06bad...`` (base), ``3a84bb39...``
-(eco1), ``673c4e62...`` (eco2) and ``0dcb2d68...`` (eco1_eco2) in run r29;
-release 1.4's were the same but for eco2's ``799ba667...`` (run r28).
+Release 1.6's final DEFs are ``622213ce...`` (base), ``dfc59aa2...``
+(eco1), ``5a2b1757...`` (eco2) and ``63648024...`` (eco1_eco2) in run r30.
+Release 1.5's were ``a6d06bad...``, ``3a84bb39...``, ``673c4e62...`` and
+``0dcb2d68...`` (run r29); release 1.4's were the same but for eco2's
+``799ba667...`` (run r28).
 Release 1.2's final DEFs are ``4c32fcdb...`` (frozen), ``dc03f68c...``
 (eco1), ``85f0c373...`` (eco2) and ``a0b8f1be...`` (eco1_eco2) in run r23.
 Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
@@ -99,17 +101,17 @@ Release 1.1's were ``dfe95c0a...``, ``e77a4af4...``, ``0a32d90f...`` and
 Revisions
 ---------
 
-Releases 1.4 and 1.5 are built on a base that carries a pool of spare cells
+Release 1.6 is built on a base that carries a pool of spare cells
 (``doc/plan.rst``, section *Spare cells*). Its abstract's pins and supply
 shapes equal release 1.3's in all four revisions (``make handoff`` with
-``LEF_REF_DIR``, run r28), so the block
+``LEF_REF_DIR``, run r30), so the block
 drops into the same place, and the outline, pins, power grid and clock tree
 are the base's in all four. Its placement, clock trees and routing are new,
-since the core reset's RTL changed and the block was laid out again from
-synthesis (run r27). The two late changes are made with new cells, as in
-releases 1.2 and 1.3. What differs is listed below (cells from sign-off's
+since the sequencer's RTL changed and the block was laid out again from
+synthesis (run r30). The two late changes are made with new cells, as in
+releases 1.2 to 1.5. What differs is listed below (cells from sign-off's
 frozen check, chain lengths from the scan shift of ``make eco1-checks``
-and the base level's own checks; run r28, and run r29 for eco2).
+and the base level's own checks; run r30).
 
 .. list-table::
    :header-rows: 1
@@ -121,27 +123,26 @@ and the base level's own checks; run r28, and run r29 for eco2).
      - masks changed against its start
    * - base
      - the released one
-     - 1964 flops each in chains 0 to 6, 1574 in chain 7
+     - 1964 flops each in chains 0 to 5, 1962 in chain 6, 1572 in chain 7
      - n/a
      - n/a
    * - eco1
      - clean records and output pixels go in bursts of 8 beats, at
        ``CLEAN_BASE`` or ``OUT_BASE`` + 512 t + 128 h (h = 0 to 3), and the
        register map is unchanged
-     - chain 5 1972, the others as the base
-     - 242
+     - chain 4 1971, chain 5 1965, the others as the base
+     - 265 (1 more resized)
      - every mask below via4
    * - eco2
      - ``GRAIN`` bits 13:8 are ``GRAIN_LIMIT`` (reserved before), in steps
        of 8, 0 for none
-     - chain 5 1970, chain 7 1586, the others as the base
-     - 294 (none of the base's cells moved or resized)
+     - chain 4 1970, chain 7 1584, the others as the base
+     - 271 (none of the base's cells moved or resized)
      - every mask below via4
    * - eco1_eco2
      - both of the above
-     - chain 5 1978, chain 7 1586, the others as the base
-     - 300 against eco1; 542 against the base (493 added, 49 moved; 135
-       removed, 13 resized)
+     - chain 4 1977, chain 5 1965, chain 7 1584, the others as the base
+     - 262 against eco1 (252 added, 10 moved; 1 more resized)
      - every mask below via4, against eco1 and against the base
 
 The chip's scan patterns must be generated for the revision that is placed,
@@ -154,7 +155,7 @@ All four revisions share the masks of met5 and via4 (the power straps
 and the block's supply pins) and the masks that no changed cell draws
 (dnwell, tap, hvtp and the identification layers but the antenna diodes'
 marker); mask comparison of each revision's GDS with its start's
-(``scripts/compare_masks.py``, run r28) found them unchanged. Every other
+(``scripts/compare_masks.py``, run r30) found them unchanged. Every other
 mask differs between any two revisions: nwell, pwell, diff, poly, licon1,
 li1, mcon, met1, via, met2, via2, met3, via3, met4, nsdm, psdm and npc,
 since each ECO adds, removes and sizes cells and the router rebuilt the
@@ -169,15 +170,16 @@ which holds met5 and via4 only).
 Spare inventory
 ~~~~~~~~~~~~~~~
 
-The base holds 4,076 spare cells: 3,652 logic cells and flops
-(30,624 um2) and 424 tie cells for their inputs (1,592 um2), plus 29
-clock-leaf buffers for spare flops. The pool follows its plan, but the
-kinds and counts placed with each anchor follow the placement, so they
-differ from release 1.3's (3,672 and 278). The pool by cell with its area,
-and the spares used and free by each revision over the core and in each
-region of a 4 x 4 grid, are in ``runs/r28_spares.txt``
-(``scripts/spare_report.py --lef`` on run r28's final DEFs; ``make
-eco1-checks`` writes the same to each revision's ``checks/spares.rpt``).
+The base holds 4,091 spare cells: 3,652 logic cells and flops
+(30,624 um2) and 439 tie cells for their inputs, plus 29 clock-leaf
+buffers for spare flops. The pool follows its plan, but the kinds and
+counts placed with each anchor follow the placement: the logic cells are
+release 1.4's by cell, and they differ from release 1.3's (3,672 and
+278). The pool by cell with its area, and the spares used and free by
+each revision over the core and in each region of a 4 x 4 grid, are in
+``runs/r30_spares.txt`` (``scripts/spare_report.py --lef`` on run r30's
+final DEFs; ``make eco1-checks`` writes the same to each revision's
+``checks/spares.rpt``).
 Since all three ECOs were made with new cells, none of them took a spare:
 each revision leaves all 3,652 free.
 
@@ -268,20 +270,20 @@ estimate, so these drops are estimates too.
 Clocks
 ------
 
-Release 1.4 laid the block out again from synthesis, and release 1.5
-keeps that base, so the clock arrivals differ from those of release 1.3
-and earlier. The footprint stays the same (outline, pins and their order,
-macros and power grid), so the block drops into the same place, but a chip
-balanced for an earlier release must balance the block's clock pins again
-to the arrivals below.
+Release 1.6 laid the block out again from synthesis, so its clock arrivals
+differ from those of earlier releases. The footprint stays the same
+(outline, pins and their order, macros and power grid), so the block drops
+into the same place, but a chip balanced for an earlier release must
+balance the block's clock pins again to the arrivals below.
 
 Each revision's clock trees were measured on its final layout by the
-project's clock check (``make eco1-checks`` and the base level's own
-checks: latest arrival at every register and SRAM clock pin, one corner at
-a time, with the block's 5% derate and the ``buf_2`` driver of its SDC).
-Arrivals are in ns, earliest to latest, with the spread in parentheses.
+project's clock check (``make handoff``, ``make eco1-checks`` and the base
+level's own checks: latest arrival at every register and SRAM clock pin,
+one corner at a time, with the block's 5% derate and the ``buf_2`` driver
+of its SDC). Arrivals are in ns, earliest to latest, with the spread in
+parentheses.
 
-.. list-table:: Clock insertion delay, release 1.5 (run r28; eco2 run r29)
+.. list-table:: Clock insertion delay, release 1.6 (run r30)
    :header-rows: 1
 
    * - clock
@@ -292,40 +294,40 @@ Arrivals are in ns, earliest to latest, with the spread in parentheses.
      - eco1_eco2
    * - core_clk
      - ss_100C_1v60
-     - 4.607 to 5.152 (0.545)
-     - 4.608 to 5.153 (0.545)
-     - 4.607 to 5.153 (0.545)
-     - 4.608 to 5.153 (0.545)
+     - 4.590 to 5.142 (0.552)
+     - 4.590 to 5.142 (0.552)
+     - 4.590 to 5.142 (0.552)
+     - 4.590 to 5.142 (0.552)
    * - core_clk
      - ff_n40C_1v95
-     - 1.680 to 1.860 (0.180)
-     - 1.680 to 1.860 (0.180)
-     - 1.680 to 1.860 (0.180)
-     - 1.680 to 1.860 (0.180)
+     - 1.665 to 1.880 (0.215)
+     - 1.666 to 1.880 (0.214)
+     - 1.666 to 1.880 (0.215)
+     - 1.666 to 1.880 (0.214)
    * - ring_clk
      - ss_100C_1v60
-     - 4.421 to 4.641 (0.220)
-     - 4.421 to 4.647 (0.226)
-     - 4.430 to 4.648 (0.219)
-     - 4.428 to 4.656 (0.228)
+     - 4.057 to 4.419 (0.362)
+     - 4.060 to 4.426 (0.366)
+     - 4.059 to 4.434 (0.375)
+     - 4.063 to 4.445 (0.382)
    * - ring_clk
      - ff_n40C_1v95
-     - 1.580 to 1.656 (0.076)
-     - 1.580 to 1.657 (0.077)
-     - 1.581 to 1.659 (0.078)
-     - 1.581 to 1.660 (0.079)
+     - 1.463 to 1.603 (0.141)
+     - 1.465 to 1.605 (0.140)
+     - 1.465 to 1.607 (0.143)
+     - 1.466 to 1.610 (0.144)
 
 The port budgets of the specification (AXI4 7.7 ns outside, handshake
 5.4 ns, ring 20 ns) count from the clock arrival at a reference register,
-``u_rd.g_land[2].land_data[1][19]`` for ``core_clk`` and
-``u_regs.pend_grain_scale[1]`` for ``ring_clk``, which the models' SDC
-carry. The figures below are midway between the early arrival, which the
-models' SDC add to the minimum budgets, and the late one, added to the
-maximum budgets: each is a port delay of ``m_axi_arready`` or
-``ring_in_data[0]`` in the model's SDC of that corner less its budget in
-the block's SDC.
+``u_stage.even_output[0]`` for ``core_clk`` and ``u_regs.pend_table[20][0]``
+for ``ring_clk`` (``u_regs.pend_table[12][0]`` in eco2 and eco1_eco2), which
+the models' SDC carry. The figures below are midway between the early
+arrival, which the models' SDC add to the minimum budgets, and the late
+one, added to the maximum budgets: each is a port delay of
+``m_axi_arready`` or ``ring_in_data[0]`` in the model's SDC of that corner
+less its budget in the block's SDC.
 
-.. list-table:: Arrival at the reference register in ns, midway between early and late (views of runs r28 and r29)
+.. list-table:: Arrival at the reference register in ns, midway between early and late (views of run r30)
    :header-rows: 1
 
    * - clock
@@ -336,37 +338,38 @@ the block's SDC.
      - eco1_eco2
    * - core_clk
      - ss_100C_1v60
-     - 4.649
-     - 4.650
-     - 4.650
-     - 4.650
+     - 4.612
+     - 4.618
+     - 4.614
+     - 4.620
    * - core_clk
      - ff_n40C_1v95
-     - 1.682
-     - 1.682
-     - 1.682
-     - 1.682
+     - 1.683
+     - 1.685
+     - 1.684
+     - 1.685
    * - ring_clk
      - ss_100C_1v60
-     - 4.332
-     - 4.332
-     - 4.252
-     - 4.254
+     - 3.872
+     - 3.876
+     - 3.874
+     - 3.878
    * - ring_clk
      - ff_n40C_1v95
-     - 1.549
-     - 1.549
-     - 1.522
-     - 1.523
+     - 1.398
+     - 1.399
+     - 1.399
+     - 1.400
 
 The chip's tree must balance each clock pin of the block as a sink with
 that insertion delay, so it delivers ``core_clk`` to the pin earlier than
-to the fabric's registers by about 4.65 ns at ss_100C_1v60 and 1.68 ns at
-ff_n40C_1v95, and ``ring_clk`` earlier by 4.25 to 4.33 ns and 1.52 to
-1.55 ns, by revision. Sign-off's mean arrivals at the base agree:
-``core_clk`` 4.786, 2.650 and 1.758 ns at ss, tt and ff, ``ring_clk``
-4.331, 2.374 and 1.564 ns (run r28; eco1 within 2 ps, run r29). The
-spread of the block's own tree, up to 0.545 ns, is inside the block's
+to the fabric's registers by about 4.62 ns at ss_100C_1v60 and 1.68 ns at
+ff_n40C_1v95, and ``ring_clk`` earlier by about 3.87 ns and 1.40 ns.
+Sign-off's mean arrivals at the base are ``core_clk`` 4.727, 2.613 and
+1.740 ns at ss, tt and ff, and ``ring_clk`` 4.003, 2.218 and 1.468 ns (run
+r30), so the reference registers lie 0.06 to 0.13 ns before the mean of
+their trees.
+The spread of the block's own tree, up to 0.552 ns, is inside the block's
 timing and needs nothing from the chip. Where the chip's tree cannot
 deliver the pin that early, the difference comes out of the port budgets.
 The models carry the trees as clock tree path arcs, which come out lower

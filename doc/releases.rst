@@ -1,18 +1,76 @@
 Releases
 ========
 
-Apricot-TNR has had six releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
-1.2 (6b83743), 1.3 (6e729f1), 1.4 (579a0b9) and 1.5 (10b0db0). Releases
-1.0 to 1.4 were each built from a clean clone in a release run; releases
-1.0 to 1.3 and 1.5 are signed off at every revision, and release 1.4 at
-its base only, as its release run r28 records. Release 1.5 was signed off
-level by level on working builds (run r29). A release is a commit of this
+Apricot-TNR has had seven releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
+1.2 (6b83743), 1.3 (6e729f1), 1.4 (579a0b9), 1.5 (10b0db0) and 1.6
+(3680d19). Releases 1.0 to 1.4 were each built from a clean clone in a
+release run; releases 1.0 to 1.3 and 1.5 are signed off at every
+revision, release 1.6 at three of its four (all but eco1_eco2), and
+release 1.4 at its base only, as its release run r28 records. Releases
+1.5 and 1.6 were signed off level by level on working builds (runs r29
+and r30). A release is a commit of this
 repository, named by its hash. Changes of behaviour after the RTL freeze are ECOs on a
 routed database (``eco/``), each a patch of the RTL and its tests that
 ``make`` applies to a copy, with its own sign-off configuration
 (``eco/README.rst``). The README holds the targets table with release
-1.5's figures (section *Targets*) and the commands that rebuild
+1.6's figures (section *Targets*) and the commands that rebuild
 each release (section *Rebuilding a release*).
+
+Release 1.6
+-----------
+
+Release 1.6 is built from commit 3680d19 (run r30,
+``runs/r30_both_resets.rst``). It changes the sequencer's RTL and the
+flow's clock tree settings, and lays the block out again from synthesis:
+
+* With both resets low together, a low ``seq_start`` seen early in the
+  core reset was forgotten, because the ring reset held the sequencer's
+  record of it at 0, and a second record kept only the last four edges of
+  the core reset. The sequencer now keeps one record with no reset, set by
+  a low at any edge of the core reset and cleared at every edge outside
+  it. At power-up the record is undefined until the first low in the
+  reset, and the interface description states what that means for a
+  sequencer that holds ``seq_start`` high through the power-up reset.
+* The tree builder's skew limit is 0.6 ns, the spread target, and the
+  trim margin 0.05 ns. With release 1.5's 0.05 ns and 0.10 ns, the new
+  placement gave a core_clk tree of 6.008 to 6.878 ns at ss.
+
+Constraints, outline, pins, macro placement, power grid, the spare pool's
+plan and the ECO settings are release 1.5's.
+
+.. list-table:: Revisions of release 1.6 (run r30, on the build of 3680d19)
+   :header-rows: 1
+
+   * - revision
+     - sign-off
+     - cells added or moved (limit 300)
+     - setup at ss
+     - hold
+     - power
+   * - apricot_tnr, the base
+     - SIGNOFF PASS, 30 checks
+     - n/a
+     - +0.280 ns
+     - +0.098 ns
+     - 115.14 mW
+   * - apricot_tnr_eco1
+     - SIGNOFF PASS, 30 checks
+     - 265
+     - +0.284 ns
+     - +0.068 ns
+     - 115.27 mW
+   * - apricot_tnr_eco2
+     - SIGNOFF PASS, 30 checks
+     - 271 (none of the base's moved or resized)
+     - +0.229 ns
+     - +0.098 ns
+     - 115.19 mW
+   * - apricot_tnr_eco1_eco2
+     - not run (own checks pass)
+     - 262 against apricot_tnr_eco1 (frozen check alone)
+     - not signed off
+     - not signed off
+     - not signed off
 
 Release 1.5
 -----------
@@ -531,11 +589,15 @@ runs it on the views as they stand.
 Open points
 -----------
 
-Of release 1.5: see the README (section *Open points*). In short, no
-revision is made in metal only, eco2 takes 294 cells of its 300, the
-four levels were signed off at three commits on working builds rather than
-in one release run, and the fourth revision takes 542 cells against the
-base.
+Of release 1.6: see the README (section *Open points*).
+
+Of release 1.5, where release 1.6 differs: with both resets low together
+the block forgot a low ``seq_start`` seen early in the core reset and lost
+the start after the reset (mended in release 1.6). No revision was made
+in metal only, eco2 took 294 cells of its 300 and the fourth revision 300
+against eco1, the four levels were signed off at three commits on
+working builds rather than in one release run, and base setup at
+sign-off was +0.031 ns (run r29).
 
 Of release 1.4, mended in release 1.5: eco2 took 309 cells against the
 limit of 300, and no ECO level's whole sign-off was complete (run r28).

@@ -193,7 +193,7 @@ floorplan and the clock trees.
 Results
 -------
 
-Release 1.5 (run r29), on release 1.4's base, with new cells; the figures
+Release 1.6 (run r30), on release 1.6's base, with new cells; the figures
 are sign-off's ``frozen`` check against each revision's start:
 
 .. list-table::
@@ -209,43 +209,38 @@ are sign-off's ``frozen`` check against each revision's start:
      - setup at ss
      - hold
    * - eco1
-     - 237
-     - 5
-     - 81
-     - 6
-     - 242
-     - 1,066
-     - +0.177 ns
-     - +0.110 ns
+     - 265
+     - 0
+     - 88
+     - 1
+     - 265
+     - 788
+     - +0.284 ns
+     - +0.068 ns
    * - eco2
-     - 294
+     - 271
      - 0
-     - 54
+     - 81
      - 0
-     - 294
-     - 617
-     - +0.031 ns
-     - +0.110 ns
+     - 271
+     - 663
+     - +0.229 ns
+     - +0.098 ns
    * - eco1_eco2, against eco1
-     - 256
-     - 44
-     - 54
-     - 7
-     - 300
-     - 768
-     - +0.177 ns
-     - +0.110 ns
+     - 252
+     - 10
+     - 74
+     - 1
+     - 262
+     - 648
+     - not signed off
+     - not signed off
 
-eco1 and eco1_eco2 are release 1.4's layouts bit for bit. eco2 keeps its
-start's cells locked through both repairs and repairs its routed setup
-to 0 ns of margin (*How an ECO is made*, step 4). Of its 294 cells,
-152 are the cones of ``cones.py``, 18 the new registers, 97 logic that the
-placement step's repair rebuilt for a miss of 1.0 ns on placement
-estimates, and 27 the routed repair's buffers for slew and load. In
-release 1.4 (run r28) the same revision added 280, and moved 29 old cells
-that the two repairs had shifted or sized: 309 in all. With the cells
-locked but the routed repair's margin at 0.1 ns, it took 10 buffers more
-for paths that already met (304).
+The settings of release 1.5 are kept: eco2 keeps its start's cells locked
+through both repairs and repairs its routed setup to 0 ns of margin (*How
+an ECO is made*, step 4), and eco1 and eco1_eco2 take the defaults. On
+release 1.5's base the same revisions took 242, 294 and 300 cells (run
+r29), and in release 1.4 eco2 took 309 with the defaults (run r28).
 
 Release 1.3 (run r26), on the frozen base with its spare pool, with new
 cells:

@@ -347,3 +347,17 @@ taps, fill, decap and macros.
      - 0 at every ECO level
      - 242, 294 and 300 added or moved
      - 46.7% final (floorplan check, eco2)
+   * - `r30 both resets <r30_both_resets.rst>`_
+     - 12e9b61, 3680d19
+     - sequencer's record of a low seq_start freed from every reset; base
+       laid out again (b26) with a skew limit of 0.6 ns and a trim margin
+       of 0.05 ns; ECOs made again; whole sign-offs one level at a time:
+       SIGNOFF PASS, 30 checks, at the base, eco1 and eco2, eco1_eco2
+       not run; make handoff; release 1.6
+     - +0.280 (base), +0.284 (eco1), +0.229 (eco2)
+     - 0
+     - +0.098, +0.068, +0.098
+     - 0
+     - 0 at every level
+     - 84,359 (base); 265, 271 and 262 added or moved
+     - 46.8% final (floorplan check, base)
