@@ -159,12 +159,39 @@ eco1 followed in 95 minutes:
    figures: ... power_mw=115.27 setup_slack_ns=0.284 hold_slack_ns=0.068 clock_slew_ps=146.8 ...
    SIGNOFF PASS apricot_tnr_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
+eco1_eco2, the fourth level, ran last, at 39c6d49 (documents only
+after 3680d19) on the same working build, and failed on one check in
+112 minutes (a clean rebuild ran beside it for its first 37 minutes):
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1193 s
+         fail slew/func/tt_025C_1v80: 150.41 ps (at most 150), spare_1883_sdfrtp_1/CLK; 10 of 15344 pins over
+         fail slew/shift/tt_025C_1v80: 150.41 ps (at most 150), spare_1883_sdfrtp_1/CLK; 10 of 15344 pins over
+   PASS  lvs          11 of 11 items passed, 3610 s
+   figures: ... power_mw=115.32 setup_slack_ns=0.28426 hold_slack_ns=0.081847 ... eco_cells=262
+   SIGNOFF FAIL apricot_tnr_eco1_eco2 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+The ten pins over are all the sinks of one leaf, ``clknet_leaf_348_core_clk``
+(a ``clkbuf_4``, two spare flops and eight u_grain registers). Timed at
+tt_025C_1v80 on each level's sign-off extraction, its sinks read 146.8 ps
+on eco1 (and the base), 148.4 ps on eco2 and 150.4 ps on eco1_eco2. The
+leaf's wires are the same in all three (131.7 um); its wire capacitance
+rose from 26.5 to 27.8 fF, the coupling of the grain limit's new nets
+routed beside it. The base's tree sizes only the spare flops' own leaves
+to its sink slew; this leaf took two spare flops after the tree was built.
+Its figures are not in ``signoff.csv``, which keeps release 1.5's row for
+eco1_eco2 until a run signs it off.
+
+The same working build was rebuilt from an empty folder in a clone of
+39c6d49 (``make final eco1 eco2 eco1_eco2``, 8 layout threads, 36 min 33
+s). All four final DEFs, GDS files and synthesized netlists equal the
+working build's bit for bit (DEF ``622213ce...``, ``dfc59aa2...``,
+``5a2b1757...``, ``63648024...``).
+
 Not run
 -------
 
-* eco1_eco2's whole sign-off. Its own checks, its hand-off views and
-  sign-off's ``frozen`` check run alone (262 cells against eco1) passed,
-  but the fourth whole run of 95 to 100 minutes did not fit after the
-  other three.
-* No level was signed off in one ``make signoff`` from an empty folder.
+* No level was signed off in one ``make signoff`` from an empty folder;
+  the clean rebuild above made the layouts but ran no sign-off.
 * The metal-only ECO steps were not run on b26.
