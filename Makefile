@@ -433,8 +433,23 @@ $$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/src/design.json tools/synth.tcl
 	mkdir -p $$(@D)
 	$$(call synthesize_copy,$$($(1)_DIR)/src,$$(@D))
 
-$$($(1)_DIR)/7_4_eco_final.odb: $$($(1)_DIR)/7_3_eco_shift.odb
-	ECO_FROM=7_3_eco_shift ECO_TO=7_4_eco_final \
+# Clock buffers whose sinks the ECO's routing took over the slew target
+# at the typical corner are sized up (flow/eco_clock_slew.tcl). With none,
+# the stage passes the layout on unchanged.
+$$($(1)_DIR)/7_3_eco_clock.odb: $$($(1)_DIR)/7_3_eco_shift.odb flow/eco_clock_slew.tcl
+	mkdir -p $$($(1)_DIR)/reports
+	CLOCK_SLEW_STEP=measure CLOCK_SLEW_LIST=$$($(1)_DIR)/reports/clock_slew.txt ECO_FROM=7_3_eco_shift \
+		$$(call layout_in,$$($(1)_DIR),flow/eco_clock_slew.tcl,$$($(1)_DIR)/7_3_eco_clock_measure.log)
+	@grep -h "clock sink slew" $$($(1)_DIR)/7_3_eco_clock_measure.log
+	if [ -s $$($(1)_DIR)/reports/clock_slew.txt ]; then \
+		CLOCK_SLEW_STEP=apply CLOCK_SLEW_LIST=$$($(1)_DIR)/reports/clock_slew.txt ECO_FROM=7_3_eco_shift ECO_TO=7_3_eco_clock \
+			$$(call layout_in,$$($(1)_DIR),flow/eco_clock_slew.tcl,$$($(1)_DIR)/7_3_eco_clock.log); \
+	else \
+		cp $$($(1)_DIR)/7_3_eco_shift.odb $$@ && cp $$($(1)_DIR)/7_3_eco_shift.def $$($(1)_DIR)/7_3_eco_clock.def; \
+	fi
+
+$$($(1)_DIR)/7_4_eco_final.odb: $$($(1)_DIR)/7_3_eco_clock.odb
+	ECO_FROM=7_3_eco_clock ECO_TO=7_4_eco_final \
 		$$(call layout_in,$$($(1)_DIR),flow/eco_final.tcl,$$($(1)_DIR)/7_4_eco_final.log)
 
 $$($(1)_DIR)/final/$(DESIGN).gds: $$($(1)_DIR)/7_4_eco_final.odb flow/stream_gds.py

@@ -177,9 +177,22 @@ take the frozen design's place below.
    size where none is near. Each inserted cell is bound to a spare and
    routed add-only as above. The global route of the branches may end with
    overflow, since the held metal leaves it little room where the detailed
-   router still finds a way; the detailed router's violations decide. ``flow/eco_final.tcl`` extracts both
-   corners and writes the reports.
-7. The GDS is streamed as for the frozen design. ``make eco1-views`` writes
+   router still finds a way; the detailed router's violations decide.
+7. ``flow/eco_clock_slew.tcl`` times the repaired layout at
+   tt_025C_1v80 alone, on the kit's nominal extraction rules, where
+   sign-off's clock slew limit of 150 ps binds. Every clock buffer whose
+   clock pins (of registers, clock gates and macros) read over 148 ps is
+   listed in ``reports/clock_slew.txt`` and takes the next size of clock
+   buffer; it is legalized with every other cell locked, and its two nets
+   are routed again. With an empty list the layout passes on unchanged.
+   The ECO's routing adds coupling to clock leaves beside its nets: in
+   release 1.6 the leaf ``clknet_leaf_348_core_clk``, which the base's
+   tree gave two spare flops after it was built, read 146.8 ps in eco1,
+   148.4 ps in eco2 and 150.4 ps in eco1_eco2 at sign-off (run r30). The
+   margin of 2 ps is thin: this extraction read the worst clock pins 1.1 to
+   2.0 ps below sign-off's on those three layouts. ``flow/eco_final.tcl``
+   then extracts both corners and writes the reports.
+8. The GDS is streamed as for the frozen design. ``make eco1-views`` writes
    the hand-off views with the patched register map.
 
 The equivalence of each result is then checked three ways: ``cec`` against

@@ -26,9 +26,11 @@ lef = "build/apricot_tnr_eco1_eco2/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 start = "build/apricot_tnr_eco1/final/apricot_tnr.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["met5", "via4"]
-# the grain limit in its pending, committed and core copies, new sinks on existing clock leaves
-except = ["u_regs.pend_grain_limit*", "u_regs.comm_grain_limit*", "u_regs.cfg_grain_limit*"]
-reason = "an ECO with new cells keeps the macros, pins, ports, power straps and clock tree of the revision it starts from; its new flops join existing clock leaves"
+# the grain limit in its pending, committed and core copies, new sinks on
+# existing clock leaves; and the one leaf driver that the ECO's clock slew
+# stage sizes up (flow/eco_clock_slew.tcl, reports/clock_slew.txt)
+except = ["u_regs.pend_grain_limit*", "u_regs.comm_grain_limit*", "u_regs.cfg_grain_limit*", "clkbuf_leaf_348_core_clk"]
+reason = "an ECO with new cells keeps the macros, pins, ports, power straps and clock tree of the revision it starts from; its new flops join existing clock leaves, and the leaf whose sinks its routing took over the clock slew target gets the next size of clock buffer"
 
 [[goal]]
 figure = "eco_cells"
