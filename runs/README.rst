@@ -352,8 +352,10 @@ taps, fill, decap and macros.
      - sequencer's record of a low seq_start freed from every reset; base
        laid out again (b26) with a skew limit of 0.6 ns and a trim margin
        of 0.05 ns; ECOs made again; whole sign-offs one level at a time:
-       SIGNOFF PASS, 30 checks, at the base, eco1 and eco2, eco1_eco2
-       not run; make handoff; release 1.6
+       SIGNOFF PASS, 30 checks, at the base, eco1 and eco2; make
+       handoff; release 1.6; eco1_eco2's sign-off (at 39c6d49) SIGNOFF
+       FAIL on clock slew, 150.41 ps at tt; clean rebuild of every layout
+       from an empty folder, bit for bit
      - +0.280 (base), +0.284 (eco1), +0.229 (eco2)
      - 0
      - +0.098, +0.068, +0.098
@@ -361,3 +363,15 @@ taps, fill, decap and macros.
      - 0 at every level
      - 84,359 (base); 265, 271 and 262 added or moved
      - 46.8% final (floorplan check, base)
+   * - `r31 ECO clock slew <r31_eco_clock_slew.rst>`_
+     - 42c3f74
+     - ECO clock slew stage; eco1_eco2's leaf driver sized to clkbuf_8,
+       eco1 and eco2 unchanged; own checks, make handoff; whole sign-off
+       of eco1_eco2: SIGNOFF PASS, 30 checks; release 1.7
+     - +0.284 (eco1_eco2)
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 263 added or moved against eco1
+     - 46.9% final (floorplan check, eco1_eco2)

@@ -29,20 +29,20 @@ apricot_tnr_eco1,synth_cells,57988
 apricot_tnr_eco1,timed_endpoints,80068
 apricot_tnr_eco1,wire_length_um,4.45269e+06
 apricot_tnr_eco1_eco2,bench_tile_cycles,256
-apricot_tnr_eco1_eco2,cell_area_um2,891792
+apricot_tnr_eco1_eco2,cell_area_um2,902676
 apricot_tnr_eco1_eco2,core_area_um2,5.91411e+06
 apricot_tnr_eco1_eco2,die_area_um2,6.01379e+06
-apricot_tnr_eco1_eco2,eco_cells,300
-apricot_tnr_eco1_eco2,excepted_endpoints,2775
+apricot_tnr_eco1_eco2,eco_cells,263
+apricot_tnr_eco1_eco2,excepted_endpoints,2780
 apricot_tnr_eco1_eco2,exceptions,15
-apricot_tnr_eco1_eco2,hold_slack_ns,0.110152
+apricot_tnr_eco1_eco2,hold_slack_ns,0.081847
 apricot_tnr_eco1_eco2,max_delays_ns,16.9
 apricot_tnr_eco1_eco2,period_ns,11.9
-apricot_tnr_eco1_eco2,power_mw,115.746
-apricot_tnr_eco1_eco2,setup_slack_ns,0.177492
-apricot_tnr_eco1_eco2,synth_cells,57660
-apricot_tnr_eco1_eco2,timed_endpoints,80183
-apricot_tnr_eco1_eco2,wire_length_um,4.48893e+06
+apricot_tnr_eco1_eco2,power_mw,115.328
+apricot_tnr_eco1_eco2,setup_slack_ns,0.284277
+apricot_tnr_eco1_eco2,synth_cells,58471
+apricot_tnr_eco1_eco2,timed_endpoints,80170
+apricot_tnr_eco1_eco2,wire_length_um,4.47321e+06
 apricot_tnr_eco2,bench_tile_cycles,256
 apricot_tnr_eco2,cell_area_um2,901324
 apricot_tnr_eco2,core_area_um2,5.91411e+06
