@@ -29,9 +29,10 @@ of release 1.2 it took 114 s after ``make signoff`` had built the layouts,
 and its file list is the run record "Hand-off files, run r23", which gives
 every file of release 1.2 with its size and SHA-256. Release 1.1's files
 are listed in "Hand-off files, run r18", release 1.4's in "Hand-off files,
-run r28", release 1.5's in "Hand-off files, run r29" and release 1.6's in
+run r28", release 1.5's in "Hand-off files, run r29", release 1.6's in
 "Hand-off files, run r30" (``make handoff`` at 3680d19, 5 min 19 s with the
-layouts built). Every GDS is read back against its
+layouts built) and release 1.7's in "Hand-off files, run r31" (at
+42c3f74, 6 min 14 s; only eco1_eco2's files differ from run r30's). Every GDS is read back against its
 DEF and every abstract's pins against the pin file (run r23, section
 *Hand-off*).
 
@@ -41,7 +42,7 @@ DEF and every abstract's pins against the pin file (run r23, section
    * - revision
      - change
      - folder
-   * - base (release 1.6)
+   * - base (releases 1.6 and 1.7)
      - none
      - ``build/apricot_tnr/views``
    * - first revision, eco1
@@ -88,8 +89,10 @@ same coordinates, so the two line up as they are.
 The GDS is streamed without the time of writing in its headers, so the
 same layout always gives the same file and its SHA-256 in the file list can
 be compared between builds. Until run r15 the headers carried that time.
-Release 1.6's final DEFs are ``622213ce...`` (base), ``dfc59aa2...``
-(eco1), ``5a2b1757...`` (eco2) and ``63648024...`` (eco1_eco2) in run r30.
+Release 1.7's final DEFs are ``622213ce...`` (base), ``dfc59aa2...``
+(eco1) and ``5a2b1757...`` (eco2), as in release 1.6 (run r30), and
+``9b606801...`` (eco1_eco2, run r31); release 1.6's eco1_eco2 was
+``63648024...``.
 Release 1.5's were ``a6d06bad...``, ``3a84bb39...``, ``673c4e62...`` and
 ``0dcb2d68...`` (run r29); release 1.4's were the same but for eco2's
 ``799ba667...`` (run r28).
@@ -283,7 +286,7 @@ one corner at a time, with the block's 5% derate and the ``buf_2`` driver
 of its SDC). Arrivals are in ns, earliest to latest, with the spread in
 parentheses.
 
-.. list-table:: Clock insertion delay, release 1.6 (run r30)
+.. list-table:: Clock insertion delay, releases 1.6 and 1.7 (runs r30 and r31, which give eco1_eco2 the same figures)
    :header-rows: 1
 
    * - clock
@@ -327,7 +330,7 @@ one, added to the maximum budgets: each is a port delay of
 ``m_axi_arready`` or ``ring_in_data[0]`` in the model's SDC of that corner
 less its budget in the block's SDC.
 
-.. list-table:: Arrival at the reference register in ns, midway between early and late (views of run r30)
+.. list-table:: Arrival at the reference register in ns, midway between early and late (views of run r30; run r31's models' SDC are the same files)
    :header-rows: 1
 
    * - clock

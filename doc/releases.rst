@@ -1,20 +1,76 @@
 Releases
 ========
 
-Apricot-TNR has had seven releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
-1.2 (6b83743), 1.3 (6e729f1), 1.4 (579a0b9), 1.5 (10b0db0) and 1.6
-(3680d19). Releases 1.0 to 1.4 were each built from a clean clone in a
-release run; releases 1.0 to 1.3 and 1.5 are signed off at every
-revision, release 1.6 at three of its four (all but eco1_eco2), and
-release 1.4 at its base only, as its release run r28 records. Releases
-1.5 and 1.6 were signed off level by level on working builds (runs r29
-and r30). A release is a commit of this
-repository, named by its hash. Changes of behaviour after the RTL freeze are ECOs on a
-routed database (``eco/``), each a patch of the RTL and its tests that
-``make`` applies to a copy, with its own sign-off configuration
-(``eco/README.rst``). The README holds the targets table with release
-1.6's figures (section *Targets*) and the commands that rebuild
-each release (section *Rebuilding a release*).
+Apricot-TNR has had eight releases, 1.0 (commit 1fa64e3), 1.1 (a7723f1),
+1.2 (6b83743), 1.3 (6e729f1), 1.4 (579a0b9), 1.5 (10b0db0), 1.6
+(3680d19) and 1.7 (42c3f74). Releases 1.0 to 1.4 were each built from a
+clean clone in a release run; releases 1.0 to 1.3, 1.5 and 1.7 are
+signed off at every revision, release 1.6 at three of its four (its
+eco1_eco2 failed on clock slew), and release 1.4 at its base only, as
+its release run r28 records. Releases 1.5 to 1.7 were signed off level
+by level on working builds (runs r29, r30 and r31). A release is a
+commit of this repository, named by its hash. Changes of behaviour after
+the RTL freeze are ECOs on a routed database (``eco/``), each a patch of
+the RTL and its tests that ``make`` applies to a copy, with its own
+sign-off configuration (``eco/README.rst``). The README holds the
+targets table with release 1.7's figures (section *Targets*) and the
+commands that rebuild each release (section *Rebuilding a release*).
+
+Release 1.7
+-----------
+
+Release 1.7 is built from commit 42c3f74 (run r31,
+``runs/r31_eco_clock_slew.rst``). It adds one stage to the ECO flow and
+changes nothing else:
+
+* Every ECO times its repaired layout at tt_025C_1v80, where sign-off's
+  clock slew limit of 150 ps binds, and sizes up each clock buffer whose
+  clock pins read over 148 ps (``flow/eco_clock_slew.tcl``). In run r30
+  eco1_eco2 failed sign-off on the ten clock pins of one leaf, at
+  150.41 ps; the stage sizes that leaf's driver from ``clkbuf_4`` to
+  ``clkbuf_8``.
+* The base, eco1 and eco2 pass through the stage unchanged. Their final
+  DEFs are release 1.6's bit for bit, and so are their run r30
+  sign-offs.
+
+.. list-table:: Revisions of release 1.7
+   :header-rows: 1
+
+   * - revision
+     - sign-off, run, commit of the build
+     - cells added or moved (limit 300)
+     - setup at ss
+     - hold
+     - power
+   * - apricot_tnr, the base
+     - SIGNOFF PASS, 30 checks, r30, 3680d19
+     - n/a
+     - +0.280 ns
+     - +0.098 ns
+     - 115.14 mW
+   * - apricot_tnr_eco1
+     - SIGNOFF PASS, 30 checks, r30, 3680d19
+     - 265
+     - +0.284 ns
+     - +0.068 ns
+     - 115.27 mW
+   * - apricot_tnr_eco2
+     - SIGNOFF PASS, 30 checks, r30, 3680d19
+     - 271 (none of the base's moved or resized)
+     - +0.229 ns
+     - +0.098 ns
+     - 115.19 mW
+   * - apricot_tnr_eco1_eco2
+     - SIGNOFF PASS, 30 checks, r31, 42c3f74
+     - 263 against apricot_tnr_eco1
+     - +0.284 ns
+     - +0.082 ns
+     - 115.33 mW
+
+Release 1.7's own target, and how it came out:
+
+* Every level signed off, each ECO within 300 cells added or moved: met
+  (table above).
 
 Release 1.6
 -----------
@@ -66,11 +122,12 @@ plan and the ECO settings are release 1.5's.
      - +0.098 ns
      - 115.19 mW
    * - apricot_tnr_eco1_eco2
-     - not run (own checks pass)
-     - 262 against apricot_tnr_eco1 (frozen check alone)
-     - not signed off
-     - not signed off
-     - not signed off
+     - SIGNOFF FAIL, 29 of 30 checks: clock slew 150.41 ps at tt (run at
+       39c6d49 on the build of 3680d19)
+     - 262 against apricot_tnr_eco1
+     - +0.284 ns
+     - +0.082 ns
+     - 115.32 mW
 
 Release 1.5
 -----------

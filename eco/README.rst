@@ -206,8 +206,9 @@ floorplan and the clock trees.
 Results
 -------
 
-Release 1.6 (run r30), on release 1.6's base, with new cells; the figures
-are sign-off's ``frozen`` check against each revision's start:
+Releases 1.6 and 1.7 (runs r30 and r31), on release 1.6's base, with new
+cells; the figures are sign-off's ``frozen`` check against each
+revision's start:
 
 .. list-table::
    :header-rows: 1
@@ -239,15 +240,21 @@ are sign-off's ``frozen`` check against each revision's start:
      - 663
      - +0.229 ns
      - +0.098 ns
-   * - eco1_eco2, against eco1
+   * - eco1_eco2, against eco1 (release 1.7, run r31)
      - 252
-     - 10
+     - 11
      - 74
-     - 1
-     - 262
-     - 648
-     - not signed off
-     - not signed off
+     - 2
+     - 263
+     - 649
+     - +0.284 ns
+     - +0.082 ns
+
+In release 1.6 eco1_eco2 took 262 cells (10 moved, 1 resized, 648 nets
+rerouted) and failed sign-off on the clock slew of one leaf, 150.41 ps
+at tt; release 1.7's clock slew stage (step 7) sized that leaf's driver,
+which counts once as moved and once as resized. eco1 and eco2 are the
+same in both releases.
 
 The settings of release 1.5 are kept: eco2 keeps its start's cells locked
 through both repairs and repairs its routed setup to 0 ns of margin (*How
