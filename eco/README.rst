@@ -185,13 +185,14 @@ take the frozen design's place below.
    listed in ``reports/clock_slew.txt`` and takes the next size of clock
    buffer; it is legalized with every other cell locked, and its two nets
    are routed again. With an empty list the layout passes on unchanged.
-   The ECO's routing adds coupling to clock leaves beside its nets: in
-   release 1.6 the leaf ``clknet_leaf_348_core_clk``, which the base's
-   tree gave two spare flops after it was built, read 146.8 ps in eco1,
-   148.4 ps in eco2 and 150.4 ps in eco1_eco2 at sign-off (run r30). The
-   margin of 2 ps is thin: this extraction read the worst clock pins 1.1 to
-   2.0 ps below sign-off's on those three layouts. ``flow/eco_final.tcl``
-   then extracts both corners and writes the reports.
+   The ECO's routing adds coupling to clock leaves beside its changed
+   nets, and the base's leaves that took spare flops after the tree was
+   built have the least slew to spare. The margin of 2 ps is thin: this
+   timing read the worst clock pins 1.1 to 2.0 ps below sign-off's on the
+   three ECO layouts of run r31's table. In eco1_eco2 the stage sizes
+   ``clkbuf_leaf_348_core_clk``; in eco1 and eco2 it changes nothing.
+   ``flow/eco_final.tcl`` then extracts both corners and writes the
+   reports.
 8. The GDS is streamed as for the frozen design. ``make eco1-views`` writes
    the hand-off views with the patched register map.
 
@@ -250,11 +251,9 @@ revision's start:
      - +0.284 ns
      - +0.082 ns
 
-In release 1.6 eco1_eco2 took 262 cells (10 moved, 1 resized, 648 nets
-rerouted) and failed sign-off on the clock slew of one leaf, 150.41 ps
-at tt; release 1.7's clock slew stage (step 7) sized that leaf's driver,
-which counts once as moved and once as resized. eco1 and eco2 are the
-same in both releases.
+eco1_eco2's figures include the clock leaf driver that the clock slew
+stage (step 7) sized, once as moved and once as resized. eco1 and eco2
+are the same in releases 1.6 and 1.7.
 
 The settings of release 1.5 are kept: eco2 keeps its start's cells locked
 through both repairs and repairs its routed setup to 0 ns of margin (*How
